@@ -1,0 +1,372 @@
+Kamancheh-ICE interface
+=======================
+
+The engine has one synchronous domain on ``clk`` and a configuration ring on
+``ring_clk``. Every port below is sampled or driven on the rising edge of its
+clock. All buses are little-endian, and signed fields are two's complement.
+
+Ports
+-----
+
+=================  =====  ======  ==========  =====================================================
+Port               Dir    Width   Clock       Function
+=================  =====  ======  ==========  =====================================================
+``clk``            in     1       .           engine clock, 99.84 MHz (103.68 MHz after the raise)
+``rst_n``          in     1       async       engine reset, active low
+``job_valid``      in     1       ``clk``     job port word valid
+``job_data``       in     64      ``clk``     job port word
+``job_ready``      out    1       ``clk``     job port ready
+``stat_valid``     out    1       ``clk``     status word valid
+``stat_data``      out    16      ``clk``     status word
+``stat_ready``     in     1       ``clk``     status ready
+``ant_valid``      in     1       ``clk``     antenna word strobe, one per chip period
+``ant_frame``      in     1       ``clk``     first word of a radio frame, with ``ant_valid``
+``ant_data``       in     64      ``clk``     antenna word
+``fb_req``         in     1       ``clk``     finger read request
+``fb_addr``        in     13      ``clk``     finger read word address
+``fb_ready``       out    1       ``clk``     finger read ready
+``fb_rdata``       out    64      ``clk``     finger read data
+``fb_rvalid``      out    1       ``clk``     finger read data valid
+``ring_clk``       in     1       .           configuration ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``     in     1       async       ring reset, active low
+``ring_si``        in     1       ring_clk    ring serial input
+``ring_shift``     in     1       ring_clk    shift enable
+``ring_update``    in     1       ring_clk    update strobe
+``ring_so``        out    1       ring_clk    ring serial output
+``scan_en``        in     1       .           scan shift enable
+``scan_mode``      in     1       .           scan test mode
+``scan_in``        in     17      .           scan chain inputs (16 on ``clk``, bit 16 on ``ring_clk``)
+``scan_out``       out    17      .           scan chain outputs
+=================  =====  ======  ==========  =====================================================
+
+A transfer takes place on a rising edge of ``clk`` at which both valid (or
+``fb_req``) and ready are high. ``job_ready``, ``stat_valid``, ``stat_data``,
+``fb_ready``, ``fb_rdata`` and ``fb_rvalid`` come straight from registers.
+``job_ready`` and ``fb_ready`` never depend on the valid input in the same
+cycle. In functional operation ``scan_en`` and ``scan_mode`` are 0.
+
+Time base
+---------
+
+The front end counts antenna words in a 16-bit chip count ``T``. One word
+arrives per chip period, so ``T`` advances once per chip. The count is set to
+0 by the first word with ``ant_frame`` after ``rst_n`` has been released, and
+it then increments on every accepted antenna word and wraps at 65,536. Later
+frame markers do not change ``T``. Each marker word records its own count as
+the frame start ``F``. The demodulator and the front end must use this same
+count: the front end by sending a marker on the first word of every frame,
+the demodulator by deriving its deadlines from it.
+
+``ant_valid`` is high at most once in any 8 consecutive ``clk`` cycles. In
+operation it is high once a chip period, every 26 cycles at 99.84 MHz and
+every 27 at 103.68 MHz, and the engine holds no count of cycles per chip.
+
+Words with ``ant_valid`` before the first marker are dropped. The word that
+carries the first marker is written at count 0.
+
+Residual address map
+--------------------
+
+The word at count ``c`` holds chip pair ``p = c >> 1`` of antenna ``a = c[0]``,
+so the two words of one chip pair arrive in consecutive chip periods,
+antenna 0 first. Only the low 13 bits of ``c`` address the residual, which is
+circular over 8,192 words (4,096 chip pairs, 8,192 chips, for two antennas).
+
+=============  ============================================
+Field          Value
+=============  ============================================
+bank           ``p[2:0]`` (``c[3:1]``)
+row            ``{p[11:3], a}`` (``{c[12:4], c[0]}``)
+=============  ============================================
+
+A word holds four samples, two chips at two samples a chip. Sample ``k``
+(``k`` = 0 to 3) of the word for chip pair ``p`` is sample ``4p + k`` of the
+antenna's stream, and sample ``2j`` is the on-time sample of chip ``j``.
+
+==========================  ====================
+Bits of a word              Field
+==========================  ====================
+``[16k+15 : 16k+8]``        I of sample ``k``
+``[16k+7 : 16k]``           Q of sample ``k``
+==========================  ====================
+
+Finger read port
+----------------
+
+``fb_addr[11:0]`` is the chip pair ``p`` and ``fb_addr[12]`` the antenna.
+The read data appears at ``fb_rdata`` with ``fb_rvalid`` exactly five cycles
+after the cycle in which the request was accepted, whatever else the engine is
+doing. ``fb_rvalid`` is low in every other cycle. A request may be accepted in
+every cycle.
+
+The data is the latest value of the word: it includes every write that has
+reached a bank write register by the cycle after acceptance, and a pass's
+update of a word is either wholly in it or wholly absent. Once a read has
+returned a word after a pass's update, no later read returns it without that
+update. A word written by the front end is returned by every read accepted 16
+or more cycles after its antenna word.
+
+``fb_ready`` is low from the assertion of ``rst_n`` until the engine is
+aligned again (see Resets). After alignment it is low for single cycles only,
+when another access has waited too long for a bank, so that finger reads can
+never starve the front end or a pass. It is never low in two consecutive
+cycles after alignment.
+
+Job port
+--------
+
+The demodulator sends messages of one or more 64-bit words. The type is in
+``[63:60]`` of the first word. Messages take effect in the order in which
+they arrive.
+
+Job message (type 1, nine words)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ============  ==========================================================
+Word    Bits          Field
+======  ============  ==========================================================
+0       ``[63:60]``   type, 1
+0       ``[59:52]``   user
+0       ``[51:48]``   slot index within the user's frame, 0 to 14
+0       ``[47:32]``   deadline ``D``, a chip count
+0       ``[31:30]``   number of fingers minus 1
+0       ``[29:27]``   DPDCH spreading factor code ``q``, SF = 8 << q (0 to 5)
+0       ``[26:0]``    unused
+1       ``[8f+7:8f]`` delay of finger ``f`` in samples, unsigned (f = 0 to 3)
+1       ``[63:32]``   unused
+2       ``[31:0]``    weights of antenna 0
+2       ``[63:32]``   weights of antenna 1
+3 to 7  ``[63:0]``    DPDCH decisions, bit ``b`` of word ``3+k`` is decision ``64k+b``
+8       ``[9:0]``     DPCCH decisions 0 to 9
+8       ``[63:10]``   unused
+======  ============  ==========================================================
+
+The weights of one antenna are four signed 8-bit values.
+
+=============  ============================
+Bits           Weight
+=============  ============================
+``[31:24]``    DPDCH, real part
+``[23:16]``    DPDCH, imaginary part
+``[15:8]``     DPCCH, real part
+``[7:0]``      DPCCH, imaginary part
+=============  ============================
+
+A decision bit of 0 is the symbol +1 and a bit of 1 is -1. A slot carries
+``2560 / SF`` DPDCH decisions, and the bits above them are ignored.
+
+User setup message (type 2, one word)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===============================================================
+Bits           Field
+=============  ===============================================================
+``[63:60]``    type, 2
+``[59:52]``    user
+``[51:28]``    long scrambling code number ``n``, 24 bits
+``[27:12]``    slot timing, the chip offset of the user's frame after the
+               cell's frame start, 0 to 38,399
+``[11:0]``     unused
+=============  ===============================================================
+
+The user table keeps the code number and the slot timing of each of the 256
+users. A job takes the code number and the slot timing of its user when its
+header word is accepted, and keeps them for all of its passes. A later user
+setup message changes only jobs that arrive after it.
+
+A word of any other type is consumed as a one-word message and reported as
+rejected.
+
+Job acceptance
+~~~~~~~~~~~~~~
+
+``job_ready`` is low while the job table has no free entry, and for the
+cycle after each accepted decision word (words 3 to 8), while the second half
+of the word is written. It is also low during reset and until alignment. A
+job is rejected, and takes no table entry, when its user has had no setup
+message since the last reset, or when its SF code is 6 or 7. All nine words
+of a rejected job are still consumed.
+
+Slot position
+~~~~~~~~~~~~~
+
+The engine places the job's slot in the chip count from the deadline, the
+slot index ``s``, the slot timing ``t`` and the latest frame start ``F``. All
+sums are exact integers, and ``mod`` gives a value from 0 up.
+
+::
+
+    Q  = (t + 2560 s) mod 38400          position of the slot start in a frame
+    PD = ((D - F) mod 65536) mod 38400   position of the deadline in a frame
+    e  = ((PD - Q - 2560) mod 38400) + 2560
+    S  = (D - e) mod 65536               chip count of the slot's first chip
+
+``S`` is the start of the latest occurrence of slot ``s`` that ends at or
+before the deadline. The slot covers chips ``S`` to ``S + 2559``, which are
+chips ``2560 s`` to ``2560 s + 2559`` of the user's frame.
+
+Regenerated signal
+------------------
+
+A job runs one pass for each finger and antenna, ``2 x fingers`` passes in
+all. Pass ``k`` (``k`` = 0 up) is for finger ``k >> 1`` and antenna ``k[0]``.
+
+Chip ``j`` (0 to 2559) of the slot, with ``i = 2560 s + j``, is
+
+::
+
+    a     = d(j / SF) * (j[1] ? -1 : +1)        DPDCH symbol times OVSF code C_ch,SF,SF/4
+    b     = c(j / 256)                          DPCCH symbol (code C_ch,256,0)
+    u_re  = a * wd_re - b * wc_im
+    u_im  = a * wd_im + b * wc_re
+    s1    = c1(i)
+    s2    = c1(i) * (i[0] ? -1 : +1) * c2(2 * (i / 2))
+    r_re  = s1 * u_re - s2 * u_im
+    r_im  = s2 * u_re + s1 * u_im
+
+where ``d`` and ``c`` are the DPDCH and DPCCH symbols, ``wd`` and ``wc`` the
+antenna's DPDCH and DPCCH weights, and ``/`` is integer division. ``c1`` and
+``c2`` are the user's long scrambling code as 3GPP TS 25.213 (Spreading and
+modulation (FDD)), section 4.3.2.2, defines it for code number ``n``:
+``c1(i) = Z_n(i)`` and ``c2(i) = Z_n((i + 16777232) mod (2^25 - 1))``, with
+``Z`` = +1 for a 0 bit of ``z_n`` and -1 for a 1 bit. The code restarts at
+chip 0 of every frame of the user.
+
+Pulse shaping
+~~~~~~~~~~~~~
+
+The shaper has two phases of ``PULSE_TAPS`` taps (written ``P``, 5 in this
+design) with signed 8-bit coefficients ``h[phase][t]`` from the configuration
+ring. Let ``H = P / 2`` (integer division). For a finger delay of ``tau``
+samples, regenerated sample ``x`` at relative index ``n`` is
+
+::
+
+    x[2m + ph] = sum over t = 0 .. P-1 of  h[ph][t] * r(m + H - t)
+
+with ``r(j) = 0`` outside 0 to 2559, computed for I and Q alike. Relative
+sample ``n`` is absolute sample ``2S + tau + n`` of the antenna's stream. The
+pass covers ``n`` from ``-2H`` to ``2(2559 + P - 1 - H) + 1``, and each
+regenerated sample is scaled to
+
+::
+
+    y = sat8((x + 2^(6+g)) >>> (7 + g))
+
+where ``g`` is the gain shift from the ring and ``sat8`` limits to -128 and
+127. Samples of the first and last words that lie outside the covered range
+get ``y = 0``.
+
+Subtraction
+~~~~~~~~~~~
+
+For every covered sample, the pass replaces the residual sample by
+``sat8(residual - y)``, for I and Q separately. Passes that cover one sample
+may run in either order, so results that depend on the order exist only where
+a subtraction saturates.
+
+Windows and deadlines
+---------------------
+
+All counts below are 16-bit, and "before" compares the difference as a signed
+16-bit number. With ``tau_min`` and ``tau_max`` the least and the greatest
+delay among the job's fingers, the job window is
+
+::
+
+    m0 = 2S + tau_min - 2H                 first sample (17-bit)
+    m1 = 2S + tau_max + 2(2559 + P - 1 - H) + 1
+    WS = 2 (m0 >> 2)                       count of its first word (antenna 0)
+    WE = 2 (m1 >> 2) + 1                   count of its last word (antenna 1)
+
+The overwrite margin ``M`` is 64 chips. At the boundary before each pass, a
+pending job is
+
+- eligible when ``D - T > 0``, ``T - WE > 0`` (the window is written) and
+  ``WS + 8192 - M - T > 0`` (the window stays clear of the front end for the
+  pass), and, within the first 8,192 chips after alignment, ``WS`` is not
+  below 0 (``WS <= T`` as unsigned counts);
+- expired when ``D - T <= 0`` or ``WS + 8192 - M - T <= 0``;
+- waiting otherwise. A waiting job is not expired; it becomes eligible once
+  its window is written.
+
+The next pass belongs to the eligible job with the smallest ``D - T``, the
+lowest table entry among equals. A pass that has started always completes.
+A job that expires keeps the passes that it ran.
+
+The engine enable bit of the ring stops passes from starting. Jobs are still
+accepted, and still expire.
+
+Status port
+-----------
+
+Each job that took a table entry, and each rejected message, gives one
+status word. A job's status is sent after every word of its last pass has
+reached a bank write register, so a finger read accepted after the status
+transfer sees the whole job. The status queue holds 8 words. While it is
+full, a finished or expired job keeps its table entry until its word can be
+queued. The order of status words between jobs is free.
+
+=============  ===============================================================
+Bits           Field
+=============  ===============================================================
+``[15:12]``    result: 8 done, 0 to 7 expired after that many passes, 9 rejected
+``[11:4]``     user (``[59:52]`` of the first word of a rejected message)
+``[3:0]``      slot (``[51:48]`` of the first word of a rejected message)
+=============  ===============================================================
+
+Configuration ring
+------------------
+
+The ring is a shift register ``R`` of ``16P + 3`` bits (83 at ``P`` = 5) and
+an update register ``U`` of the same width, both on ``ring_clk``. On a rising
+edge with ``ring_shift`` high, ``R`` shifts one place towards bit 0 and takes
+``ring_si`` into its top bit. ``ring_so`` is ``R[0]`` from a register. On a
+rising edge with ``ring_update`` high and ``ring_shift`` low, ``U`` takes
+``R``. ``ring_shift`` and ``ring_update`` are ignored during ``ring_rst_n``.
+
+=====================  ======================  ===========================
+Bits of ``U``          Field                   Default
+=====================  ======================  ===========================
+``[8t+7 : 8t]``        ``h[0][t]``             0, 0, 127, 0, 0
+``[8P+8t+7 : 8P+8t]``  ``h[1][t]``             -24, 80, 80, -24, 12
+``[16P+1 : 16P]``      gain shift ``g``        1
+``[16P+2]``            engine enable           1
+=====================  ======================  ===========================
+
+The defaults are raised-cosine values with roll-off 0.22, scaled by 127, at
+offsets of ``2t + ph - 2H`` half-chips from the chip. The ``clk`` domain keeps
+its own copy of ``U``. Each update is carried across into that copy within 8
+``ring_clk`` cycles plus 8 ``clk`` cycles, and the copy is taken into the
+shaper only at the start of a pass, so a pass never mixes two settings.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a synchroniser of
+their own domain. Either may be asserted alone, or both together in any order.
+
+``rst_n`` clears the ``clk`` domain: the job table, the status queue, the
+pipeline, the alignment of the time base and the finger port. It invalidates
+every entry of the user table, so that each user must be set up again before
+its next job. It does not clear the residual. After release, the ``clk``
+copy of the configuration is loaded again from ``U``. It must be low for at
+least 4 ``clk`` cycles.
+
+``ring_rst_n`` returns ``R`` and ``U`` to their defaults, and the defaults
+are then carried into the ``clk`` copy as by an update. It must be low for at
+least 4 ``ring_clk`` cycles.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- ``job_ready`` and ``fb_ready`` are low from the assertion of ``rst_n``
+  until the user table has been invalidated and the first ``ant_frame`` word
+  after release has been accepted. In the cycle after that word,
+  both may be high, and a request is then accepted;
+- ``stat_valid`` and ``fb_rvalid`` are low during ``rst_n``;
+- antenna words are dropped during ``rst_n`` and until the first marker;
+- the ring ignores ``ring_shift`` and ``ring_update`` during ``ring_rst_n``.
+
+A finger read accepted before ``rst_n`` asserts may be lost. A job message
+whose words are interrupted by ``rst_n`` is lost, and the next word after
+alignment starts a new message.
