@@ -11,7 +11,7 @@ Ports
 =================  =====  ======  ==========  =====================================================
 Port               Dir    Width   Clock       Function
 =================  =====  ======  ==========  =====================================================
-``clk``            in     1       .           engine clock, 99.84 MHz (103.68 MHz after the raise)
+``clk``            in     1       clock       engine clock, 99.84 MHz (103.68 MHz after the raise)
 ``rst_n``          in     1       async       engine reset, active low
 ``job_valid``      in     1       ``clk``     job port word valid
 ``job_data``       in     64      ``clk``     job port word
@@ -27,16 +27,16 @@ Port               Dir    Width   Clock       Function
 ``fb_ready``       out    1       ``clk``     finger read ready
 ``fb_rdata``       out    64      ``clk``     finger read data
 ``fb_rvalid``      out    1       ``clk``     finger read data valid
-``ring_clk``       in     1       .           configuration ring clock, 25 MHz, asynchronous to ``clk``
+``ring_clk``       in     1       clock       configuration ring clock, 25 MHz, asynchronous to ``clk``
 ``ring_rst_n``     in     1       async       ring reset, active low
 ``ring_si``        in     1       ring_clk    ring serial input
 ``ring_shift``     in     1       ring_clk    shift enable
 ``ring_update``    in     1       ring_clk    update strobe
 ``ring_so``        out    1       ring_clk    ring serial output
-``scan_en``        in     1       .           scan shift enable
-``scan_mode``      in     1       .           scan test mode
-``scan_in``        in     17      .           scan chain inputs (16 on ``clk``, bit 16 on ``ring_clk``)
-``scan_out``       out    17      .           scan chain outputs
+``scan_en``        in     1       static      scan shift enable
+``scan_mode``      in     1       static      scan test mode
+``scan_in``        in     17      scan        scan chain inputs (16 on ``clk``, bit 16 on ``ring_clk``)
+``scan_out``       out    17      scan        scan chain outputs
 =================  =====  ======  ==========  =====================================================
 
 A transfer takes place on a rising edge of ``clk`` at which both valid (or
@@ -122,24 +122,24 @@ they arrive.
 Job message (type 1, nine words)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ============  ==========================================================
-Word    Bits          Field
-======  ============  ==========================================================
-0       ``[63:60]``   type, 1
-0       ``[59:52]``   user
-0       ``[51:48]``   slot index within the user's frame, 0 to 14
-0       ``[47:32]``   deadline ``D``, a chip count
-0       ``[31:30]``   number of fingers minus 1
-0       ``[29:27]``   DPDCH spreading factor code ``q``, SF = 8 << q (0 to 5)
-0       ``[26:0]``    unused
-1       ``[8f+7:8f]`` delay of finger ``f`` in samples, unsigned (f = 0 to 3)
-1       ``[63:32]``   unused
-2       ``[31:0]``    weights of antenna 0
-2       ``[63:32]``   weights of antenna 1
-3 to 7  ``[63:0]``    DPDCH decisions, bit ``b`` of word ``3+k`` is decision ``64k+b``
-8       ``[9:0]``     DPCCH decisions 0 to 9
-8       ``[63:10]``   unused
-======  ============  ==========================================================
+======  ==============  ==========================================================
+Word    Bits            Field
+======  ==============  ==========================================================
+0       ``[63:60]``     type, 1
+0       ``[59:52]``     user
+0       ``[51:48]``     slot index within the user's frame, 0 to 14
+0       ``[47:32]``     deadline ``D``, a chip count
+0       ``[31:30]``     number of fingers minus 1
+0       ``[29:27]``     DPDCH spreading factor code ``q``, SF = 8 << q (0 to 5)
+0       ``[26:0]``      unused
+1       ``[8f+7:8f]``   delay of finger ``f`` in samples, unsigned (f = 0 to 3)
+1       ``[63:32]``     unused
+2       ``[31:0]``      weights of antenna 0
+2       ``[63:32]``     weights of antenna 1
+3 to 7  ``[63:0]``      DPDCH decisions, bit ``b`` of word ``3+k`` is decision ``64k+b``
+8       ``[9:0]``       DPCCH decisions 0 to 9
+8       ``[63:10]``     unused
+======  ==============  ==========================================================
 
 The weights of one antenna are four signed 8-bit values.
 
@@ -279,6 +279,10 @@ delay among the job's fingers, the job window is
     WS = 2 (m0 >> 2)                       count of its first word (antenna 0)
     WE = 2 (m1 >> 2) + 1                   count of its last word (antenna 1)
 
+A deadline must lead ``T`` by at most 5,632 chips (8,192 - 2,560) when the
+header word is accepted. Differences are read as signed 16-bit numbers, so a
+deadline 32,768 or more chips ahead reads as past.
+
 The overwrite margin ``M`` is 64 chips. At the boundary before each pass, a
 pending job is
 
@@ -334,9 +338,19 @@ Bits of ``U``          Field                   Default
 ``[16P+2]``            engine enable           1
 =====================  ======================  ===========================
 
-The defaults are raised-cosine values with roll-off 0.22, scaled by 127, at
-offsets of ``2t + ph - 2H`` half-chips from the chip. The ``clk`` domain keeps
-its own copy of ``U``. Each update is carried across into that copy within 8
+The defaults are raised-cosine values with roll-off 0.22, scaled by 127 and
+rounded, at offsets of ``2t + ph - 2H`` samples from the chip's on-time
+sample. For other tap counts they are:
+
+=====  ==========================  ==============================
+``P``  ``h[0][0 .. P-1]``          ``h[1][0 .. P-1]``
+=====  ==========================  ==============================
+4      0, 0, 127, 0                -24, 80, 80, -24
+5      0, 0, 127, 0, 0             -24, 80, 80, -24, 12
+6      0, 0, 0, 127, 0, 0          12, -24, 80, 80, -24, 12
+=====  ==========================  ==============================
+
+The ``clk`` domain keeps its own copy of ``U``. Each update is carried across into that copy within 8
 ``ring_clk`` cycles plus 8 ``clk`` cycles, and the copy is taken into the
 shaper only at the start of a pass, so a pass never mixes two settings.
 

@@ -1,0 +1,172 @@
+Kamancheh-ICE design review
+===========================
+
+The plan was read against the requirements before design work started, once
+for faults in ordinary operation, once at limits, errors and mode changes, and
+once against the budgets, with concrete cases worked through it step by step
+and its budgets recomputed from the kit's LEF and Liberty files. Only faults
+shown with a failing case were kept. Rows R1 to R10 are from the review of the
+first plan, and rows S1 to S5 from a second review of the plan after those
+fixes, done the same way. The
+plan and Interface carry every fix. The last column names the test or run that
+is to cover each case. None of those runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Finger reads and the read-ahead used one capture register at each
+       bank. A finger read of a bank with a waiting read-ahead word replaced
+       that word about every other finger read, and the pass then wrote the
+       finger's word, less the regenerated samples, to the read-ahead
+       address. Reading the lost words again instead cost 720 to 970 cycles a
+       pass.
+     - A second 64-bit capture register at each bank's pins for finger reads
+       (512 flip-flops in all).
+     - Pipeline model. Bench run of finger reads aimed at banks holding
+       read-ahead words, checked against the reference model. The sustained
+       workload's pass figure.
+   * - R2
+     - high
+     - The finger bypass compared the write register two or three cycles
+       after the SRAM read, so a write of the same word that left the
+       register in between was missed and the finger got the residual from
+       before the subtraction. A read-ahead checked the same way lost the
+       previous pass's update when two passes ran back to back over the
+       words they share at the slot edge.
+     - Every read compares the write register in the cycle in which it takes
+       the bank and carries that data on a match.
+     - Pipeline model, with two back-to-back passes over overlapping windows.
+       Bench runs of a finger read of a word with a pending write and of
+       adjacent-slot passes back to back.
+   * - R3
+     - high
+     - A reset of the ``clk`` domain alone cleared the write pointer while
+       the front end kept writing, so every later word went to the wrong
+       address. The finger port could not refuse a request during reset, and
+       its read data had no valid.
+     - ``fb_ready`` and ``fb_rvalid``, a frame marker on ``ant_`` on which
+       the time base aligns, and ``fb_ready`` and ``job_ready`` low until it
+       has aligned.
+     - Bench runs of each reset alone in mid-traffic, with finger reads and
+       antenna words running, and of an access in the first cycle after each
+       reset ends.
+   * - R4
+     - high
+     - No pass window was compared with the write pointer. An eight-pass job
+       picked near its deadline ran its last pass 194 chips late, and either
+       subtracted a user from samples 8,192 chips newer or overwrote a fresh
+       antenna word with old residual.
+     - Each pass is checked against the write pointer before it starts, with
+       one pass time of margin, and the job is otherwise reported as expired.
+       Deadlines compare in a 16-bit chip count.
+     - Bench runs with late jobs, jobs posted before their window is
+       written, and wrap-around of the residual and of the time base.
+   * - R5
+     - high
+     - The user table held a running long-code state. At a frame boundary the
+       code restarts from the code number, which was stored nowhere, and
+       after a slot without a job the state was a slot behind, so the pass
+       subtracted an uncorrelated signal.
+     - The table holds the 24-bit code number and the 16-bit slot timing.
+       The slot-start state is derived by fixed 2,560-chip jumps and a table
+       of 15 ``y`` states.
+     - Reference model checked against the uplink long scrambling code of
+       3GPP TS 25.213 at slots 0 and 14 and after a skipped slot. Bench run
+       across a frame boundary.
+   * - R6
+     - medium
+     - The RTL assumed 26 clocks a chip. After the raise a chip lasts 27
+       clocks and the RTL is frozen, so the residual would drift by about 98
+       words a slot.
+     - A valid strobe on ``ant_``. The write pointer and the time base
+       advance on it, and no count of clocks a chip is in the RTL.
+     - Sustained workload at 26 and at 27 clocks a chip, on the RTL and on
+       both netlists.
+   * - R7
+     - medium
+     - The two banks turned by 90 degrees had their Metal4 supply stripes
+       parallel to every Metal5 strap, so no via could join them to the grid.
+     - No bank is turned by 90 degrees. Banks 6 and 7 lie in the middle of
+       the band, one facing each half.
+     - Floorplan check in CI (macro orientation). Sign-off grid and macro
+       checks.
+   * - R8
+     - medium
+     - The plan took 0.85 ns as the SRAM input hold. The Liberty tables give
+       1.03 to 1.22 ns for data and 0.85 to 1.0 ns for the address at the slow
+       corner, so an early SRAM branch sized from 0.85 ns left about -0.2 ns
+       on every data pin. The SRAMs' fast view exists only at -55 C.
+     - Bit masks tied high, the early SRAM branch sized from the tables at
+       both corners, and the fast corner pairing the SRAMs' -55 C view with
+       the cells at -40 C.
+     - Sign-off hold slack at the slow and fast corners after the clock
+       tree. Run record of the branch sizing.
+   * - R9
+     - medium
+     - The grid is frozen before the raise, and the static drop grows with
+       the clock by 27/26. A base grid that signed off at 2.9% would read
+       about 3.01% on the final revision.
+     - The base revision is held to 3% x 26/27.
+     - The project's own check of the base drop at freeze. Sign-off IR check
+       on both revisions.
+   * - R10
+     - low
+     - The farthest bank pin is about 3.6 mm from the east edge, not 2.6 mm,
+       so the finger read had one long unregistered crossing.
+     - Two register stages across the band (cycles 3 and 4 of the finger
+       read).
+     - Sign-off setup slack on the finger read path at both clocks. Bench
+       check of the five-cycle latency on every bank.
+   * - S1
+     - high
+     - The write pointer was reset at each frame marker. A frame is 38,400
+       chips, 4 x 8,192 + 5,632, so the circular order of the 8,192-chip
+       residual broke at every frame, and a window across a frame boundary
+       was read and written at the wrong addresses.
+     - A 16-bit chip count, zeroed only at the first marker after reset,
+       addresses the residual, and each marker records its count as the
+       frame start (Interface, Time base).
+     - Bench runs over several frames, with windows across frame boundaries
+       and across the wrap of the count, checked against the reference
+       model.
+   * - S2
+     - medium
+     - A user setup message took effect on jobs already pending, so their
+       remaining passes used the new code number and slot timing.
+     - The intake copies the code number and the slot timing into the job's
+       own decision-memory words when the header word is accepted.
+     - Bench run with a user setup message for a user whose job is pending,
+       checked against the reference model.
+   * - S3
+     - high
+     - Finger reads aimed at one bank could hold it without limit. The pass
+       stalled, and the front end's words for that bank were lost.
+     - ``fb_ready`` is low for one cycle when another access has waited too
+       long for a bank.
+     - Bench run of finger reads in every cycle aimed at one bank during a
+       pass and antenna traffic. Pipeline model (no lost antenna word, no
+       deadlock).
+   * - S4
+     - medium
+     - A job posted before all of its samples had arrived was dropped as
+       expired, although it could have run a little later.
+     - Such a job waits and is not eligible. It expires only at its deadline
+       or at the overwrite limit.
+     - Bench run of jobs posted before their window is written, with the
+       status result checked.
+   * - S5
+     - medium
+     - An asynchronous reset during a user-table access could corrupt the
+       entry being written, while other entries seemed to survive the reset.
+     - ``rst_n`` invalidates the whole user table.
+     - Bench run of ``rst_n`` asserted during user setup messages and job
+       intake, followed by jobs for users set up before the reset, which
+       must be rejected.

@@ -1,0 +1,118 @@
+Kamancheh-ICE integration notes
+===============================
+
+The engine is handed to chip integration as a hard block, the flat level
+``ice`` with the top module ``ice_top``. The baseband chip holds six
+instances, one for each cell, each with its own demodulator, front end and
+finger bank. Two revisions are delivered, the base revision signed off at
+99.84 MHz and the final revision at 103.68 MHz after the timing ECO. They
+share the outline, the pins, the macros, the power grid and the clock tree
+above its leaf buffers (Plan, Clock raise), so a chip floorplan made for the
+base revision holds for the final one.
+
+Views
+-----
+
+Every view is built by the Makefile from the routed database of its revision.
+
+===========  =====================================================  ====================
+View         Content                                                Made for
+===========  =====================================================  ====================
+GDS          the whole layout, with the standard cells and the ten  each revision
+             SRAMs merged
+LEF          outline, pins and obstructions (equal in both          each revision
+             revisions)
+Liberty      timing model of the block                              each revision, at
+                                                                    ``slow_1p08V_125C``
+                                                                    and
+                                                                    ``fast_1p32V_m40C``
+netlist      Verilog of the routed design                           each revision
+SPEF         parasitics of the routed design, maximum RC for the    each revision and
+             slow corner and minimum RC for the fast one            corner
+SDC          constraints of the block                               each revision, in
+                                                                    ``func`` and
+                                                                    ``shift``
+===========  =====================================================  ====================
+
+Placement on the chip
+---------------------
+
+The block must not be turned by 90 degrees on the chip. Its supply pins are
+vertical TopMetal1 stripes, which the chip's horizontal TopMetal2 straps must
+cross. A mirror about the x axis keeps every interface on its edge. A mirror
+about the y axis, or a turn by 180 degrees, swaps the east and west edges, so
+the finger bank then abuts on the west.
+
+The ``fb_`` pins lie on the east edge, where the finger bank abuts, so that
+their nets are short. The ``job_`` and ``stat_`` pins face west, towards the
+demodulator across the die, and the ``ant_``, ``ring_``, ``scan_``, ``clk``
+and ``rst_n`` pins lie on the south edge. The planned core is 3.0 by 1.87 mm
+(Plan, Floorplan), about 34 mm2 for the six instances.
+
+Pins and budgets
+----------------
+
+The external delays of Plan, Ports and budgets are the chip's share of every
+path through a pin, referred to ``clk`` at the block's ``clk`` pin. The block's
+own share, with its clock insertion delay, is in its Liberty views, which are
+the views to time the chip with. The budgets are fractions of the ``clk``
+period, so the final revision asks more of the chip in ns than the base one.
+The block is closed with every input driven by ``sg13g2_buf_4`` and every
+output loaded with 10 fF, so a long chip net must be buffered next to the
+pin.
+
+Clocks and resets
+-----------------
+
+``clk`` is the baseband clock, 26 times the chip rate for the base revision
+and 27 times for the final one, and 40 ns in ``shift``. ``ring_clk`` runs at
+25 MHz and is asynchronous to ``clk``, so the chip may take it from any source
+and needs no phase relation between the two.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs, released through
+synchronisers inside the block, so the chip drives them without synchronisers
+of its own. Either may be asserted alone. Their minimum lengths and their
+effect on the ports are given in Interface, Resets. After ``rst_n`` the block
+waits for the first frame marker on ``ant_``, which can take up to one radio
+frame (38,400 chips, 10 ms), and every user must be set up again before its
+next job.
+
+Power
+-----
+
+The block's supply pins are its ``VDD`` and ``VSS`` stripes on TopMetal1. The
+chip's grid joins them from TopMetal2. Metal1 to TopMetal1 belong to the block
+over its whole outline, and TopMetal2 is free over the block for the chip's
+grid and wiring.
+
+The static IR drop of the block is at most 3% on each rail, measured from its
+own supply pins, and at most 2.888% for the base revision (Plan, Power grid).
+The chip's drop from its supply to these pins adds to the block's, so the
+chip's limit is divided between the levels, and the chip's grid must hold
+its own drop at the pins of all six instances within the chip's limit less
+the block's share.
+
+Scan and test
+-------------
+
+The block has 17 scan chains, ``scan_in[16:0]`` to ``scan_out[16:0]``.
+Chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``, both at 25 MHz
+with ``scan_en`` high. In functional operation ``scan_en`` and ``scan_mode``
+are held low. The SRAMs' BIST inputs are tied inactive inside the block, so
+the chip has no BIST access to them.
+
+Figures from the layout
+-----------------------
+
+=======================================  ===================================  ===================================
+Figure                                   Base revision                        Final revision
+=======================================  ===================================  ===================================
+die outline and area                     to be filled from the sign-off run   equal to the base revision
+pin coordinates                          to be filled from the sign-off run   equal to the base revision
+supply stripe pitch and positions        to be filled from the sign-off run   equal to the base revision
+``clk`` insertion delay, slow and fast   to be filled from the sign-off run   to be filled from the sign-off run
+``ring_clk`` insertion delay             to be filled from the sign-off run   to be filled from the sign-off run
+power at the sustained workload          to be filled from the sign-off run   to be filled from the sign-off run
+static IR drop, ``VDD`` and ``VSS``      to be filled from the sign-off run   to be filled from the sign-off run
+scan chain lengths                       to be filled from the sign-off run   equal to the base revision
+=======================================  ===================================  ===================================

@@ -1,0 +1,522 @@
+Kamancheh-ICE plan
+==================
+
+Kamancheh-ICE cancels the uplink interference of one WCDMA cell. For each job
+that the demodulator posts, it regenerates the user's received signal finger
+by finger and antenna by antenna, from the hard decisions, the channel weights
+and the user's long scrambling code, and subtracts it from a circular residual
+of the antenna samples. The finger bank reads that residual, so later users
+are demodulated with the earlier ones taken out. The baseband chip holds six
+engines, one for each cell. What is seen at the ports is specified in
+Interface.
+
+Level and hierarchy
+-------------------
+
+The engine is one flat level, ``ice``, with the top module ``ice_top``. At
+about 31,000 cells and ten SRAMs a flat layout closes in one database, and a
+partition would only add boundary budgets, abstracts and antenna work. The RTL
+has one module per file, and each file is named after its module. The SRAMs,
+the clock gates and the synchronisers sit behind wrappers.
+
+=====================  ==========================================  ===============================================
+Unit                   Modules                                     Function
+=====================  ==========================================  ===============================================
+job intake             ``ice_job_intake``                          parses job and user setup messages, places
+                                                                   the slot (Interface, Slot position), writes
+                                                                   the decision memory, the user table and the
+                                                                   job entry
+scheduler              ``ice_scheduler``                           32 pending jobs, eligibility and expiry, the
+                                                                   earliest deadline at each pass boundary
+pass set-up            ``ice_regen``                               takes a pass, loads the code state, the
+                                                                   coefficients and the gain, drives the stage
+                                                                   enables of the pipeline
+code generator         ``ice_code_gen``, ``ice_code_pkg``          long scrambling code and the DPDCH and DPCCH
+                                                                   OVSF codes, four chips a cycle
+chip mapper            ``ice_chip_mapper``                         decisions times codes times weights, four
+                                                                   complex chips a cycle
+pulse shaper           ``ice_pulse_shaper``                        two phases of ``PULSE_TAPS`` taps, finger
+                                                                   delay and scaling, eight samples a cycle
+regeneration FIFO      ``ice_regen_fifo``                          entries of two words, registered almost-full
+                                                                   flag
+residual controller    ``ice_residual``                            bank priority, read-ahead, write registers,
+                                                                   bypass, front-end writes
+subtract lanes         ``ice_subtract``                            eight saturating 8-bit I and Q subtractions a
+                                                                   cycle, four in each half of the band
+finger port            ``ice_finger_port``                         fixed five-cycle read path to the east edge
+front end              ``ice_front_end``                           antenna words, chip count ``T``, frame start
+                                                                   ``F``, alignment
+status queue           ``ice_status_queue``                        eight status words to the west
+configuration ring     ``ice_config_ring``, ``ice_config_sync``    ``R`` and ``U`` on ``ring_clk`` and the
+                                                                   ``clk`` copy
+SRAM wrappers          ``ice_sram_bank``, ``ice_sram_decision``,   one wrapper for each macro type
+                       ``ice_sram_user``
+cell wrappers          ``ice_clock_gate``, ``ice_sync``,           clock gate, two-flop synchroniser, reset
+                       ``ice_reset_sync``                          synchroniser
+package                ``ice_pkg``                                 ``PULSE_TAPS`` and the common types
+=====================  ==========================================  ===============================================
+
+Dataflow
+--------
+
+Messages enter on the job port at the west edge. The intake writes a job's
+decisions, weights, finger delays, code number and slot start into the job's
+entry of the decision memory and adds the job to the scheduler. At each pass
+boundary the scheduler hands the pass set-up one finger and antenna of the
+eligible job with the earliest deadline. The regeneration pipeline then runs
+at a fixed rate until its FIFO fills, and the residual controller takes two
+regenerated words a cycle, subtracts them from the residual words that it read
+ahead and writes the results back. The front end writes one antenna word a
+chip period, and the finger port reads the residual for the finger bank at
+the east edge.
+
+::
+
+                  +------------+     +-----------------+
+      job_ ------>| job intake |---->| user table      |
+                  |            |---->| decision memory |-----------------+
+                  +------------+     +-----------------+                 |
+                        |                                                v
+                        v                                  +---------------------------+
+                  +------------+     +-------------+       | code generator            |
+                  | scheduler  |---->| pass set-up |------>| chip mapper, pulse shaper |
+                  +------------+     +-------------+       | FIFO                      |
+                        |                                  +---------------------------+
+                        v                                                | 2 words a cycle
+      stat_ <---- status queue                                           v
+                                                           +---------------------+     +---------+
+      ant_ ------> front end ----------------------------->| residual controller |<--->| 8 banks |
+                                                           | subtract lanes      |     +---------+
+                                                           +---------------------+
+                                                                         ^
+      fb_ <-------------------------------------------- finger port -----+
+
+=====================  ==========================================
+Stage                  Rate in one cycle
+=====================  ==========================================
+code generator         4 chips
+chip mapper            4 complex chips
+pulse shaper           8 samples (2 phases of 4 chips), 16P products
+FIFO to the residual   2 words, one for an even bank, one for odd
+front end              1 word every 26 or 27 cycles
+finger port            1 read (every other cycle in the workload)
+=====================  ==========================================
+
+The regeneration pipeline stalls only on the registered almost-full flag of
+its FIFO. Its stage enables drive clock gates, so the stall reaches a few gate
+enables rather than the enable of every flip-flop. A pass starts reading only
+after every word of the previous pass has reached a bank write register.
+
+Pass length
+~~~~~~~~~~~
+
+A pass covers the slot's 2,560 chips and the tails of the pulse. With ``P``
+taps a phase and ``H = P / 2``, Interface, Pulse shaping gives relative
+samples ``-2H`` to ``2(2559 + P - 1 - H) + 1``, which is ``2(2560 + P - 1)``
+samples: 5,128 at ``P`` = 5 (5,126 at 4 and 5,130 at 6). A word holds four
+samples, so the pass spans 1,282 words when its first sample is sample 0 of a
+word and 1,283 otherwise. At two words a cycle that is 641 or 642 cycles,
+against 640 for 2,560 chips at four chips a cycle.
+
+Each cycle of a pass needs two reads and two writes. The finger bank adds half
+a read and the front end 1/26 of a write, so the eight single-port banks are
+busy 4.54 cycles in 8 (57%) on average, and the pass time is set by conflicts
+at single banks rather than by capacity. The sustained workload must average
+at most 720 cycles a pass, with the finger bank reading every other cycle.
+Bank-occupancy estimates made for this plan give about 642 cycles with the
+read-ahead, the second capture register and the write registers below. They
+are estimates, and the figure that counts is the one that the sustained
+workload measures.
+
+Residual access
+~~~~~~~~~~~~~~~
+
+Each bank has one write register, one read-ahead register and one finger
+capture register, all at its pins. The read-ahead sends up to four reads a
+cycle, in order, to the words after the last one read, with at most one word
+outstanding in each bank. A finger read lands in the finger capture register,
+so it never disturbs a waiting read-ahead word. Every read, finger or
+read-ahead, compares the bank's write register with its address in the cycle
+in which it takes the bank and carries the register's data on a match. A write
+that leaves the register before the read data is captured is therefore never
+missed.
+
+In one cycle a bank serves the first of these that is pending:
+
+1. the finger read
+2. a write that must leave its write register because a new write to the bank
+   follows
+3. the read-ahead
+4. the front-end write and the remaining writes
+
+Without a further rule, finger reads aimed at one bank would hold it without
+limit and antenna words would be lost. When another access has waited at a
+bank longer than the controller's wait limit, ``fb_ready`` is low for one
+cycle (Interface, Finger read port), which is enough for that access to take
+the bank. The limit is set so that a front-end word reaches its bank within
+the 16 cycles that Interface, Finger read port allows.
+
+The ordering of the residual is the main hazard of the engine. It is
+model-checked before the residual controller's RTL is written, with one model
+of the bank requests and one of the read-modify-write pipeline cycle by cycle.
+
+Time base and windows
+~~~~~~~~~~~~~~~~~~~~~
+
+The residual address is the low 13 bits of the chip count ``T``. A radio frame
+is 38,400 chips, which is 4 x 8,192 + 5,632, so an address that restarted at
+each frame marker would break the circular order of the residual at every
+frame. ``T`` is therefore zeroed only at the first marker after reset, and
+each marker records its count as ``F`` (Interface, Time base). ``T`` advances
+on the antenna strobe, so no count of clocks a chip is built into the RTL, and
+the same netlist runs at 26 and at 27 clocks a chip.
+
+A job can run only while its window is in the residual. The last chip of a
+slot is written 2,560 chips after its first, and the first is overwritten
+8,192 chips after it was written, so a window stays whole for at most
+8,192 - 2,560 = 5,632 chips, less the margin and the pulse tails. A deadline
+more than 5,632 chips after the end of its slot is never reached before the
+overwrite limit expires the job, and while a job is eligible its deadline is
+at most 5,632 chips ahead of ``T``. The differences that the scheduler forms
+(``D - T``, ``T - WE`` and ``WS + 8192 - M - T``, see Interface, Windows and
+deadlines) therefore stay within about 8,192 + 5,632 = 13,824 chips of zero. A
+signed 16-bit difference holds plus or minus 32,767, and ``T`` wraps at
+65,536, so 16-bit counts give every comparison exactly, across the wrap. A
+14-bit count (plus or minus 8,191) would not. Note that a deadline 32,768 chips
+or more ahead of ``T`` reads as past, and the job expires at the next
+pass boundary.
+
+The overwrite margin ``M`` is 64 chips. A pass of 642 to 720 cycles lasts 24.7
+to 27.7 chips at 26 clocks a chip and 23.8 to 26.7 chips at 27, so the front
+end advances at most 28 chips while a pass runs. The margin is 1,664 cycles at
+26 clocks a chip and 1,728 at 27, 2.3 times the 720-cycle average, so a pass
+that starts clear of the front end stays clear until it ends.
+
+Memories
+--------
+
+==================  ====================================  =====  ===================  ====================================
+Memory              Macro                                 Count  Size (um)            Use
+==================  ====================================  =====  ===================  ====================================
+residual banks      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  8      784.48 x 336.46      8,192 words, 8,192 chips of two
+                                                                                      antennas (Interface, Residual
+                                                                                      address map)
+decision memory     ``RM_IHPSG13_2P_512x32_c2_bm_bist``   1      685.49 x 219.77      16 words for each of 32 job
+                                                                                      entries, written by the intake on
+                                                                                      port A, read by the pipeline on
+                                                                                      port B
+user table          ``RM_IHPSG13_1P_256x64_c2_bm_bist``   1      784.48 x 118.78      code number (24 bits) and slot
+                                                                                      timing (16 bits) of each of 256
+                                                                                      users
+==================  ====================================  =====  ===================  ====================================
+
+The wrappers tie ``A_DLY`` (and ``B_DLY``) to 1 and the BIST inputs inactive.
+Every write is a whole word, so the bit masks are tied high, which also takes
+their hold arcs out of timing.
+
+Job entry ``e`` of the decision memory holds words ``16e`` to ``16e + 15``:
+ten words of DPDCH decisions, one of DPCCH decisions, one with the SF code,
+the slot index and the code number, one with the slot start ``S``, one with
+the weights of each antenna and one with the four finger delays. A spreading
+factor of 8 to 256 gives at most 320 DPDCH and 10 DPCCH decisions a slot, so
+the decisions fill at most eleven words. The code number and the slot timing
+are copied into the entry when the job's header word is accepted, so a later
+user setup message cannot change a pending job.
+
+The code generator keeps no running code state. It derives the long code at
+the start of each slot from the code number and the slot index, with ``y``
+from a table of 15 constants and ``x`` by repeated 2,560-chip jumps, each a
+fixed 25 by 25 matrix over GF(2), done while the previous pass runs. A frame
+boundary or a slot without a job therefore needs no special case.
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty files of the three macros.
+The read delays are for clock slews up to 0.2 ns and loads up to 11 fF. The
+margin is what remains of the 9.645 ns period after 0.3 ns of uncertainty and
+5% OCV on the read, before the capture register's own setup.
+
+===========  ===================================  ================
+Macro        Read data after clock, slow corner   Margin at 9.645
+===========  ===================================  ================
+1024x64      7.2 to 7.4 ns                        about 1.6 ns
+512x32       6.5 to 6.6 ns                        about 2.4 ns
+256x64       5.0 to 5.2 ns                        about 3.8 ns
+===========  ===================================  ================
+
+The bank leaves no room for logic or a long wire after its read, so every
+SRAM output is captured by a register placed at its pins, with no logic
+between.
+
+=====================  ===============  ===========  ===============  ===========
+SRAM input hold (ns)   slow, to 0.2 ns  slow, table  fast, to 0.2 ns  fast, table
+=====================  ===============  ===========  ===============  ===========
+data (``DIN``)         1.03 to 1.11     up to 1.22   0.40 to 0.43     up to 0.48
+address (``ADDR``)     0.85 to 1.02     up to 1.38   0.34 to 0.43     up to 0.64
+``MEN``, ``WEN``,      0.38 to 0.57     up to 0.94   0.18 to 0.28     up to 0.49
+``REN``
+=====================  ===============  ===========  ===============  ===========
+
+The "to 0.2 ns" columns are for clock and input slews up to 0.2 ns. The
+"table" columns give the largest entry of the whole table, which is reached
+only at slews of 0.6 ns. The kit has the SRAMs' fast view only at
+1.32 V and -55 C, so the fast corner pairs it with the cells at 1.32 V and
+-40 C.
+
+Clocks and modes
+----------------
+
+=============  ==============  =====================================  ==========  =================================
+Clock          Port            Functional                             Shift       Domain
+=============  ==============  =====================================  ==========  =================================
+``clk``        ``clk``         10.016 ns (99.84 MHz, 26 x 3.84 MHz)   40 ns       everything but the ring
+                               before the raise, 9.645 ns
+                               (103.68 MHz, 27 x 3.84 MHz) after it
+``ring_clk``   ``ring_clk``    40 ns (25 MHz), asynchronous to        40 ns       ``R``, ``U`` and the ring side of
+                               ``clk``                                            the configuration crossing
+=============  ==============  =====================================  ==========  =================================
+
+The chip rate is 3.84 Mchip/s, so a chip lasts 26 cycles of ``clk`` before the
+raise and 27 after it. The modes are ``func`` and ``shift``. In ``shift``,
+``scan_en`` is 1 and both clocks run at 25 MHz. Setup uncertainty is 0.3 ns
+and hold uncertainty 0.05 ns on both clocks in both modes, with 5% OCV.
+
+===========  ======================  ======================  =================
+Corner       Cells                   SRAM view               Checks
+===========  ======================  ======================  =================
+slow         ``slow_1p08V_125C``     ``slow_1p08V_125C``     setup and hold,
+                                                             maximum RC
+fast         ``fast_1p32V_m40C``     ``fast_1p32V_m55C``     hold, minimum RC
+===========  ======================  ======================  =================
+
+The only crossing between the clocks is the configuration update, carried
+from ``U`` into the ``clk`` copy by a synchronised handshake (its latency is
+given in Interface, Configuration ring). ``rst_n`` and ``ring_rst_n`` are
+asynchronous inputs.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring. Each asserts
+asynchronously and releases through a synchroniser of its own domain, so
+either can be asserted while the other clock runs. What each reset clears,
+its minimum length and the state of the ports during and after it are given in
+Interface, Resets. The residual is not reset, and after ``rst_n`` the front end
+realigns ``T`` on the first frame marker. The whole user table is invalidated,
+because a reset in the middle of a user-table access can corrupt an entry that
+would otherwise seem to survive.
+
+Ports and budgets
+-----------------
+
+Port names start with the prefix of their interface, and the budgets are bound
+to the prefixes. The external delays are given at 103.68 MHz and held as the
+same fraction of the period at 99.84 MHz. The fractions are those of the
+specification's limits (4.8, 4.3 and 3.9 ns over 9.645 ns, cut to three
+decimals). The last two columns give what remains inside the block after the
+0.3 ns setup uncertainty.
+
+==========  ======  ======  ============  ========  ==========  =========  ==========
+Prefix      Edge    Dir     At 9.645 ns   Fraction  At 10.016   Inside at  Inside at
+                                                    ns          9.645 ns   10.016 ns
+==========  ======  ======  ============  ========  ==========  =========  ==========
+``job_``    west    in/out  4.8 ns        49.766%   4.985 ns    4.545 ns   4.731 ns
+``stat_``   west    in/out  4.8 ns        49.766%   4.985 ns    4.545 ns   4.731 ns
+``ant_``    south   in      4.3 ns        44.582%   4.465 ns    5.045 ns   5.251 ns
+``fb_``     east    in/out  3.9 ns        40.435%   4.050 ns    5.445 ns   5.666 ns
+``ring_``   south   in/out  16 ns         40%       16 ns       23.7 ns    23.7 ns
+==========  ======  ======  ============  ========  ==========  =========  ==========
+
+The ``ring_`` budget is a fraction of the 40 ns ``ring_clk`` period and does
+not change at the raise. The ``scan_`` ports lie on the south edge and are timed in ``shift`` only,
+where every timed port has 16 ns in and out of the 40 ns period. ``clk`` and
+``rst_n`` enter at the south edge and have no budget. Every port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF in the constraints.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells (without fill and decap) and the
+macros over the core area, as OpenROAD's floorplan counts it. It is 56%, and
+the outline is a 1.6:1 rectangle, wider than tall. The cell area and the
+outline below are planned. They are derived again from the synthesized area
+and fixed at RTL freeze.
+
+=====================================  ================================================
+Item                                   Figure
+=====================================  ================================================
+1024x64 bank                           784.5 x 336.5 um, 0.2639 mm2, 2.1116 mm2 for 8
+512x32 decision memory                 685.5 x 219.8 um, 0.1507 mm2
+256x64 user table                      784.5 x 118.8 um, 0.0932 mm2
+macros                                 2.36 mm2
+standard cells after scan, clock tree  about 0.8 mm2 (planned)
+and repair
+core                                   (2.36 + 0.8) / 0.56 = 5.6 mm2 (planned)
+outline at 1.6:1                       3.0 x 1.87 mm (planned)
+band between the bank rows             1.87 - 2 x 0.3365 = 1.2 mm
+=====================================  ================================================
+
+Four banks in a row (3.14 mm) do not fit a 3.0 mm core, so the banks lie in
+two rows of three along the north and south edges, with the remaining two in
+the middle of the band between the rows. The rows start at the west edge.
+Every signal pin of a bank lies on one long edge, which faces the band.
+
+======  ==================================  ============  ===========  ======
+Bank    Place                               Pins face     Orientation  Half
+======  ==================================  ============  ===========  ======
+0       north row, west                     south         R0           north
+2       north row, middle                   south         R0           north
+4       north row, east                     south         R0           north
+6       middle of the band, below bank 2    north         MX           north
+1       south row, west                     north         MX           south
+3       south row, middle                   north         MX           south
+5       south row, east                     north         MX           south
+7       middle of the band, above bank 5    south         R0           south
+======  ==================================  ============  ===========  ======
+
+The band is thus split into a north half that serves the even banks and a
+south half that serves the odd ones. The bank is the low three bits of the
+chip pair, so the two words popped in one cycle always come one from each
+half, and each half carries one read-modify-write lane with its bank
+multiplexer, four subtract lanes and its write data. The halves meet at both
+ends of the band. The job intake, the decision memory, the user table, the
+scheduler and the regeneration pipeline lie at the west end of the band, west
+of banks 6 and 7 and next to the job port, and the pulse shaper's eight samples split there between the two lanes.
+The finger port lies at the east end, where the finger data of both halves
+join.
+
+The banks stay in R0 or MX and are never turned by 90 degrees. Their supply
+pins are vertical Metal4 stripes, which the horizontal Metal5 straps of the
+grid must cross, and a turned bank would have them parallel to the straps with
+no place for a via. MY and R180 are not used either, so that bit 0 of every
+bank lies at its west end and the 64-bit buses of a lane keep their order
+along the band.
+
+Each bank's read-ahead, finger capture and write registers, about 210
+flip-flops, are bounded to a region along its pin edge rather than fixed cell
+by cell. The channel at the pins of each bank starts 40 um deep. At 68.9 um2
+for a scan flip-flop (``sg13g2_sdfrbp_1``) the registers take 14,500 um2 of the
+31,400 um2 of a 784.5 by 40 um region, which leaves room for the bypass
+compare and the capture multiplexers. The channels are widened where the trial
+placement's congestion map shows overflow.
+
+The trial placement decides this arrangement. If the congestion map or the
+worst paths show that another one serves the dataflow better, the floorplan
+script is changed and the reason recorded.
+
+Finger read path
+~~~~~~~~~~~~~~~~
+
+The farthest bank pin, at the west end of bank 0 or 1, is about 3.0 mm across
+and 0.6 mm down to the middle of the band, so about 3.6 mm from the finger port
+at the east edge. The read data therefore crosses the band in two register
+stages. The request is registered at the east port and takes its bank a cycle
+later, so the bank knows at the start of that cycle that the finger has it,
+and no stall is decided in the cycle in which a request arrives.
+
+=====  ==============================================================================
+Cycle  Finger read
+=====  ==============================================================================
+0      ``fb_`` request at the port, registered at the end of the cycle
+1      bank reserved, address sent to the bank, write register compared with the
+       address and its data kept on a match
+2      SRAM read into the bank's finger capture register
+3      to a register at the east end of the bank's half of the band
+4      half select and bypass select into the east output register
+5      read data and valid at the ``fb_`` outputs
+=====  ==============================================================================
+
+Cycle 1 carries the address across the band in one stage, with the whole
+period less the early SRAM branch, and cycle 2 holds the SRAM read at the
+pins. Cycle 3 covers the crossing of up to 3.0 mm, and cycle 4 the 0.6 mm to
+the middle of the band with the three-way select.
+
+Clock tree
+----------
+
+The ``clk`` pin enters at the south edge. The tree is balanced over the
+flip-flops, and the SRAM clock pins are fed from branches that arrive earlier
+by an advance ``L`` at the slow corner and ``Lf`` at the fast corner, where
+the branch delays are about half. The advance widens the SRAM read window and helps
+hold into the macros. It is set from the SRAM Liberty tables at both corners,
+with ``Tclk`` the period, ``tcq`` the launching clock-to-output and ``tpath``
+the path to or from the SRAM pin:
+
+::
+
+    read           tread + tsetup(register) + 0.3 ns + OCV  <=  Tclk + L
+    input setup    tcq + tpath + tsetup(SRAM) + 0.3 ns       <=  Tclk - L
+    hold, slow     tcq + tpath(min)                          >=  thold(SRAM, slow) + 0.05 ns - L
+    hold, fast     tcq + tpath(min)                          >=  thold(SRAM, fast) + 0.05 ns - Lf
+
+The hold repair closes what the advance leaves, and the sizing of the branch is
+kept as a run record with its slack at both corners. The ``ring_clk`` pin also
+enters at the south edge and has a tree of its own.
+
+Power grid
+----------
+
+The grid runs on Metal5 and TopMetal1. TopMetal1 carries vertical ``VDD`` and
+``VSS`` stripes over the whole core, and the block's supply pins are these
+stripes. The Metal1 rails of the rows join TopMetal1 through stacked vias.
+Over every SRAM, horizontal Metal5 straps cross the macro's vertical Metal4
+supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``) and
+join TopMetal1 above. Signals route on Metal1 to Metal5 only, and TopMetal2 is
+left to the chip.
+
+The static IR drop is at most 3% on each rail. The static drop follows the
+current, which grows with the clock, and the grid is frozen before the raise.
+A drop of ``d`` at 99.84 MHz becomes at most ``d`` x 27/26 at 103.68 MHz, so
+the base revision is held to 3% x 26/27 = 2.888% (rounded down). The bound is
+conservative, because leakage does not grow with the clock. The block's drop
+adds to the chip's own (Integration notes, Power).
+
+Scan
+----
+
+Every flip-flop is on a scan chain. The ``clk`` domain has 16 balanced chains
+(``scan_in[15:0]`` to ``scan_out[15:0]``), and the ``ring_clk`` domain has
+one (bit 16), which holds ``R``, ``U`` and the ring side of the crossing,
+about 170 flip-flops at ``P`` = 5. The chains are
+stitched by location after the first global placement, and no chain ends on
+the first stage of a synchroniser. Every clock gate is ``sg13g2_slgcp_1``
+behind ``ice_clock_gate``, with its test enable on ``scan_en``, so every gated
+clock runs while the chains shift. In ``scan_mode`` the reset synchronisers
+are bypassed, so the test controls both resets directly from ``rst_n`` and
+``ring_rst_n``.
+
+Clock raise
+-----------
+
+The base revision signs off at 10.016 ns. At netlist freeze the RTL, the
+macros and their places, the pins, the power grid and the clock tree above its
+leaf buffers are frozen. The raise to 9.645 ns takes at most three timing ECO
+rounds. Each round is a script on the previous routed database that resizes,
+buffers or moves standard cells, and the rounds together touch at most 4% of
+the instances (about 1,240 at 31,000 cells). Each round is proved equal to the
+frozen RTL, has a sign-off configuration of its own with the same limits and
+a list of what is frozen, signs off, and is recorded with WNS, TNS and the
+instances touched. The base layout is repaired against 9.645 ns wherever that
+costs little, so that the rounds have little left to do. The same netlist runs
+at 27 clocks a chip without change (see Time base and windows), and the port
+budgets keep their fractions, so they shrink in ns with the period.
+
+Size
+----
+
+The pulse shaper sets most of the logic area. ``PULSE_TAPS`` is planned at 5,
+and 4 to 6 are accepted. At the first synthesis the standard cells of the
+synthesized netlist (without the ten macros) are counted for each value, and
+``PULSE_TAPS`` is set to the value that comes nearest 31,000 cells. If no value
+comes within 15% (26,350 to 35,650 cells), the estimate is corrected here, and
+no logic is added or removed to reach it. The specification's limits put the
+ceiling at 62,000 cells.
+
+============  ======================  ==========
+PULSE_TAPS    Cells                   Run
+============  ======================  ==========
+4             not yet synthesized
+5             not yet synthesized
+6             not yet synthesized
+============  ======================  ==========
