@@ -181,8 +181,9 @@ Job acceptance
 ~~~~~~~~~~~~~~
 
 ``job_ready`` is low while the job table has no free entry, and for the
-cycle after each accepted decision word (words 3 to 8), while the second half
-of the word is written. It is also low during reset and until alignment. A
+cycle after each accepted word 2 to 8 of a job, while the second half of the
+word is written. It is also low during reset and until alignment, and while
+two rejected messages wait for room in a full status queue. A
 job is rejected, and takes no table entry, when its user has had no setup
 message since the last reset, or when its SF code is 6 or 7. All nine words
 of a rejected job are still consumed.
@@ -295,7 +296,11 @@ pending job is
   its window is written.
 
 The next pass belongs to the eligible job with the smallest ``D - T``, the
-lowest table entry among equals. A pass that has started always completes.
+lowest table entry among equals. The choice is made from a scan of the table
+that ends at most 36 cycles before the boundary, so a job that became eligible
+after the scan can be passed over once. The chosen job is checked against
+``T`` again in the cycle before the boundary. An expired job is reported
+within 40 cycles of expiring, or as soon as the status queue has room. A pass that has started always completes.
 A job that expires keeps the passes that it ran.
 
 The engine enable bit of the ring stops passes from starting. Jobs are still
@@ -350,8 +355,9 @@ sample. For other tap counts they are:
 6      0, 0, 0, 127, 0, 0          12, -24, 80, 80, -24, 12
 =====  ==========================  ==============================
 
-The ``clk`` domain keeps its own copy of ``U``. Each update is carried across into that copy within 8
-``ring_clk`` cycles plus 8 ``clk`` cycles, and the copy is taken into the
+The ``clk`` domain keeps its own copy of ``U``. Each update is carried across into that copy within 400 ns
+(8 ``ring_clk`` plus 8 ``clk`` periods at 99.84 MHz), counted from the update
+or from the release of ``ring_rst_n``, and the copy is taken into the
 shaper only at the start of a pass, so a pass never mixes two settings.
 
 Resets
@@ -375,8 +381,9 @@ No port accepts a transfer while the logic behind it is in reset:
 
 - ``job_ready`` and ``fb_ready`` are low from the assertion of ``rst_n``
   until the user table has been invalidated and the first ``ant_frame`` word
-  after release has been accepted. In the cycle after that word,
-  both may be high, and a request is then accepted;
+  after release has been accepted. ``job_ready`` may be high in the cycle
+  after that word and ``fb_ready`` one cycle later, and a request is accepted
+  in the first cycle in which its ready is high;
 - ``stat_valid`` and ``fb_rvalid`` are low during ``rst_n``;
 - antenna words are dropped during ``rst_n`` and until the first marker;
 - the ring ignores ``ring_shift`` and ``ring_update`` during ``ring_rst_n``.

@@ -1,0 +1,100 @@
+{
+  "top": "ice_top",
+  "files": [
+    "rtl/ice_pkg.sv",
+    "rtl/ice_code_pkg.sv",
+    "rtl/ice_sync.sv",
+    "rtl/ice_reset_sync.sv",
+    "rtl/ice_clock_gate.sv",
+    "rtl/ice_sram_bank.sv",
+    "rtl/ice_sram_decision.sv",
+    "rtl/ice_sram_user.sv",
+    "rtl/ice_front_end.sv",
+    "rtl/ice_job_intake.sv",
+    "rtl/ice_scheduler.sv",
+    "rtl/ice_status_queue.sv",
+    "rtl/ice_config_ring.sv",
+    "rtl/ice_config_sync.sv",
+    "rtl/ice_code_gen.sv",
+    "rtl/ice_chip_mapper.sv",
+    "rtl/ice_pulse_shaper.sv",
+    "rtl/ice_regen_fifo.sv",
+    "rtl/ice_regen.sv",
+    "rtl/ice_subtract.sv",
+    "rtl/ice_residual_lane.sv",
+    "rtl/ice_residual_bank.sv",
+    "rtl/ice_finger_port.sv",
+    "rtl/ice_residual.sv",
+    "rtl/ice_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10.016,
+      "target_ns": 10.016
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ice_tb",
+    "files": [
+      "tb/ice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=workload +clocks_per_chip=27",
+      "+test=hazards",
+      "+test=resets",
+      "+test=powerup",
+      "+test=transfer",
+      "+test=transfer_clk",
+      "+test=deadlines",
+      "+test=timebase",
+      "+test=code",
+      "+test=fingers",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/ice_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
