@@ -57,7 +57,7 @@ the frame start ``F``. The demodulator and the front end must use this same
 count: the front end by sending a marker on the first word of every frame,
 the demodulator by deriving its deadlines from it.
 
-``ant_valid`` is high at most once in any 8 consecutive ``clk`` cycles. In
+``ant_valid`` is high at most once in any 12 consecutive ``clk`` cycles. In
 operation it is high once a chip period, every 26 cycles at 99.84 MHz and
 every 27 at 103.68 MHz, and the engine holds no count of cycles per chip.
 
@@ -108,8 +108,9 @@ or more cycles after its antenna word.
 
 ``fb_ready`` is low from the assertion of ``rst_n`` until the engine is
 aligned again (see Resets). After alignment it is low for single cycles only,
-when another access has waited too long for a bank, so that finger reads can
-never starve the front end or a pass. It is never low in two consecutive
+in the cycle after another access (an antenna word, a pass write or a
+read-ahead) has waited 8 cycles for its bank, so that finger reads can never
+starve the front end or a pass. It is never low in two consecutive
 cycles after alignment.
 
 Job port
