@@ -170,3 +170,34 @@ is to cover each case. None of those runs has been made yet.
      - Bench run of ``rst_n`` asserted during user setup messages and job
        intake, followed by jobs for users set up before the reset, which
        must be rejected.
+
+Changes after the review
+------------------------
+
+Three changes to the residual controller were made while its RTL was written.
+They were checked by the pipeline model (Residual controller, Model checks)
+and not by a separate reading of the plan, so they stand here as open for
+the next review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Id
+     - Change
+     - Checked by
+   * - C1
+     - The bypass is the SRAM's write-through: a read that finds its row in
+       the bank's write register writes and reads in one access, in place of
+       a data bypass and the bypass select in cycle 4 of the finger read.
+     - Pipeline model with the compare switched off (stale finger read);
+       bench runs of finger reads of words with a pending write.
+   * - C2
+     - A pass pops a word only into an empty write register, so a forced
+       write is the one that holds back a ready pop.
+     - Pipeline model with the rule switched off (a pass write meets a full
+       write register); the sustained workload's pass figure.
+   * - C3
+     - Antenna words must be at least 12 cycles apart. The pipeline model
+       loses a word at a spacing of 10 with a wait limit of 8.
+     - Pipeline model bound; Interface, Time base.

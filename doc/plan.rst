@@ -136,25 +136,18 @@ capture register, all at its pins. The read-ahead sends up to four reads a
 cycle, in order, to the words after the last one read, with at most one word
 outstanding in each bank. A finger read lands in the finger capture register,
 so it never disturbs a waiting read-ahead word. Every read, finger or
-read-ahead, compares the bank's write register with its address in the cycle
-in which it takes the bank and carries the register's data on a match. A write
-that leaves the register before the read data is captured is therefore never
-missed.
+read-ahead, compares the bank's write register with its row in the cycle in
+which it takes the bank. On a match the bank writes the register and reads the
+row in one access, and the SRAM's write-through returns the updated word. A
+write that is still in its register when a read takes the bank is therefore
+never missed, and no separate data bypass is needed. A pass pops a word only
+into an empty write register.
 
-In one cycle a bank serves the first of these that is pending:
-
-1. the finger read
-2. a write that must leave its write register because a new write to the bank
-   follows
-3. the read-ahead
-4. the front-end write and the remaining writes
-
-Without a further rule, finger reads aimed at one bank would hold it without
-limit and antenna words would be lost. When another access has waited at a
-bank longer than the controller's wait limit, ``fb_ready`` is low for one
-cycle (Interface, Finger read port), which is enough for that access to take
-the bank. The limit is set so that a front-end word reaches its bank within
-the 16 cycles that Interface, Finger read port allows.
+The finger read takes its bank first. Every other access has a wait counter,
+and once one has waited 8 cycles ``fb_ready`` is low for one cycle, so that
+finger reads can never starve the front end or a pass. The priority, the
+cycle tables and the bounds that the pipeline model gives are in Residual
+controller.
 
 The ordering of the residual is the main hazard of the engine. It is
 model-checked before the residual controller's RTL is written, with one model
@@ -397,7 +390,7 @@ Each bank's read-ahead, finger capture and write registers, about 210
 flip-flops, are bounded to a region along its pin edge rather than fixed cell
 by cell. The channel at the pins of each bank starts 40 um deep. At 68.9 um2
 for a scan flip-flop (``sg13g2_sdfrbp_1``) the registers take 14,500 um2 of the
-31,400 um2 of a 784.5 by 40 um region, which leaves room for the bypass
+31,400 um2 of a 784.5 by 40 um region, which leaves room for the row
 compare and the capture multiplexers. The channels are widened where the trial
 placement's congestion map shows overflow.
 
@@ -420,10 +413,10 @@ Cycle  Finger read
 =====  ==============================================================================
 0      ``fb_`` request at the port, registered at the end of the cycle
 1      bank reserved, address sent to the bank, write register compared with the
-       address and its data kept on a match
+       row, and a write-through access on a match
 2      SRAM read into the bank's finger capture register
 3      to a register at the east end of the bank's half of the band
-4      half select and bypass select into the east output register
+4      half select into the east output register
 5      read data and valid at the ``fb_`` outputs
 =====  ==============================================================================
 
