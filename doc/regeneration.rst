@@ -4,10 +4,12 @@ Regeneration pipeline
 The regeneration pipeline turns one pass of a job into the regenerated
 samples of one finger and one antenna over one slot. It takes the pass from
 the scheduler, reads the job's words from port B of the decision memory,
-derives the user's long-code state at the slot start, and then produces four
-chips a cycle. The chips are weighted, pulse shaped, placed at the finger
-delay and packed into two residual words a cycle, which wait in a two-entry
-FIFO until the residual controller pops them. The signal itself is defined in
+derives the user's long-code state at the slot start, and forms the products
+of the pulse-shaping coefficients with the few chip values that the pass can
+take. It then produces four chips a cycle. The chips are pulse shaped from the
+stored products, placed at the finger delay and packed into two residual
+words a cycle, which wait in a two-entry FIFO until the residual controller
+pops them. The signal itself is defined in
 the interface specification (sections Regenerated signal and Pulse shaping).
 This chapter gives the arithmetic and the timing by which the engine forms it.
 
@@ -21,9 +23,9 @@ Pipeline
 A beat is one cycle of a pass: four chips and eight samples. A pass has 641 or
 642 beats (see Words and entries). Beats 0 to 639 carry chips ``4k`` to
 ``4k + 3`` of the slot, and the remaining beats carry zero chips, which let the
-pulse tails and the word alignment run out. A beat moves through five stage
-registers and is pushed into the FIFO at the end of the fifth, so the first
-entry of a pass is valid at the FIFO output five cycles after its first beat
+pulse tails and the word alignment run out. A beat moves through four stage
+registers and is pushed into the FIFO at the end of the fourth, so the first
+entry of a pass is valid at the FIFO output four cycles after its first beat
 enters the generator.
 
 =========  ===================================  ==============================================
@@ -32,8 +34,8 @@ Stage      Registers                            Logic in front of the next stage
 generator  x and y state, beat, SF code,        code bits, channel signs and decision bits of
            DPDCH and DPCCH words                the four chips
 code       four sets of sign bits               chip mapper
-chip       four complex chips (10-bit I and Q)  products of taps and chips, summed in pairs
-product    partial sums (18-bit)                sum, rounding, shift and saturation
+chip       value index and signs of four chips  selection and negation of stored products,
+                                                sum, rounding, shift and saturation
 sample     eight complex samples (8-bit I, Q)   word alignment into the FIFO
 =========  ===================================  ==============================================
 
@@ -42,13 +44,13 @@ clocked in every cycle in which the FIFO is not full and either the stage or
 the stage in front of it holds a beat. Within a pass the beats follow each
 other without a bubble, because every stage stops together.
 
-The registers that a pass needs beyond the stage registers are loaded when its
-first beat reaches them: the weights when the first beat enters the code stage,
-the coefficients and the gain shift when it enters the chip stage, the gain
-shift again when it enters the product stage, and the word offset, the first
-pair and the size of the last entry when it enters the sample stage. The set-up
-registers that feed them hold the pass from the end of its set-up until the
-next take, which comes no earlier than beat 617 of the pass.
+The coefficients and the gain shift are taken from the configuration in the
+last cycle of the set-up. The products and the gain shift of the shaper are
+loaded in the product steps between passes (see Pulse shaper), and the word
+offset, the first pair and the size of the last entry when the first beat
+enters the sample stage. The set-up registers that feed them hold the pass
+from the end of its set-up until the next take, which comes no earlier than
+beat 617 of the pass.
 
 Pass set-up
 -----------
@@ -58,8 +60,7 @@ offered in a cycle is the pass taken in that cycle. The flag is high while no
 set-up is running, no set-up pass is waiting for the generator, and the
 generator is either empty or at beat 616 or later. A pass is therefore taken
 no earlier than beat 617 of the pass before it, at least 24 cycles ahead of
-that pass's last beat, which covers the longest set-up. It then enters the
-generator in the cycle after that last beat.
+that pass's last beat, which covers the longest set-up.
 
 Six reads follow the take, one a cycle, on port B. ``decision_read`` and
 ``decision_addr`` come from registers, which are loaded at the end of the issue
@@ -81,24 +82,31 @@ Issue  Address (entry ``e``)           Used    Use
 Cycle 0 is the cycle of ``pass_take``. The header (``hdr_*``) is valid in
 cycle 6. The x state is loaded from the code number in cycle 3 and advanced by
 one slot in each of the next ``s`` cycles. The set-up is complete once the
-first DPDCH word has been captured and the x state is ready, and the first
-beat then enters the generator.
+first DPDCH word has been captured and the x state is ready. The coefficients
+and the gain shift are taken in that cycle, and the ``4P`` product steps
+follow as soon as the previous pass leaves them free. On an idle engine the
+steps start in the cycle after the set-up.
 
-==========================================  =======================
+==========================================  ==============================================
 Event, counted from the take in cycle 0     Cycle
-==========================================  =======================
+==========================================  ==============================================
 ``hdr_valid``                               6
-first beat in the generator                 11, or ``6 + s`` above slot 5
-first entry valid at the FIFO output        16, or ``11 + s`` above slot 5
-==========================================  =======================
+end of the set-up, coefficients taken       9, or ``4 + s`` above slot 5
+first product step (idle engine)            10, or ``5 + s`` above slot 5
+first beat in the generator                 ``8 + 4P``, or ``3 + s + 4P`` above slot 5
+first entry valid at the FIFO output        ``12 + 4P``, or ``7 + s + 4P`` above slot 5
+==========================================  ==============================================
 
-The set-up time is thus 11 to 20 cycles for slots 0 to 14. It is hidden when
-the scheduler offers the next pass by the time the generator reaches beat 617. The
-last entry of one pass and the first entry of the next are then pushed in
-consecutive cycles, and the pipeline adds no gap between passes. Note that the
-header of the next pass can then reach the residual controller before the last
-entry of the current pass has been popped. It never comes before the first
-entry of the current pass has been popped.
+The set-up time is hidden when the scheduler offers the next pass by the time
+the generator reaches beat 617. The product steps are not, because the
+products of the current pass are in use until its last beat leaves the chip
+stage. Between the last entry of one pass and the first entry of the next the
+FIFO then receives no entry for ``4P - 1`` cycles (15, 19 and 23 at ``P`` = 4,
+5 and 6), so a pass occupies the pipeline for its beats plus ``4P - 1``
+cycles, at most 665 cycles at ``P`` = 6. Note that the header of the next pass
+can reach the residual controller before the last entry of the current pass
+has been popped. It never comes before the first entry of the current pass
+has been popped.
 
 Long scrambling code
 --------------------
@@ -234,20 +242,55 @@ later than beat 576, so no read of a running pass meets a set-up read.
 Chip mapper
 -----------
 
-Each chip is
+Each chip is ``r = (s1 + j s2) (a wd + j b wc)``. With ``e1 = -a b`` and
+``e2 = -s1 s2`` its parts are
 
 ::
 
-    r = (s1 + j s2) (a wd + j b wc)
+    v(e1, e2) = wd_re + e1 wc_im + e2 wd_im - e1 e2 wc_re
+    r_re      = s1 a v(e1, e2)
+    r_im      = s2 a v(e1, -e2)
 
-formed as two sums of four signed weights, each with a sign from the sign
-bits, and taken modulo 2^10. In each sum the four signs multiply to -1, so the
-four terms are never all 128 or all -128, and the magnitude is at most
-3 x 128 + 127 = 511. The 10-bit result is therefore exact. Beats from 640 on give zero
-chips.
+so within one pass every part of every chip is plus or minus one of the four
+values ``v``. Value index ``k`` has bit 0 set for ``e1 = -1`` and bit 1 set for
+``e2 = -1``. In each ``v`` the four signs multiply to -1, so the four terms are
+never all 128 or all -128, and the magnitude is at most 3 x 128 + 127 = 511.
+
+The mapper registers, for each of the four chips, the bits below (a 1 bit
+stands for -1 in the sign bits). The index of the Q part is that of the I part
+with bit 1 inverted. Beats from 640 on give zero chips, for which the active
+bit and both negate bits are 0.
+
+===============  =============================================
+Chip stage bit   Value
+===============  =============================================
+active           0 for a zero chip
+select[0]        ``e1`` bit, ``~(a ^ b)``
+select[1]        ``e2`` bit of the I part, ``~(s1 ^ s2)``
+negate[0]        sign of the I part, ``s1 ^ a``
+negate[1]        sign of the Q part, ``s2 ^ a``
+===============  =============================================
 
 Pulse shaper
 ------------
+
+The shaper holds the ``8P`` products ``h[ph][t] v(k)`` of the pass in product
+registers, and a beat only selects and negates them. The products are formed
+between passes in ``4P`` product steps, by one 8 by 10 multiplier per phase.
+Step ``n`` (0 up) forms entry ``4P - 1 - n``, which is entry ``P k + t`` for
+value ``k`` and tap ``t``. The value comes from the weights set-up register by
+three adds, and the coefficient from the coefficient register, which holds the
+configuration taken at the end of the set-up. Each step shifts the two new
+products into one end of the per-phase product register, so the registers need
+no load selection. The gain shift moves from its set-up register to the shaper
+in step 0.
+
+Step 0 is taken once the set-up is complete and neither the generator nor the
+code stage holds a beat, and not in a stalled cycle while the chip stage still
+holds the last beat of the previous pass. The later steps follow in
+consecutive cycles, regardless of stalls. The first beat enters the generator
+in the cycle of the third-last step, so that it reaches the chip stage after
+the last step at the earliest.
 
 Beat ``k`` computes relative samples ``8k - 2H`` to ``8k - 2H + 7``, which
 need chips ``4k - P + 1`` to ``4k + 3``. The chip stage holds the four chips of
@@ -259,25 +302,28 @@ when the first beat of a pass enters it. Each of the 16 outputs of a beat
 
     x = sum over t of h[ph][t] * r(4k + q - t)
 
+For each tap the stored product of the chip's value index is selected, zero
+for an inactive chip, and complemented where the part is negated. The I and Q
+parts of one chip share the first level of the selection. The ones that turn
+each complement into a negation are counted and added with the rounding
+constant ``2^(6+g)``, which has no bits below 2^6. The sum is then shifted
+right arithmetically by ``7 + g`` (rounding half up) and limited to -128 and
+127.
+
 =================================  ======  ================================
 Quantity                           Bits    Range
 =================================  ======  ================================
-chip ``r``                         10      -511 to 511
+value ``v``                        10      -511 to 511
 coefficient ``h``                  8       -128 to 127
-product                            18      at most 65,408 in magnitude
-sum of two products (registered)   18      at most 130,816 in magnitude
+stored product                     17      -65,408 to 65,408
 ``x`` plus the rounding constant   20      at most 6 x 65,408 + 512
 output ``y``                       8       -128 to 127
 =================================  ======  ================================
 
-The product stage registers the products summed in pairs of taps (one single
-tap at odd ``P``). A 10 by 8 multiplier and the whole sum do not fit one
-cycle at the slow corner with margin, so the sum is split there. The sample
-stage adds the pairs and ``2^(6+g)``, shifts right arithmetically by
-``7 + g`` (rounding half up), and limits the result to -128 and 127. The
-coefficients and ``g`` are the configuration's values in the cycle in which
-the pass's first beat enters the chip stage, so one pass never mixes two
-settings.
+The product registers hold ``8P x 17`` bits (680 at ``P`` = 5), and the
+coefficient register ``16P`` bits. The longest path in a beat runs from the
+chip stage through the selection, the sum and the saturation into the sample
+stage.
 
 Words and entries
 -----------------
@@ -322,12 +368,10 @@ dpdch          not full, and a pass starts or a new DPDCH word       DPDCH word
                begins
 chip           not full, and the generator or code stage holds       code stage
                a beat
-weights        not full, and the first beat enters the code stage    weights
 map            not full, and the code or chip stage holds a beat     chip stage and history
-coeff          not full, and the first beat enters the chip stage    coefficients and gain shift
-product        not full, and the chip or product stage holds a beat  product stage
-sample         not full, and the product or sample stage holds       sample stage
-               a beat
+coeff          the set-up is complete                                coefficients and gain shift
+product        a product step                                        products and shaper gain shift
+sample         not full, and the chip or sample stage holds a beat   sample stage
 head, tail     an entry is written into them                         FIFO entries
 =============  ====================================================  ==================================
 

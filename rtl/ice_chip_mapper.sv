@@ -1,8 +1,5 @@
 module ice_chip_mapper (
-  input  logic            clk_weights,
   input  logic            clk_chip,
-
-  input  logic [31:0]     weights_next,
 
   input  logic [3:0]      scramble_i,
   input  logic [3:0]      scramble_q,
@@ -10,59 +7,31 @@ module ice_chip_mapper (
   input  logic [3:0]      dpcch_sign,
   input  logic            zero,
 
-  output logic [3:0][9:0] chip_re,
-  output logic [3:0][9:0] chip_im
+  output logic [3:0]      chip_active,
+  output logic [3:0][1:0] chip_select,
+  output logic [3:0][1:0] chip_negate
 );
 
-  logic [31:0]     weights;
-  logic [9:0]      dpdch_re;
-  logic [9:0]      dpdch_im;
-  logic [9:0]      dpcch_re;
-  logic [9:0]      dpcch_im;
-  logic [3:0]      first_dpdch;
-  logic [3:0]      first_dpcch;
-  logic [3:0]      second_dpdch;
-  logic [3:0]      second_dpcch;
-  logic [3:0][9:0] chip_re_next;
-  logic [3:0][9:0] chip_im_next;
+  logic [3:0]      active_next;
+  logic [3:0][1:0] select_next;
+  logic [3:0][1:0] negate_next;
 
-  always_ff @(posedge clk_weights) begin
-    weights <= weights_next;
-  end
-
-  assign dpdch_re = 10'(signed'(weights[31:24]));
-  assign dpdch_im = 10'(signed'(weights[23:16]));
-  assign dpcch_re = 10'(signed'(weights[15:8]));
-  assign dpcch_im = 10'(signed'(weights[7:0]));
-
-  // (s1 + j s2) (a wd + j b wc), every product a sign flip
-  // The four signs in each sum always multiply to -1, so the sum stays
-  // within 511 in magnitude and is exact when taken modulo 2^10.
+  // (s1 + j s2) (a wd + j b wc) is s1 a v(e1, e2) + j s2 a v(e1, -e2)
+  // with e1 = -a b and e2 = -s1 s2, so each part is a stored value and a sign.
   always_comb begin
-    first_dpdch = scramble_i ^ dpdch_sign;
-    first_dpcch = scramble_i ^ dpcch_sign;
-    second_dpdch = scramble_q ^ dpdch_sign;
-    second_dpcch = scramble_q ^ dpcch_sign;
     for (int t = 0; t < 4; t++) begin
-      chip_re_next[t] = (first_dpdch[t] ? -dpdch_re : dpdch_re)
-                      + (first_dpcch[t] ? dpcch_im : -dpcch_im)
-                      + (second_dpdch[t] ? dpdch_im : -dpdch_im)
-                      + (second_dpcch[t] ? dpcch_re : -dpcch_re);
-      chip_im_next[t] = (second_dpdch[t] ? -dpdch_re : dpdch_re)
-                      + (second_dpcch[t] ? dpcch_im : -dpcch_im)
-                      + (first_dpdch[t] ? -dpdch_im : dpdch_im)
-                      + (first_dpcch[t] ? -dpcch_re : dpcch_re);
+      active_next[t] = ~zero;
+      select_next[t][0] = ~(dpdch_sign[t] ^ dpcch_sign[t]);
+      select_next[t][1] = ~(scramble_i[t] ^ scramble_q[t]);
+      negate_next[t][0] = ~zero & (scramble_i[t] ^ dpdch_sign[t]);
+      negate_next[t][1] = ~zero & (scramble_q[t] ^ dpdch_sign[t]);
     end
   end
 
   always_ff @(posedge clk_chip) begin
-    if (zero) begin
-      chip_re <= '0;
-      chip_im <= '0;
-    end else begin
-      chip_re <= chip_re_next;
-      chip_im <= chip_im_next;
-    end
+    chip_active <= active_next;
+    chip_select <= select_next;
+    chip_negate <= negate_next;
   end
 
 endmodule

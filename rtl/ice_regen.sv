@@ -39,6 +39,8 @@ module ice_regen
   localparam int SHORT_BEATS = (SHORT_WORDS + 1) >> 1;
   localparam logic [9:0] CHIP_BEATS = 10'(SLOT_CHIPS / 4);
   localparam logic [9:0] TAKE_BEAT = 10'd616;
+  localparam int TAP_BITS = $clog2(PULSE_TAPS);
+  localparam logic [TAP_BITS-1:0] LAST_TAP = TAP_BITS'(PULSE_TAPS - 1);
 
   typedef enum logic [2:0] {
     TAG_CODE,
@@ -62,6 +64,14 @@ module ice_regen
   logic [3:0]  jump_count;
   logic        next_ready;
   logic        setup_done;
+
+  // products of the next pass
+  logic        product_pending;
+  logic        product_busy;
+  logic        product_first;
+  logic        product_late;
+  logic [TAP_BITS-1:0] product_tap;
+  logic [1:0]  product_value;
 
   // next pass
   logic [3:0]  slot_next;
@@ -115,9 +125,6 @@ module ice_regen
   logic        chip_valid;
   logic        chip_first;
   logic        chip_last;
-  logic        product_valid;
-  logic        product_first;
-  logic        product_last;
   logic        sample_valid;
   logic        sample_last;
   logic        single_last;
@@ -130,7 +137,6 @@ module ice_regen
   logic        state_enable;
   logic        dpdch_enable;
   logic        code_enable;
-  logic        weights_enable;
   logic        chip_enable;
   logic        coeff_enable;
   logic        product_enable;
@@ -140,7 +146,6 @@ module ice_regen
   logic        clk_state;
   logic        clk_dpdch;
   logic        clk_code;
-  logic        clk_weights;
   logic        clk_chip;
   logic        clk_coeff;
   logic        clk_product;
@@ -151,8 +156,9 @@ module ice_regen
   logic [3:0]      scramble_q;
   logic [3:0]      dpdch_sign;
   logic [3:0]      dpcch_sign;
-  logic [3:0][9:0] chip_re;
-  logic [3:0][9:0] chip_im;
+  logic [3:0]      chip_active;
+  logic [3:0][1:0] chip_select;
+  logic [3:0][1:0] chip_negate;
   logic [63:0]     word_low;
   logic [63:0]     word_high;
 
@@ -348,6 +354,41 @@ module ice_regen
     end
   end
 
+  // The products of a pass are written once the previous pass has no beat
+  // left in front of the chip stage, and not while a stalled beat in the
+  // chip stage still reads them. The first beat of the pass starts with the
+  // third-last step, so that it reaches the chip stage after the last one.
+  assign product_first = product_pending & ~product_busy & ~generator_valid & ~code_valid & (~chip_valid | advance);
+  assign product_enable = product_first | product_busy;
+  assign product_late = product_busy & (product_value == 2'd0) & (product_tap <= TAP_BITS'(2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_pending <= 1'b0;
+      product_busy <= 1'b0;
+      product_tap <= LAST_TAP;
+      product_value <= 2'd3;
+    end else begin
+      if (setup_done) begin
+        product_pending <= 1'b1;
+      end else if (product_first) begin
+        product_pending <= 1'b0;
+      end
+      if (product_enable) begin
+        if (product_tap == '0) begin
+          product_tap <= LAST_TAP;
+          product_value <= product_value - 2'd1;
+          if (product_value == 2'd0) begin
+            product_busy <= 1'b0;
+          end
+        end else begin
+          product_tap <= product_tap - TAP_BITS'(1);
+          product_busy <= 1'b1;
+        end
+      end
+    end
+  end
+
   ice_clock_gate u_jump_gate (
     .clk         (clk),
     .enable      (jump_enable),
@@ -359,7 +400,8 @@ module ice_regen
   assign advance = ~full;
   assign generator_first = generator_valid & (beat == 10'd0);
   assign generator_last = generator_valid & (beat == 10'(SHORT_BEATS - 1) + 10'(long_pass));
-  assign start = next_ready & advance & (~generator_valid | generator_last);
+  assign start = next_ready & advance & (~generator_valid | generator_last) & ~product_pending
+               & (~product_busy | product_late);
   assign beat_next = beat + 10'd1;
   assign word_mask = (12'd64 << sf) - 12'd1;
 
@@ -437,24 +479,15 @@ module ice_regen
 
   // stage flags
   assign code_enable = advance & (generator_valid | code_valid);
-  assign weights_enable = advance & generator_first;
   assign chip_enable = advance & (code_valid | chip_valid);
-  assign coeff_enable = advance & code_valid & code_first;
-  assign product_enable = advance & (chip_valid | product_valid);
-  assign sample_enable = advance & (product_valid | sample_valid);
+  assign coeff_enable = setup_done;
+  assign sample_enable = advance & (chip_valid | sample_valid);
 
   ice_clock_gate u_code_gate (
     .clk         (clk),
     .enable      (code_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_code)
-  );
-
-  ice_clock_gate u_weights_gate (
-    .clk         (clk),
-    .enable      (weights_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_weights)
   );
 
   ice_clock_gate u_chip_gate (
@@ -511,18 +544,6 @@ module ice_regen
     end
   end
 
-  always_ff @(posedge clk_product or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-    end else begin
-      product_valid <= chip_valid;
-      product_first <= chip_valid & chip_first;
-      product_last <= chip_valid & chip_last;
-    end
-  end
-
   // The pair count and the size of the last entry are taken with the
   // first beat, because the header registers belong to this pass only
   // until the next take.
@@ -533,9 +554,9 @@ module ice_regen
       single_last <= 1'b0;
       pair <= 15'd0;
     end else begin
-      sample_valid <= product_valid;
-      sample_last <= product_valid & product_last;
-      if (product_valid & product_first) begin
+      sample_valid <= chip_valid;
+      sample_last <= chip_valid & chip_last;
+      if (chip_valid & chip_first) begin
         single_last <= hdr_words[0];
         pair <= hdr_first_pair;
       end else begin
@@ -564,30 +585,33 @@ module ice_regen
   );
 
   ice_chip_mapper u_chip_mapper (
-    .clk_weights  (clk_weights),
-    .clk_chip     (clk_chip),
-    .weights_next (weights_next),
-    .scramble_i   (scramble_i),
-    .scramble_q   (scramble_q),
-    .dpdch_sign   (dpdch_sign),
-    .dpcch_sign   (dpcch_sign),
-    .zero         (code_zero),
-    .chip_re      (chip_re),
-    .chip_im      (chip_im)
+    .clk_chip    (clk_chip),
+    .scramble_i  (scramble_i),
+    .scramble_q  (scramble_q),
+    .dpdch_sign  (dpdch_sign),
+    .dpcch_sign  (dpcch_sign),
+    .zero        (code_zero),
+    .chip_active (chip_active),
+    .chip_select (chip_select),
+    .chip_negate (chip_negate)
   );
 
   ice_pulse_shaper u_pulse_shaper (
     .clk_coeff     (clk_coeff),
-    .clk_chip      (clk_chip),
     .clk_product   (clk_product),
+    .clk_chip      (clk_chip),
     .clk_sample    (clk_sample),
     .cfg_coeff     (cfg_coeff),
     .cfg_gain      (cfg_gain),
+    .weights       (weights_next),
+    .product_first (product_first),
+    .product_tap   (product_tap),
+    .product_value (product_value),
     .chip_start    (code_valid & code_first),
-    .chip_re       (chip_re),
-    .chip_im       (chip_im),
-    .product_start (chip_valid & chip_first),
-    .sample_start  (product_valid & product_first),
+    .chip_active   (chip_active),
+    .chip_select   (chip_select),
+    .chip_negate   (chip_negate),
+    .sample_start  (chip_valid & chip_first),
     .offset_next   (offset_next),
     .word_low      (word_low),
     .word_high     (word_high)
@@ -615,9 +639,14 @@ module ice_regen
     .full            (full)
   );
 
-  // reads of a set-up and of a running pass never meet, and no first beat
-  // still needs the set-up registers when the next pass is taken
+  // reads of a set-up and of a running pass never meet, no first beat and
+  // no product step still needs the set-up registers when the next pass is
+  // taken, and no beat in the chip stage reads a product being written
+  // except the last beat of a pass as it leaves
   assert property (@(posedge clk) !(stream_read === 1'b1 && (setup_busy === 1'b1 || pass_take === 1'b1)));
-  assert property (@(posedge clk) !(pass_take === 1'b1 && (code_first === 1'b1 || chip_first === 1'b1 || product_first === 1'b1)));
+  assert property (@(posedge clk) !(pass_take === 1'b1 && (code_first === 1'b1 || chip_first === 1'b1
+                                                         || product_pending === 1'b1 || product_busy === 1'b1)));
+  assert property (@(posedge clk) !(product_enable === 1'b1 && chip_valid === 1'b1
+                                    && (product_busy === 1'b1 || advance === 1'b0 || chip_last === 1'b0)));
 
 endmodule
