@@ -1,0 +1,31 @@
+# Kamancheh-ICE: build, checks and sign-off
+# build/ may be a link to a cache folder; every target starts from committed files
+
+SIGNOFF_CONFIG := signoff/ice.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench mutants coverage lint signoff
+all: place
+
+include flow/flow.mk
+include model/model.mk
+-include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
+
+# function checks: lock, design description and every bench run on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
+
+# what CI runs on every landing
+ci: bench place-check early
+	@echo "ci: all checks passed"
+
+# the whole sign-off of the level
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
