@@ -1,7 +1,7 @@
 package ice_pkg;
 
   // pulse shaper span
-  localparam int PULSE_TAPS = 5;
+  localparam int PULSE_TAPS = 4;
   localparam int PULSE_HALF = PULSE_TAPS / 2;
 
   // time base and residual

@@ -438,7 +438,9 @@ module ice_regen
     end
   end
 
-  assign state_enable = advance & (start | generator_valid);
+  // gates of flops with a reset stay open during reset, so that the reset also acts
+  // at a clock edge where the synchronised reset never fell (a random start state)
+  assign state_enable = (advance & (start | generator_valid)) | ~rst_n;
   assign dpdch_enable = advance & (start | boundary);
 
   ice_clock_gate u_state_gate (
@@ -478,10 +480,10 @@ module ice_regen
   end
 
   // stage flags
-  assign code_enable = advance & (generator_valid | code_valid);
-  assign chip_enable = advance & (code_valid | chip_valid);
+  assign code_enable = (advance & (generator_valid | code_valid)) | ~rst_n;
+  assign chip_enable = (advance & (code_valid | chip_valid)) | ~rst_n;
   assign coeff_enable = setup_done;
-  assign sample_enable = advance & (chip_valid | sample_valid);
+  assign sample_enable = (advance & (chip_valid | sample_valid)) | ~rst_n;
 
   ice_clock_gate u_code_gate (
     .clk         (clk),
@@ -643,10 +645,10 @@ module ice_regen
   // no product step still needs the set-up registers when the next pass is
   // taken, and no beat in the chip stage reads a product being written
   // except the last beat of a pass as it leaves
-  assert property (@(posedge clk) !(stream_read === 1'b1 && (setup_busy === 1'b1 || pass_take === 1'b1)));
-  assert property (@(posedge clk) !(pass_take === 1'b1 && (code_first === 1'b1 || chip_first === 1'b1
+  assert property (@(posedge clk) disable iff (!rst_n) !(stream_read === 1'b1 && (setup_busy === 1'b1 || pass_take === 1'b1)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pass_take === 1'b1 && (code_first === 1'b1 || chip_first === 1'b1
                                                          || product_pending === 1'b1 || product_busy === 1'b1)));
-  assert property (@(posedge clk) !(product_enable === 1'b1 && chip_valid === 1'b1
+  assert property (@(posedge clk) disable iff (!rst_n) !(product_enable === 1'b1 && chip_valid === 1'b1
                                     && (product_busy === 1'b1 || advance === 1'b0 || chip_last === 1'b0)));
 
 endmodule

@@ -41,7 +41,7 @@ module ice_regen_fifo (
 
   ice_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_head)
   );
@@ -99,7 +99,7 @@ module ice_regen_fifo (
   // the pipeline pushes only while the registered full flag is low
   // The checks compare with === so that they stay quiet while the flags are
   // still unknown before the first reset edge.
-  assert property (@(posedge clk) !(push === 1'b1 && full === 1'b1));
-  assert property (@(posedge clk) !(fifo_pop === 1'b1 && fifo_valid === 1'b0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push === 1'b1 && full === 1'b1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fifo_pop === 1'b1 && fifo_valid === 1'b0));
 
 endmodule
