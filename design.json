@@ -55,25 +55,29 @@
   "bench": {
     "top": "ice_tb",
     "files": [
+      "tb/ice_model.sv",
       "tb/ice_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/longcode.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=workload +clocks_per_chip=27",
-      "+test=hazards",
-      "+test=resets",
-      "+test=powerup",
-      "+test=transfer",
-      "+test=transfer_clk",
-      "+test=deadlines",
-      "+test=timebase",
-      "+test=code",
-      "+test=fingers",
-      "+test=config"
-    ]
+      "+test=workload +seed=1",
+      "+test=workload +seed=2 +clocks_per_chip=27",
+      "+test=hazards +seed=3",
+      "+test=resets +seed=4",
+      "+test=powerup +seed=5 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=transfer +seed=6",
+      "+test=transfer_clk +seed=7",
+      "+test=deadlines +seed=8",
+      "+test=timebase +seed=9",
+      "+test=code +seed=10",
+      "+test=fingers +seed=11",
+      "+test=config +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ice_model.sv",

@@ -49,9 +49,10 @@ Time base
 ---------
 
 The front end counts antenna words in a 16-bit chip count ``T``. One word
-arrives per chip period, so ``T`` advances once per chip. The count is set to
-0 by the first word with ``ant_frame`` after ``rst_n`` has been released, and
-it then increments on every accepted antenna word and wraps at 65,536. Later
+arrives per chip period, so ``T`` advances once per chip. ``T`` is the count of the
+next word to be written. The first word with ``ant_frame`` after ``rst_n``
+has been released is written at count 0, so ``T`` is 1 after it, and ``T``
+then increments on every accepted antenna word and wraps at 65,536. Later
 frame markers do not change ``T``. Each marker word records its own count as
 the frame start ``F``. The demodulator and the front end must use this same
 count: the front end by sending a marker on the first word of every frame,
@@ -237,7 +238,7 @@ chip 0 of every frame of the user.
 Pulse shaping
 ~~~~~~~~~~~~~
 
-The shaper has two phases of ``PULSE_TAPS`` taps (written ``P``, 5 in this
+The shaper has two phases of ``PULSE_TAPS`` taps (written ``P``, 4 in this
 design) with signed 8-bit coefficients ``h[phase][t]`` from the configuration
 ring. Let ``H = P / 2`` (integer division). For a finger delay of ``tau``
 samples, regenerated sample ``x`` at relative index ``n`` is
@@ -328,7 +329,7 @@ Bits           Field
 Configuration ring
 ------------------
 
-The ring is a shift register ``R`` of ``16P + 3`` bits (83 at ``P`` = 5) and
+The ring is a shift register ``R`` of ``16P + 3`` bits (67 at ``P`` = 4) and
 an update register ``U`` of the same width, both on ``ring_clk``. On a rising
 edge with ``ring_shift`` high, ``R`` shifts one place towards bit 0 and takes
 ``ring_si`` into its top bit. ``ring_so`` is ``R[0]`` from a register. On a
@@ -338,8 +339,8 @@ rising edge with ``ring_update`` high and ``ring_shift`` low, ``U`` takes
 =====================  ======================  ===========================
 Bits of ``U``          Field                   Default
 =====================  ======================  ===========================
-``[8t+7 : 8t]``        ``h[0][t]``             0, 0, 127, 0, 0
-``[8P+8t+7 : 8P+8t]``  ``h[1][t]``             -24, 80, 80, -24, 12
+``[8t+7 : 8t]``        ``h[0][t]``             0, 0, 127, 0
+``[8P+8t+7 : 8P+8t]``  ``h[1][t]``             -24, 80, 80, -24
 ``[16P+1 : 16P]``      gain shift ``g``        1
 ``[16P+2]``            engine enable           1
 =====================  ======================  ===========================

@@ -506,10 +506,19 @@ comes within 15% (26,350 to 35,650 cells), the estimate is corrected here, and
 no logic is added or removed to reach it. The specification's limits put the
 ceiling at 62,000 cells.
 
-============  ======================  ==========
+============  ======================  ================
 PULSE_TAPS    Cells                   Run
-============  ======================  ==========
-4             not yet synthesized
-5             not yet synthesized
-6             not yet synthesized
-============  ======================  ==========
+============  ======================  ================
+4             35,891 (+15.8%)         trial synthesis
+5             38,986 (+25.8%)         trial synthesis
+6             42,055 (+35.7%)         trial synthesis
+============  ======================  ================
+
+No value comes within 15%, so ``PULSE_TAPS`` is set to 4, the nearest, and
+the estimate of the engine is corrected to 36,000 cells. The counts include
+the registers that synthesis is told to keep under their RTL names and the
+clock gates, before scan, tree and repair. The pulse shaper of the first
+trial had 80 general multipliers and took 32,000 cells on its own at five
+taps. It now forms its products once a pass (Regeneration pipeline), which
+is why the count lies near the plan at all, and its share is about 40% of
+the engine at four taps.

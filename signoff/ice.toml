@@ -35,7 +35,7 @@ reason = "scan chains are stitched after placement"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # scan ports also carry delays in func, where they are idle; the share matches the finger port's
 [[timing.port]]
