@@ -24,8 +24,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # outline: 56% utilization, 1.6:1 wider than tall, from 'make outline' on the synthesized netlist
-CORE_WIDTH ?= 3181
-CORE_HEIGHT ?= 1988
+CORE_WIDTH ?= 3017
+CORE_HEIGHT ?= 1885
 CORE_MARGIN_UM ?= 10
 export ICE_UTILIZATION = 0.56
 export ICE_ASPECT = 1.6

@@ -51,8 +51,8 @@ ICE_PNR = $(ICE_PIN) $(PNR_RUN)
 ICE_PNR_ENV = ICE_RESULTS=$(ORFS_RESULTS) ICE_SLOW_LIBS="$(ICE_SLOW_LIBS)" ICE_FAST_LIBS="$(ICE_FAST_LIBS)" \
   ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" ICE_PLATFORM_DIR=$(ICE_PLATFORM_DIR)
 
-.PHONY: synth outline floorplan place-gp place place-report place-check eqcheck-synth eqcheck-place \
-  check-floorplan check-floorplan-faults check-eqcheck-fault check-constraints check-constraints-faults early settings flow-clean FORCE
+.PHONY: synth outline floorplan place-gp place place-report place-check equiv-synth equiv-place \
+  check-floorplan check-floorplan-faults check-equiv-fault check-constraints check-constraints-faults early settings flow-clean FORCE
 
 # scan flops come in after the floorplan, so synthesis may not use them
 ICE_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -86,7 +86,7 @@ $(ICE_NETLIST): $(ICE_STAMPS)/synth.sha
 	mv $@.tmp $@
 
 # outline from the synthesized area; the result goes into flow/config.mk at RTL freeze
-OUTLINE_GROWTH ?= 0.20
+OUTLINE_GROWTH ?= 0.10
 outline: $(ICE_NETLIST)
 	$(PYTHON) $(ICE_ROOT)/flow/outline.py --netlist $(ICE_NETLIST) --lef $(ICE_CELL_LEF) $(ICE_SRAM_LEFS) --growth $(OUTLINE_GROWTH)
 
@@ -126,7 +126,7 @@ place-report: $(ICE_PLACE_DIR)/$(ICE_TOP).def
 	  QT_QPA_PLATFORM=offscreen $(ICE_PIN) openroad -no_splash -exit $(ICE_ROOT)/flow/picture.tcl > $(ICE_PLACE_DIR)/picture.log 2>&1
 
 # checks for CI: constraints, macros and supplies, equivalence, then the floorplan and its faults
-place-check: check-constraints check-constraints-faults eqcheck-place check-eqcheck-fault check-floorplan check-floorplan-faults
+place-check: check-constraints check-constraints-faults equiv-place check-equiv-fault check-floorplan check-floorplan-faults
 	@echo "place-check: all checks passed"
 
 check-constraints: $(ICE_PLACE_DIR)/$(ICE_TOP).def
@@ -152,20 +152,20 @@ check-constraints-faults: $(ICE_PLACE_DIR)/$(ICE_TOP).def
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq 2 ]
 
-eqcheck-synth: $(ICE_NETLIST)
-	$(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/eqcheck/synth $(ICE_NETLIST) "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+equiv-synth: $(ICE_NETLIST)
+	$(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/equiv/synth $(ICE_NETLIST) "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
 
-eqcheck-place: $(ICE_PLACE_DIR)/$(ICE_TOP).def
-	$(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/eqcheck/place $(ICE_PLACE_DIR)/$(ICE_TOP).v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+equiv-place: $(ICE_PLACE_DIR)/$(ICE_TOP).def
+	$(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/equiv/place $(ICE_PLACE_DIR)/$(ICE_TOP).v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
 
 # the equivalence check must refuse a netlist with one gate changed
-check-eqcheck-fault: $(ICE_PLACE_DIR)/$(ICE_TOP).def
+check-equiv-fault: $(ICE_PLACE_DIR)/$(ICE_TOP).def
 	@mkdir -p $(ICE_CHECK_DIR)
 	$(PYTHON) $(ICE_ROOT)/tests/cases/netlist_mutant.py $(ICE_PLACE_DIR)/$(ICE_TOP).v $(ICE_CHECK_DIR)/mutant.v
-	status=0; $(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/eqcheck/mutant $(ICE_CHECK_DIR)/mutant.v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
+	status=0; $(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/equiv/mutant $(ICE_CHECK_DIR)/mutant.v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
 	  $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES) > $(ICE_CHECK_DIR)/mutant.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "check-eqcheck-fault: the changed gate was found"; \
-	else echo "check-eqcheck-fault: the equivalence check did not refuse the mutant (exit $$status)"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "check-equiv-fault: the changed gate was found"; \
+	else echo "check-equiv-fault: the equivalence check did not refuse the mutant (exit $$status)"; exit 1; fi
 
 settings: $(ICE_CHECK_DIR)/settings.json
 $(ICE_CHECK_DIR)/settings.json: FORCE
