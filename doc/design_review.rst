@@ -9,7 +9,8 @@ shown with a failing case were kept. Rows R1 to R10 are from the review of the
 first plan, and rows S1 to S5 from a second review of the plan after those
 fixes, done the same way. The
 plan and Interface carry every fix. The last column names the test or run that
-is to cover each case. None of those runs has been made yet.
+covers each case, and the table after it gives the run names and where each
+row stands.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,33 @@ is to cover each case. None of those runs has been made yet.
      - Bench run of ``rst_n`` asserted during user setup messages and job
        intake, followed by jobs for users set up before the reset, which
        must be rejected.
+
+Coverage by run
+---------------
+
+Bench runs are named by their plusargs (``tb/README.rst``). "Passes" means
+that the run passed on the RTL in the bench check at commit e155be3; netlist
+runs, sign-off timing and the grid have not been run yet.
+
+=====  ===================================================================  ==========================
+Id     Runs                                                                 State
+=====  ===================================================================  ==========================
+R1     pipeline model; ``test=hazards``; ``test=workload`` (pass figure)      passes; 669 cycles a pass
+R2     pipeline model; ``test=hazards``                                       passes
+R3     ``test=resets``; ``test=powerup``                                      passes
+R4     ``test=deadlines``; ``test=timebase``                                  passes
+R5     ``test=code`` with the code table in ``tests/cases``                   passes
+R6     ``test=workload`` at 26 and at 27 clocks a chip                        passes on the RTL; netlists not run
+R7     floorplan check (orientation); sign-off grid and macros                floorplan check passes; sign-off not run
+R8     sign-off hold at slow and fast after the clock tree                    not run; -0.63 ns before the tree
+R9     own check of the base drop; sign-off IR                                not run
+R10    ``test=fingers`` (latency from every bank); sign-off setup             bench passes; sign-off not run
+S1     ``test=timebase``                                                      passes
+S2     ``test=code``                                                          passes
+S3     ``test=fingers``; pipeline model                                       passes
+S4     ``test=deadlines``                                                     passes
+S5     ``test=resets``; ``test=code``                                         passes
+=====  ===================================================================  ==========================
 
 Changes after the review
 ------------------------

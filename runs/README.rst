@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner
+(``slow_1p08V_125C``) in mode ``func`` at 10.016 ns, with 5% OCV and the
+setup uncertainty of 0.3 ns, unless the record says otherwise. Hold at
+placement is with ideal clocks. Overflow is the global router's estimate on
+the placed design. The commit is the one whose files the run built.
+
+=====================  =========  ================  ========  =======  =========  ==========  =====  ============
+Run                    Commit     Stage reached     WNS (ns)  TNS      Hold (ns)  Overflow    DRC    Cell area
+=====================  =========  ================  ========  =======  =========  ==========  =====  ============
+trial synthesis        83f8146    synthesis         -1.86 e   .        .          .           .      38,986 cells
+first placement        83f8146 s  detailed place    +1.24     0        -0.625     61 tracks   .      1.034 mm2
+channel trials         83f8146 s  detailed place    see text  .        .          4,000 to 61  .     .
+placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629     3 edges     .      0.801 mm2
+=====================  =========  ================  ========  =======  =========  ==========  =====  ============
+
+``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
+snapshot of the RTL taken while the commit's files were being written, with
+the first shaper (80 general multipliers, five taps).
+
+Records:
+
+- Trial synthesis and the tap count (``trial_synthesis.rst``)
+- First placement and the channel at the west end (``first_placement.rst``)
+- Placement at four taps (``placement_4_taps.rst``)
