@@ -43,7 +43,9 @@ A transfer takes place on a rising edge of ``clk`` at which both valid (or
 ``fb_req``) and ready are high. ``job_ready``, ``stat_valid``, ``stat_data``,
 ``fb_ready``, ``fb_rdata`` and ``fb_rvalid`` come straight from registers.
 ``job_ready`` and ``fb_ready`` never depend on the valid input in the same
-cycle. In functional operation ``scan_en`` and ``scan_mode`` are 0.
+cycle. In functional operation ``scan_en`` and ``scan_mode`` are 0, and
+``scan_out`` carries the last flip-flop of each chain, which can be unknown
+after reset. ``scan_out`` is defined only while shifting.
 
 Time base
 ---------

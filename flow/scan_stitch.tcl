@@ -143,11 +143,25 @@ proc stitch {chain index} {
   }
 }
 
+# a flop whose reset pin is tied high keeps its start value through reset
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  set net [$reset getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} { return [expr {[llength [$net getBTerms]] > 0 && ![$net isSpecial]}] }
+  expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+# the last flop of a chain drives scan_out in every mode, so it is one with a reset,
+# which leaves the port known after reset, and never a synchroniser's first stage
 proc end_clear {chain first_stages} {
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![dict exists $first_stages [lindex $chain $i]]} {
-      set last [lindex $chain $i]
-      return [concat [lreplace $chain $i $i] [list $last]]
+  foreach need_reset {1 0} {
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+      set inst [lindex $chain $i]
+      if {[dict exists $first_stages $inst]} continue
+      if {$need_reset && ![has_reset $inst]} continue
+      return [concat [lreplace $chain $i $i] [list $inst]]
     }
   }
   utl::error FLW 932 "scan: a chain holds only synchroniser first stages"

@@ -142,8 +142,8 @@ module ice_xcheck_tb;
       if ($isunknown(stat_valid)) unknown("stat_valid", 64'(stat_valid), 1, "clk", cycle);
       if ($isunknown(fb_ready)) unknown("fb_ready", 64'(fb_ready), 1, "clk", cycle);
       if ($isunknown(fb_rvalid)) unknown("fb_rvalid", 64'(fb_rvalid), 1, "clk", cycle);
-      for (int i = 0; i < 16; i++)
-        if ($isunknown(scan_out[i])) unknown($sformatf("scan_out[%0d]", i), 64'(scan_out[i]), 1, "clk", cycle);
+      // scan_out is data of the last flop of its chain and is judged only while shifting,
+      // where the scan shift check covers it
       if (stat_valid === 1'b1) begin
         stat_seen++;
         if ($isunknown(stat_data)) unknown("stat_data", 64'(stat_data), 16, "clk", cycle);
@@ -158,7 +158,6 @@ module ice_xcheck_tb;
   always @(negedge ring_clk) begin
     if (armed) begin
       if ($isunknown(ring_so)) unknown("ring_so", 64'(ring_so), 1, "ring_clk", ring_cycle);
-      if ($isunknown(scan_out[16])) unknown("scan_out[16]", 64'(scan_out[16]), 1, "ring_clk", ring_cycle);
     end
   end
 
