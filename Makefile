@@ -23,7 +23,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
 # what CI runs on every landing
-ci: bench place-check early
+ci: mutants place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level
