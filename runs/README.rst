@@ -5,15 +5,17 @@ Each row is a run that decided something. Slacks are at the slow corner
 (``slow_1p08V_125C``) in mode ``func`` at 10.016 ns, with 5% OCV and the
 setup uncertainty of 0.3 ns, unless the record says otherwise. Hold at
 placement is with ideal clocks. Overflow is the global router's estimate on
-the placed design. The commit is the one whose files the run built.
+the placed design. The commit is the one whose files the run built, and a
+hyphen marks a figure that the stage does not give.
 
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 Run                    Commit     Stage reached     WNS (ns)  TNS      Hold (ns)  Overflow    DRC    Cell area
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
-trial synthesis        83f8146    synthesis         -1.86 e   .        .          .           .      38,986 cells
-first placement        83f8146 s  detailed place    +1.24     0        -0.625     61 tracks   .      1.034 mm2
-channel trials         83f8146 s  detailed place    see text  .        .          4,000 to 61  .     .
-placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629     3 edges     .      0.801 mm2
+trial synthesis        83f8146    synthesis         -1.86 e   -        -          -           -      38,986 cells
+first placement        83f8146 s  detailed place    +1.24     0        -0.625     61 tracks   -      1.034 mm2
+channel trials         83f8146 s  detailed place    see text  -        -          see text    -      -
+placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629     3 edges     -      0.801 mm2
+placement, chain ends  482605b    detailed place    +0.83     0        -0.647     107 edges   -      0.802 mm2
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a

@@ -11,23 +11,23 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 
 ![placed design](doc/images/ice_placed.png)
 
-The placed design at commit e155be3: banks 0, 2 and 4 along the north edge,
+The placed design at commit 482605b: banks 0, 2 and 4 along the north edge,
 1, 3 and 5 along the south edge, 6 and 7 in the middle of the band, the
 decision memory and user table at the west end.
 
 ## Targets and results
 
-Figures are from commit e155be3, by the runs named (see `runs/`). The
+Figures are from commit 482605b, by the runs named (see `runs/`). The
 design has not been routed yet, so it is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock at netlist freeze | 99.84 MHz (10.016 ns) | +1.18 ns setup slack at the slow corner, placed, ideal clocks | placement, 4 taps |
+| clock at netlist freeze | 99.84 MHz (10.016 ns) | +0.83 ns setup slack at the slow corner, placed, ideal clocks | placement, chain ends |
 | clock after the ECO | 103.68 MHz (9.645 ns) | not run | |
-| hold, slow and fast | met | -0.63 ns into SRAM inputs, before the clock tree | placement, 4 taps |
+| hold, slow and fast | met | -0.65 ns into SRAM inputs, before the clock tree | placement, chain ends |
 | sustained workload | at most 720 cycles a pass | 669 cycles (RTL, 26 and 27 clocks a chip) | bench, `test=workload` |
-| utilization | 56% | 56% placed | placement, 4 taps |
-| outline | 1.6:1, wider than tall | 3017 x 1885 um core (1.60) | placement, 4 taps |
+| utilization | 56% | 56% placed | placement, chain ends |
+| outline | 1.6:1, wider than tall | 3017 x 1882 um core (1.60) | placement, chain ends |
 | cells | about 31,000 planned, 62,000 ceiling | 35,891 after synthesis at `PULSE_TAPS` = 4 | trial synthesis |
 | `PULSE_TAPS` | 4 to 6 | 4 (nearest the plan; none within 15%) | trial synthesis |
 | port budgets | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz) | in the constraints; early sign-off passes sdc and constrained | early sign-off |
