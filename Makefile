@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 all: place
 
 include flow/flow.mk
+include flow/route.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
@@ -26,6 +27,6 @@ coverage:
 ci: mutants place-check early
 	@echo "ci: all checks passed"
 
-# the whole sign-off of the level
-signoff:
+# the whole sign-off of the level, on a layout rebuilt from the committed files
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice

@@ -38,6 +38,18 @@ proc report_timing_stage {folder stage} {
       puts $out [format "%-5s %-6s %9s %10.3f %8d" $scene $label [expr {$worst eq "none" ? $worst : [format %.3f $worst]}] $total $count]
     }
   }
+
+  # paths at the macros, where the early branches act
+  set macros [get_cells [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
+  set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+  foreach scene {slow fast} {
+    foreach {kind selection label} [list min [list -to $macro_inputs] "hold into" max [list -to $macro_inputs] "setup into" \
+      max [list -from $macros] "setup out of"] {
+      with_output_to_variable text { report_checks -scenes $scene -path_delay $kind {*}$selection -format end -group_path_count 1 }
+      set slacks [lmap {match value} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] { set value }]
+      puts $out "$scene $label the macros: worst [tcl::mathfunc::min {*}$slacks] ns"
+    }
+  }
   close $out
 
   foreach scene {slow fast} {

@@ -49,12 +49,13 @@ proc sram_clock_arrival {pin scene {clock ""}} {
   expr {($early + $late) / 2.0}
 }
 
-# mean, least and largest arrival at the flip-flops of the clock, in ns
+# mean, least and largest arrival at the flip-flops of the clock, in ns; clock gates are no sinks
 proc sram_clock_flops {scene {clock ""}} {
   if {$clock eq ""} { set clock $::env(ICE_SRAM_CLOCK) }
   set times {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
     lappend times [sram_clock_arrival $pin $scene $clock]
   }
   list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
@@ -70,11 +71,12 @@ proc sram_clock_iterm {entry} {
   [[ord::get_db_block] findInst $inst] findITerm $pin
 }
 
-# a buffer of the spine at a location in um, driving a new net
+# a buffer of the spine at a location in um, driving a new net; a net may not share its cell's name in
+# the netlist
 proc sram_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
@@ -84,7 +86,7 @@ proc sram_clock_buffer {name master x y input} {
   return $net
 }
 
-# a chain of count buffers in front of the loads, near the given location; returns the new nets
+# a chain of count buffers in front of the loads, near the given location; returns the last net
 proc sram_clock_delay {prefix count master x y loads} {
   set block [ord::get_db_block]
   set driver_net [[lindex $loads 0] getNet]
@@ -241,7 +243,7 @@ proc sram_clock_build {} {
   set target [expr {$flops - $early}]
   utl::info FLW 946 [format "flops at %.3f ns, macro clock pins aimed at %.3f ns (%s)" $flops $target $scene]
 
-  # padding at each leaf, measured once a buffer and then set in one go
+  # padding at each leaf: one buffer is timed, and the rest of the count follows from it
   set leaves [dict create]
   foreach entry $::sram_clock_pins {
     dict lappend leaves [[[sram_clock_iterm $entry] getNet] getName] $entry

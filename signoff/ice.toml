@@ -6,6 +6,11 @@ synth = "build/ice/synth/ice_top.v"
 def = "build/ice/final/ice_top.def"
 gds = "build/ice/final/ice_top.gds"
 
+# over 10,000 cells a release leaves out the kit's extra rules, which run on one core for over
+# half an hour on this die; every run here does the same
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ice_func.sdc"]
