@@ -27,6 +27,10 @@ coverage:
 ci: mutants place-check early
 	@echo "ci: all checks passed"
 
-# the whole sign-off of the level, on a layout rebuilt from the committed files
-signoff: final
+# the whole sign-off of the level, on a layout rebuilt from the committed files, then the
+# project's own checks on the final netlist
+FINAL_NETLIST := build/ice/final/ice_top.v
+signoff: final equiv-final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)

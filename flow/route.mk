@@ -5,7 +5,7 @@ ICE_ROUTE_DIR := $(BUILD_DIR)/route
 ICE_FINAL_DIR := $(BUILD_DIR)/final
 ORFS_REPORTS := $(ICE_ORFS_WORK)/reports/ihp-sg13g2/ice/base
 
-.PHONY: cts global-route route final route-picture
+.PHONY: cts global-route route final route-picture equiv-final
 
 # clock tree: the macro clock pins leave the tree and get an earlier spine of their own (flow/sram_clock.tcl).
 # The lead covers the macros' input hold at the slow corner (up to 1.2 ns for sharp edges) and the derates
@@ -94,3 +94,7 @@ $(ICE_FINAL_DIR)/$(ICE_TOP).def: $(ICE_STAMPS)/final.sha
 	  $(ICE_PNR) $(ICE_ROOT)/flow/final.tcl > $(ICE_FINAL_DIR)/final.log 2>&1 || { tail -20 $(ICE_FINAL_DIR)/final.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $(ICE_FINAL_DIR)/$(ICE_TOP).gds
 	mv $@.tmp $@
+
+# the final netlist against the RTL, with scan held off
+equiv-final: $(ICE_FINAL_DIR)/$(ICE_TOP).def
+	$(ICE_PIN) $(EQUIV_RUN) $(BUILD_DIR)/equiv/final $(ICE_FINAL_DIR)/$(ICE_TOP).v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)

@@ -70,3 +70,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in scan mode the resets bypass their synchronisers and are held inactive while shifting"
+
+# the grid is frozen before the clock raise and the static drop grows by 27/26 with the clock,
+# so the base revision is held to 3% x 26/27
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.888
