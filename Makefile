@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/ice.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants coverage lint signoff
+.PHONY: all ci function bench mutants coverage signoff
 all: place
 
 include flow/flow.mk
@@ -23,8 +23,11 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
-# what CI runs on every landing
-ci: mutants place-check early
+# what CI runs on every landing: the function checks with mutants and, from RTL freeze on, coverage
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+ci: function place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files, then the

@@ -115,7 +115,7 @@ row stands.
      - The grid is frozen before the raise, and the static drop grows with
        the clock by 27/26. A base grid that signed off at 2.9% would read
        about 3.01% on the final revision.
-     - The base revision is held to 3% x 26/27.
+     - The base revision is held to 3% x 26/27 = 2.888%.
      - The project's own check of the base drop at freeze. Sign-off IR check
        on both revisions.
    * - R10
@@ -176,8 +176,8 @@ Coverage by run
 ---------------
 
 Bench runs are named by their plusargs (``tb/README.rst``). "Passes" means
-that the run passed on the RTL in the bench check at commit e155be3; netlist
-runs, sign-off timing and the grid have not been run yet.
+that the run passed on the RTL in the bench check, and for sign-off items in
+the first full pass to GDS (Runs); the clock raise has not been run yet.
 
 =====  ===================================================================  ==========================
 Id     Runs                                                                 State
@@ -187,11 +187,11 @@ R2     pipeline model; ``test=hazards``                                       pa
 R3     ``test=resets``; ``test=powerup``                                      passes
 R4     ``test=deadlines``; ``test=timebase``                                  passes
 R5     ``test=code`` with the code table in ``tests/cases``                   passes
-R6     ``test=workload`` at 26 and at 27 clocks a chip                        passes on the RTL; netlists not run
-R7     floorplan check (orientation); sign-off grid and macros                floorplan check passes; sign-off not run
-R8     sign-off hold at slow and fast after the clock tree                    not run; -0.63 ns before the tree
-R9     own check of the base drop; sign-off IR                                not run
-R10    ``test=fingers`` (latency from every bank); sign-off setup             bench passes; sign-off not run
+R6     ``test=workload`` at 26 and at 27 clocks a chip, RTL and netlists      passes; 669 and 668 cycles
+R7     floorplan check (orientation); sign-off grid and macros                passes
+R8     sign-off hold at slow and fast after the clock tree                    passes; +0.255 and +0.064 ns
+R9     goal on the base drop (2.888%); sign-off IR                            passes; 0.089%
+R10    ``test=fingers`` (latency from every bank); sign-off setup             passes; +1.149 ns at slow
 S1     ``test=timebase``                                                      passes
 S2     ``test=code``                                                          passes
 S3     ``test=fingers``; pipeline model                                       passes

@@ -104,15 +104,22 @@ the chip has no BIST access to them.
 Figures from the layout
 -----------------------
 
-=======================================  ===================================  ===================================
-Figure                                   Base revision                        Final revision
-=======================================  ===================================  ===================================
-die outline and area                     to be filled from the sign-off run   equal to the base revision
-pin coordinates                          to be filled from the sign-off run   equal to the base revision
-supply stripe pitch and positions        to be filled from the sign-off run   equal to the base revision
-``clk`` insertion delay, slow and fast   to be filled from the sign-off run   to be filled from the sign-off run
-``ring_clk`` insertion delay             to be filled from the sign-off run   to be filled from the sign-off run
-power at the sustained workload          to be filled from the sign-off run   to be filled from the sign-off run
-static IR drop, ``VDD`` and ``VSS``      to be filled from the sign-off run   to be filled from the sign-off run
-scan chain lengths                       to be filled from the sign-off run   equal to the base revision
-=======================================  ===================================  ===================================
+The base revision's figures come from the first full pass to GDS (Runs).
+The final revision's are filled in when the clock raise signs off.
+
+=======================================  =============================================  =============================
+Figure                                   Base revision                                  Final revision
+=======================================  =============================================  =============================
+die outline and area                     3037 x 1905 um, 5.785 mm2                      equal to the base revision
+pin coordinates                          in the block's LEF, not written yet            equal to the base revision
+supply straps                            TopMetal1, 2.2 um, VDD and VSS pairs at a      equal to the base revision
+                                         75.6 um pitch over the core; Metal5, 2.2 um
+                                         at a 20 um pitch over the SRAMs
+``clk`` insertion delay, slow and fast   2.585 and 1.215 ns at the flip-flops, SRAM     not run
+                                         clock pins 1.15 to 1.27 and 0.44 to 0.61 ns
+                                         earlier
+``ring_clk`` insertion delay             1.210 and 0.554 ns                             not run
+power at the sustained workload          34.6 mW, typical corner                        not run
+static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    not run
+scan chain lengths                       16 of 448 or 449 flip-flops, 1 of 206          equal to the base revision
+=======================================  =============================================  =============================

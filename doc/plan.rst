@@ -350,6 +350,23 @@ outline at 1.6:1                       3.0 x 1.87 mm (planned)
 band between the bank rows             1.87 - 2 x 0.3365 = 1.2 mm
 =====================================  ================================================
 
+At RTL freeze the outline is taken from the routed design of the first full
+pass (Runs, First full pass to GDS): 0.831 mm2 of standard cells after scan,
+clock tree and repair, and 2.355 mm2 of macros, so the core is
+(0.831 + 2.355) / 0.56 = 5.69 mm2. At 1.6:1 that is 3017 by 1885 um, which
+the rows of the cell grid make 3016.8 by 1882.4 um (1.603:1), with a 10 um
+margin to the die. The routed design holds 56.1% by the floorplan's count.
+This outline is fixed from RTL freeze on.
+
+=====================================  ================================================
+Fixed at RTL freeze                    Figure
+=====================================  ================================================
+standard cells, routed                 0.831 mm2 (44,760 cells, 35,818 after synthesis)
+core                                   3016.8 x 1882.4 um, 5.679 mm2
+die                                    3037 x 1905 um
+utilization                            56.1%
+=====================================  ================================================
+
 Four banks in a row (3.14 mm) do not fit a 3.0 mm core, so the banks lie in
 two rows of three along the north and south edges, with the remaining two in
 the middle of the band between the rows. The rows start at the west edge.
@@ -494,6 +511,14 @@ instances touched. The base layout is repaired against 9.645 ns wherever that
 costs little, so that the rounds have little left to do. The same netlist runs
 at 27 clocks a chip without change (see Time base and windows), and the port
 budgets keep their fractions, so they shrink in ns with the period.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c779eb, after the first full pass to GDS, in
+which every check of the sign-off command passed on the routed design at
+10.016 ns. A later change of the RTL needs a reason from a report, a review
+or a failing test, and is recorded in the run table with that reason.
 
 Size
 ----

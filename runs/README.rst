@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Slacks are at the slow corner
 (``slow_1p08V_125C``) in mode ``func`` at 10.016 ns, with 5% OCV and the
 setup uncertainty of 0.3 ns, unless the record says otherwise. Hold at
-placement is with ideal clocks. Overflow is the global router's estimate on
+placement is with ideal clocks, and after the tree it is the worst of the
+slow and fast corners. Overflow is the global router's estimate on
 the placed design. The commit is the one whose files the run built, and a
 hyphen marks a figure that the stage does not give.
 
@@ -16,6 +17,7 @@ first placement        83f8146 s  detailed place    +1.24     0        -0.625   
 channel trials         83f8146 s  detailed place    see text  -        -          see text    -      -
 placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629     3 edges     -      0.801 mm2
 placement, chain ends  482605b    detailed place    +0.83     0        -0.647     107 edges   -      0.802 mm2
+first full pass        d81f2b1    sign-off, GDS     +1.149    0        +0.064     8 edges     0      0.831 mm2
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
@@ -27,3 +29,4 @@ Records:
 - Trial synthesis and the tap count (``trial_synthesis.rst``)
 - First placement and the channel at the west end (``first_placement.rst``)
 - Placement at four taps (``placement_4_taps.rst``)
+- First full pass to GDS (``first_full_pass.rst``)

@@ -11,43 +11,49 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 
 ![placed design](doc/images/ice_placed.png)
 
-The placed design at commit 482605b: banks 0, 2 and 4 along the north edge,
-1, 3 and 5 along the south edge, 6 and 7 in the middle of the band, the
-decision memory and user table at the west end.
+The placed design: banks 0, 2 and 4 along the north edge, 1, 3 and 5 along
+the south edge, 6 and 7 in the middle of the band, the decision memory and
+the user table at the west end.
 
 ## Targets and results
 
-Figures are from commit 482605b, by the runs named (see `runs/`). The
-design has not been routed yet, so it is not signed off.
+The base revision at 99.84 MHz. Figures are from the layout that commit
+d81f2b1 builds (placement of 482605b), by the runs named (see `runs/`); the
+sign-off run is `runs/first_full_pass.rst`. The RTL is frozen at commit
+0c779eb.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock at netlist freeze | 99.84 MHz (10.016 ns) | +0.83 ns setup slack at the slow corner, placed, ideal clocks | placement, chain ends |
+| clock at netlist freeze | 99.84 MHz (10.016 ns) | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | first full pass |
+| hold, slow and fast | met | +0.255 ns at slow, +0.064 ns at fast | first full pass |
+| placed timing | within about 5% of the period | setup +0.83 ns at slow after placement, ideal clocks | placement, chain ends |
 | clock after the ECO | 103.68 MHz (9.645 ns) | not run | |
-| hold, slow and fast | met | -0.65 ns into SRAM inputs, before the clock tree | placement, chain ends |
-| sustained workload | at most 720 cycles a pass | 669 cycles (RTL, 26 and 27 clocks a chip) | bench, `test=workload` |
-| utilization | 56% | 56% placed | placement, chain ends |
-| outline | 1.6:1, wider than tall | 3017 x 1882 um core (1.60) | placement, chain ends |
-| cells | about 31,000 planned, 62,000 ceiling | 35,891 after synthesis at `PULSE_TAPS` = 4 | trial synthesis |
+| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL, the synthesized and the final netlist | bench and gate simulation, first full pass |
+| utilization | 56% | 56.1% | first full pass |
+| outline | 1.6:1, wider than tall | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um | first full pass |
+| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | first full pass |
 | `PULSE_TAPS` | 4 to 6 | 4 (nearest the plan; none within 15%) | trial synthesis |
-| port budgets | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz) | in the constraints; early sign-off passes sdc and constrained | early sign-off |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, grid Metal5 and TopMetal1 | floorplan check |
-| static IR drop | 3% per rail (2.888% base) | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met in sign-off; port skew 0.110 ns | first full pass |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | first full pass |
+| static IR drop | 3% per rail, base held to 2.888% | 0.089% (1.06 mV), supplies fed over the TopMetal1 pins | first full pass |
+| DRC, LVS, antennas | clean | clean (DRC without the kit's extra and density rules) | first full pass |
+| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 to 449 flops, 1 of 206; shift simulation passes | first full pass |
+| power | | 34.6 mW on the sustained workload, typical corner | first full pass |
 
 ## Status
 
 Closed: the specification (`doc/`), the model checks of the residual
-ordering (`make model`, outside CI), the full RTL, the reference model and
-the self-checking testbench (12 runs, all passing on the RTL), the
-constraints for `func` and `shift`, and the flow through detailed placement
-with scan stitched (16 chains on `clk`, one on `ring_clk`), proved equal to
-the RTL.
+ordering (`make model`, outside CI), the RTL (frozen), the reference model
+and the self-checking testbench (12 runs; coverage and mutant bars met), the
+constraints for `func` and `shift`, and the base revision at 99.84 MHz,
+whose layout to GDS gave SIGNOFF PASS in the first full pass (recording run
+at commit 3eff158). `runs/signoff.csv` holds its figures.
 
-Open: the clock tree, routing, GDS and the whole sign-off run; the clock
-raise; the hold misses into the SRAMs, which the early SRAM clock branch and
-hold repair after the tree must take; the reset buffer chain to the intake;
-coverage. Open sign-off items are listed in `signoff/pending`.
+Open: the clock raise to 103.68 MHz by ECO rounds, with their own sign-off
+configuration, and the hand-off views (LEF and Liberty at each clock,
+SPEF, SDC). The kit's extra DRC rules and density rules have not been run.
+Whatever is open in sign-off stands in `signoff/pending`; at this commit
+nothing does.
 
 ## Use
 
@@ -55,17 +61,19 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and every
-bench run, then synthesis, floorplan and placement with the checks of
-constraints, macros, supplies, equivalence and floorplan (each also on a bad
-input), then the early sign-off run on the placed design.
+It runs the sign-off command on the lock, the design description, every
+bench run, the mutants and coverage, then synthesis, floorplan and placement
+with the checks of constraints, macros, supplies, equivalence and floorplan
+(each also on a bad input), then the early sign-off run on the placed
+design.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make place-report` (timing, congestion and the picture), `make outline`,
+`make signoff` rebuilds the layout from the committed files to GDS, proves
+the final netlist equal to the RTL, runs the whole sign-off command and then
+the project's four-state and shift checks on the final netlist. Other
+targets: `make synth`, `make floorplan`, `make place`, `make place-report`,
+`make cts`, `make global-route`, `make route`, `make final`, `make outline`,
 `make model` (Murphi models; needs the Debian package `rumur`),
-`make xcheck` (four-state check after reset), `make scan-sim` (shift through
-every chain of the placed netlist), `make mutants`, `make coverage` and
-`make signoff`.
+`make xcheck`, `make scan-sim`, `make mutants` and `make coverage`.
 
 The project needs the sign-off command `signoff` and the programs listed in
 `tools/README.rst`, with the IHP SG13G2 kit in `$PDK_ROOT` and
@@ -85,4 +93,4 @@ folder; every result is rebuilt from committed files.
 | `tools/` | the commands of the programs, by step |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (plan, interface, residual controller, regeneration), integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the recorded sign-off figures |
