@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk

@@ -15,7 +15,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the block's timing views are written without the drivers, which the timing model would count
+# into every arc
+if {![info exists ::env(ICE_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # on-chip variation

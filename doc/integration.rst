@@ -111,7 +111,7 @@ The final revision's are filled in when the clock raise signs off.
 Figure                                   Base revision                                  Final revision
 =======================================  =============================================  =============================
 die outline and area                     3037 x 1905 um, 5.785 mm2                      equal to the base revision
-pin coordinates                          in the block's LEF, not written yet            equal to the base revision
+pin coordinates                          in the block's LEF (``make views``)            equal to the base revision
 supply straps                            TopMetal1, 2.2 um, VDD and VSS pairs at a      equal to the base revision
                                          75.6 um pitch over the core; Metal5, 2.2 um
                                          at a 20 um pitch over the SRAMs
@@ -123,3 +123,17 @@ power at the sustained workload          34.6 mW, typical corner                
 static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    not run
 scan chain lengths                       16 of 448 or 449 flip-flops, 1 of 206          equal to the base revision
 =======================================  =============================================  =============================
+
+Building the views
+------------------
+
+``make views`` writes the base revision's views into ``build/views/base``:
+the GDS and the final netlist, the abstract LEF, a Liberty timing model at
+each of the slow, typical and fast corners at 10.016 ns, the SPEF and the
+two SDC files. Each corner's model is written in a session of its own, and
+the SDC's port drivers are left out while the views are written, because
+the timing model would count them into every arc. The kit's extraction rules
+are nominal, so the one SPEF and the three models rest on the same
+parasitics. The models leave out path exceptions with ``-through`` or
+``-to``, which makes them slightly pessimistic. The views at 9.645 ns come
+with the clock raise.
