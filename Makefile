@@ -4,11 +4,12 @@
 SIGNOFF_CONFIG := signoff/ice.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench mutants coverage signoff
+.PHONY: all ci function bench mutants coverage signoff handoff
 all: place
 
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk
 include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
@@ -32,9 +33,13 @@ ci: function place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files, then the
-# project's own checks on the final netlist
+# project's own checks on the final netlist, then the clock raise's round and its sign-off
 FINAL_NETLIST := build/ice/final/ice_top.v
 signoff: final equiv-final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eco-signoff
+
+# hand-off views of both revisions
+handoff: views views-final

@@ -1,4 +1,4 @@
-# hand-off views of the base revision: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode
+# hand-off views of both revisions: GDS, LEF, Liberty at each corner, SPEF, netlist and SDC by mode
 ICE_VIEWS_DIR := build/views/base
 ICE_VIEW_PERIOD := 10.016
 ICE_VIEW_PERIOD_NAME := 99p84MHz
@@ -11,19 +11,28 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
-.PHONY: views
+.PHONY: views views-final
 
-# each corner in a session of its own, since with several loaded the fast view takes the slow delays
+# each corner in a session of its own, since with several loaded the fast view takes the slow delays;
+# arguments: database, GDS and netlist folder, views folder, period, period name
+define write_views
+@mkdir -p $(3)
+for corner in $(ICE_VIEW_CORNERS); do \
+  case $$corner in slow) cells=$(ICE_CELL_LIB_slow); srams=$(ICE_SRAM_CORNER_slow);; \
+    typ) cells=$(ICE_CELL_LIB_typ); srams=$(ICE_SRAM_CORNER_typ);; fast) cells=$(ICE_CELL_LIB_fast); srams=$(ICE_SRAM_CORNER_fast);; esac; \
+  libs="$$cells $(foreach m,$(ICE_SRAM_MACROS),$(ICE_SRAM_DIR)/lib/$(m)_$$srams.lib)"; \
+  ICE_DB=$(1) ICE_LIBS="$$libs" ICE_PERIOD=$(4) ICE_PERIOD_NAME=$(5) \
+    ICE_SDC=$(ICE_SDC_FUNC) ICE_RCX_RULES=$(ICE_RCX_RULES) ICE_VIEWS=$(3) ICE_TOP=$(ICE_TOP) ICE_CORNER=$$corner \
+    $(ICE_PNR) $(ICE_ROOT)/flow/views.tcl > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
+done
+cp $(2)/$(ICE_TOP).gds $(2)/$(ICE_TOP).v $(3)/
+cp $(ICE_SDC_FUNC) $(ICE_ROOT)/constraints/ice_shift.sdc $(3)/
+ls $(3)
+endef
+
 views: $(ICE_FINAL_DIR)/$(ICE_TOP).def
-	@mkdir -p $(ICE_VIEWS_DIR)
-	for corner in $(ICE_VIEW_CORNERS); do \
-	  case $$corner in slow) cells=$(ICE_CELL_LIB_slow); srams=$(ICE_SRAM_CORNER_slow);; \
-	    typ) cells=$(ICE_CELL_LIB_typ); srams=$(ICE_SRAM_CORNER_typ);; fast) cells=$(ICE_CELL_LIB_fast); srams=$(ICE_SRAM_CORNER_fast);; esac; \
-	  libs="$$cells $(foreach m,$(ICE_SRAM_MACROS),$(ICE_SRAM_DIR)/lib/$(m)_$$srams.lib)"; \
-	  ICE_DB=$(ORFS_RESULTS)/6_final.odb ICE_LIBS="$$libs" ICE_PERIOD=$(ICE_VIEW_PERIOD) ICE_PERIOD_NAME=$(ICE_VIEW_PERIOD_NAME) \
-	    ICE_SDC=$(ICE_SDC_FUNC) ICE_RCX_RULES=$(ICE_RCX_RULES) ICE_VIEWS=$(ICE_VIEWS_DIR) ICE_TOP=$(ICE_TOP) ICE_CORNER=$$corner \
-	    $(ICE_PNR) $(ICE_ROOT)/flow/views.tcl > $(ICE_VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(ICE_VIEWS_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(ICE_FINAL_DIR)/$(ICE_TOP).gds $(ICE_FINAL_DIR)/$(ICE_TOP).v $(ICE_VIEWS_DIR)/
-	cp $(ICE_SDC_FUNC) $(ICE_ROOT)/constraints/ice_shift.sdc $(ICE_VIEWS_DIR)/
-	ls $(ICE_VIEWS_DIR)
+	$(call write_views,$(ORFS_RESULTS)/6_final.odb,$(ICE_FINAL_DIR),$(ICE_VIEWS_DIR),$(ICE_VIEW_PERIOD),$(ICE_VIEW_PERIOD_NAME))
+
+# the final revision, after the clock raise's round
+views-final: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
+	$(call write_views,$(ECO_ROUND1_DIR)/$(ICE_TOP).odb,$(ECO_ROUND1_DIR),build/views/final,9.645,103p68MHz)
