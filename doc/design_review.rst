@@ -177,7 +177,7 @@ Coverage by run
 
 Bench runs are named by their plusargs (``tb/README.rst``). "Passes" means
 that the run passed on the RTL in the bench check, and for sign-off items in
-the first full pass to GDS (Runs); the clock raise has not been run yet.
+the first full pass to GDS and round 1 of the clock raise (Runs).
 
 =====  ===================================================================  ==========================
 Id     Runs                                                                 State
@@ -190,8 +190,8 @@ R5     ``test=code`` with the code table in ``tests/cases``                   pa
 R6     ``test=workload`` at 26 and at 27 clocks a chip, RTL and netlists      passes; 669 and 668 cycles
 R7     floorplan check (orientation); sign-off grid and macros                passes
 R8     sign-off hold at slow and fast after the clock tree                    passes; +0.255 and +0.064 ns
-R9     goal on the base drop (2.888%); sign-off IR                            passes; 0.089%
-R10    ``test=fingers`` (latency from every bank); sign-off setup             passes; +1.149 ns at slow
+R9     goal on the base drop (2.888%); sign-off IR                            passes; 0.089%, 0.094% raised
+R10    ``test=fingers`` (latency from every bank); sign-off setup             passes; +1.149, +1.120 raised
 S1     ``test=timebase``                                                      passes
 S2     ``test=code``                                                          passes
 S3     ``test=fingers``; pipeline model                                       passes

@@ -104,8 +104,8 @@ the chip has no BIST access to them.
 Figures from the layout
 -----------------------
 
-The base revision's figures come from the first full pass to GDS (Runs).
-The final revision's are filled in when the clock raise signs off.
+The base revision's figures come from the first full pass to GDS and the
+final revision's from round 1 of the clock raise (Runs).
 
 =======================================  =============================================  =============================
 Figure                                   Base revision                                  Final revision
@@ -115,12 +115,12 @@ pin coordinates                          in the block's LEF (``make views``)    
 supply straps                            TopMetal1, 2.2 um, VDD and VSS pairs at a      equal to the base revision
                                          75.6 um pitch over the core; Metal5, 2.2 um
                                          at a 20 um pitch over the SRAMs
-``clk`` insertion delay, slow and fast   2.585 and 1.215 ns at the flip-flops, SRAM     not run
+``clk`` insertion delay, slow and fast   2.585 and 1.215 ns at the flip-flops, SRAM     tree frozen, as the base
                                          clock pins 1.15 to 1.27 and 0.44 to 0.61 ns
                                          earlier
-``ring_clk`` insertion delay             1.210 and 0.554 ns                             not run
-power at the sustained workload          34.6 mW, typical corner                        not run
-static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    not run
+``ring_clk`` insertion delay             1.210 and 0.554 ns                             as the base
+power at the sustained workload          34.6 mW, typical corner                        36.5 mW
+static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    0.094% at most
 scan chain lengths                       16 of 448 or 449 flip-flops, 1 of 206          equal to the base revision
 =======================================  =============================================  =============================
 
@@ -130,10 +130,11 @@ Building the views
 ``make views`` writes the base revision's views into ``build/views/base``:
 the GDS and the final netlist, the abstract LEF, a Liberty timing model at
 each of the slow, typical and fast corners at 10.016 ns, the SPEF and the
-two SDC files. Each corner's model is written in a session of its own, and
+two SDC files, and ``make views-final`` (or ``make handoff`` for both)
+writes the same views of the final revision at 9.645 ns into
+``build/views/final``. Each corner's model is written in a session of its own, and
 the SDC's port drivers are left out while the views are written, because
 the timing model would count them into every arc. The kit's extraction rules
 are nominal, so the one SPEF and the three models rest on the same
 parasitics. The models leave out path exceptions with ``-through`` or
-``-to``, which makes them slightly pessimistic. The views at 9.645 ns come
-with the clock raise.
+``-to``, which makes them slightly pessimistic.

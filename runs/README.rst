@@ -18,9 +18,10 @@ channel trials         83f8146 s  detailed place    see text  -        -        
 placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629     3 edges     -      0.801 mm2
 placement, chain ends  482605b    detailed place    +0.83     0        -0.647     107 edges   -      0.802 mm2
 first full pass        d81f2b1    sign-off, GDS     +1.149    0        +0.064     8 edges     0      0.831 mm2
+clock raise, round 1   c4aaec4    ECO sign-off      +1.120 r  0        +0.076     -           0      25 touched
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
-``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
+``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
 the first shaper (80 general multipliers, five taps).
 
@@ -30,3 +31,4 @@ Records:
 - First placement and the channel at the west end (``first_placement.rst``)
 - Placement at four taps (``placement_4_taps.rst``)
 - First full pass to GDS (``first_full_pass.rst``)
+- Clock raise, round 1 (``eco_round1.rst``)

@@ -98,10 +98,12 @@ The configuration ``signoff/ice_eco1.toml`` includes the same limits, runs
 the bench at 9.645 ns through its own design description, and compares the
 round with the base DEF for ports, logic, the clock tree, pins and their
 order, the outline, and the wires and vias on TopMetal1, which holds only
-the grid. Every check of the design passed. The verdict is FAIL only
-because ``record`` has no row for ``ice_eco1`` in ``runs/signoff.csv``,
-as in the first run of the base revision; a run with ``--record`` writes
-it. Lines from the report:
+the grid. Every check of the design passed. The verdict of the first run
+was FAIL only because ``record`` had no row for ``ice_eco1`` in
+``runs/signoff.csv``, as in the first run of the base revision. The run
+with ``--record`` at commit c4aaec4, on the same round, gave SIGNOFF PASS
+(30 passed; rebuilt, levels, faults and record not applicable) and wrote the
+row. Lines from the first report:
 
 ::
 
@@ -118,6 +120,14 @@ it. Lines from the report:
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for ice_eco1: run once with --record, and commit it
     SIGNOFF FAIL ice_eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+and from the recording run:
+
+::
+
+    PASS  frozen       8 of 8 items passed, 204 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ice_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 =====================================  ==========================================
 Figure                                 Value

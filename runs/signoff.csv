@@ -15,3 +15,19 @@ ice,setup_slack_ns,1.14871
 ice,synth_cells,35818
 ice,timed_endpoints,35134
 ice,wire_length_um,5.00518e+06
+ice_eco1,bench_pass_cycles,669
+ice_eco1,bench_workload_end_ns,808502
+ice_eco1,bench_workload_start_ns,318468
+ice_eco1,cell_area_um2,831148
+ice_eco1,core_area_um2,5.67894e+06
+ice_eco1,die_area_um2,5.78548e+06
+ice_eco1,excepted_endpoints,4102
+ice_eco1,exceptions,16
+ice_eco1,hold_slack_ns,0.075698
+ice_eco1,max_delays_ns,49.645
+ice_eco1,period_ns,9.645
+ice_eco1,power_mw,36.4969
+ice_eco1,setup_slack_ns,1.12042
+ice_eco1,synth_cells,35818
+ice_eco1,timed_endpoints,35134
+ice_eco1,wire_length_um,5.00389e+06

@@ -17,43 +17,47 @@ the user table at the west end.
 
 ## Targets and results
 
-The base revision at 99.84 MHz. Figures are from the layout that commit
-d81f2b1 builds (placement of 482605b), by the runs named (see `runs/`); the
-sign-off run is `runs/first_full_pass.rst`. The RTL is frozen at commit
-0c779eb.
+Both revisions are signed off: the base at 99.84 MHz and the final at
+103.68 MHz after one timing ECO round. Base figures are from the layout that
+commit d81f2b1 builds (placement of 482605b, `runs/first_full_pass.rst`),
+final figures from the round of commit c4aaec4 (`runs/eco_round1.rst`). The
+RTL is frozen at commit 0c779eb.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clock at netlist freeze | 99.84 MHz (10.016 ns) | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | first full pass |
 | hold, slow and fast | met | +0.255 ns at slow, +0.064 ns at fast | first full pass |
 | placed timing | within about 5% of the period | setup +0.83 ns at slow after placement, ideal clocks | placement, chain ends |
-| clock after the ECO | 103.68 MHz (9.645 ns) | not run | |
-| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL, the synthesized and the final netlist | bench and gate simulation, first full pass |
+| clock after the ECO | 103.68 MHz (9.645 ns), at most 3 rounds, 4% of instances | setup +1.120 ns at slow, hold +0.255 / +0.076 ns; 1 round, 25 of 44,770 instances (0.056%), proved equal to the frozen RTL | clock raise, round 1 |
+| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL, the synthesized and the final netlist of both revisions | bench and gate simulation, first full pass, round 1 |
 | utilization | 56% | 56.1% | first full pass |
 | outline | 1.6:1, wider than tall | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um | first full pass |
 | cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | first full pass |
 | `PULSE_TAPS` | 4 to 6 | 4 (nearest the plan; none within 15%) | trial synthesis |
 | port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met in sign-off; port skew 0.110 ns | first full pass |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | first full pass |
-| static IR drop | 3% per rail, base held to 2.888% | 0.089% (1.06 mV), supplies fed over the TopMetal1 pins | first full pass |
+| static IR drop | 3% per rail, base held to 2.888% | base 0.089% (1.06 mV), final 0.094%, supplies fed over the TopMetal1 pins | first full pass, round 1 |
 | DRC, LVS, antennas | clean | clean (DRC without the kit's extra and density rules) | first full pass |
 | scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 to 449 flops, 1 of 206; shift simulation passes | first full pass |
-| power | | 34.6 mW on the sustained workload, typical corner | first full pass |
+| power | | 34.6 mW at 99.84 MHz, 36.5 mW at 103.68 MHz, sustained workload, typical corner | first full pass, round 1 |
 
 ## Status
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
 and the self-checking testbench (12 runs; coverage and mutant bars met), the
-constraints for `func` and `shift`, and the base revision at 99.84 MHz,
-whose layout to GDS gave SIGNOFF PASS in the first full pass (recording run
-at commit 3eff158). `runs/signoff.csv` holds its figures.
+constraints for `func` and `shift`, the base revision at 99.84 MHz,
+whose layout to GDS gave SIGNOFF PASS (recording run at commit 3eff158, and
+again from a clean checkout with `make signoff` at d1ffbd5), the clock raise
+to 103.68 MHz in one ECO round, which gave SIGNOFF PASS with its own
+configuration `signoff/ice_eco1.toml`, and the hand-off views of both
+revisions (`make handoff`: GDS, LEF, Liberty at each corner and clock, SPEF,
+netlist, SDC by mode). `runs/signoff.csv` holds the recorded figures.
 
-Open: the clock raise to 103.68 MHz by ECO rounds, with their own sign-off
-configuration, and the hand-off views (LEF and Liberty at each clock,
-SPEF, SDC). The kit's extra DRC rules and density rules have not been run.
-Whatever is open in sign-off stands in `signoff/pending`; at this commit
-nothing does.
+Open: the kit's extra DRC rules ran once on the base layout (no marker) but
+are left out of the configured runs, and its density rules have not been
+run. The Liberty views rest on the kit's nominal extraction rules at every
+corner. Nothing stands in `signoff/pending`.
 
 ## Use
 
@@ -69,7 +73,10 @@ design.
 
 `make signoff` rebuilds the layout from the committed files to GDS, proves
 the final netlist equal to the RTL, runs the whole sign-off command and then
-the project's four-state and shift checks on the final netlist. Other
+the project's four-state and shift checks on the final netlist, then runs
+the clock raise's round, proves it equal to the frozen RTL and signs it off
+with the same checks. `make handoff` writes the views of both revisions
+into `build/views`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make place-report`,
 `make cts`, `make global-route`, `make route`, `make final`, `make outline`,
 `make model` (Murphi models; needs the Debian package `rumur`),
@@ -91,6 +98,8 @@ folder; every result is rebuilt from committed files.
 | `constraints/` | one SDC per mode |
 | `flow/` | flow settings and hooks |
 | `tools/` | the commands of the programs, by step |
+| `eco/` | the clock raise's timing round |
+| `designs/` | the design description of the raised revision |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (plan, interface, residual controller, regeneration), integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
