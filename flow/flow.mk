@@ -65,9 +65,10 @@ $(ICE_STAMPS)/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
-ICE_SYNTH_SETTINGS = $(ICE_TOP) $(NUM_CORES) $(ICE_DONT_USE) $(shell $(SYNTH_VERSION) 2>&1)
+# the design description's bench entries are left out, so a new bench run rebuilds nothing
+ICE_SYNTH_SETTINGS = $(ICE_TOP) $(call ICE_DESIGN_FIELD,inc) $(NUM_CORES) $(ICE_DONT_USE) $(shell $(SYNTH_VERSION) 2>&1)
 ICE_FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(ICE_BANK_REGISTERS) $(ICE_ROW_ALIGN) $(ICE_HALVES_CHANNEL) $(ICE_MIDDLE_GAP) $(shell $(PNR_VERSION) 2>&1)
-$(eval $(call stamp,synth,$(ICE_SOURCES) $(DESIGN_JSON) $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(ICE_SOURCES) $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(ICE_NETLIST) $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIG) $(addprefix $(ICE_ROOT)/flow/,floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl),$(ICE_FLOOR_SETTINGS)))
 $(eval $(call stamp,place_gp,$(ORFS_RESULTS)/2_floorplan.odb $(ICE_FLOW_CONFIG) $(ICE_ROOT)/flow/scan_stitch.tcl,$(GPL_TIMING_DRIVEN)))
 $(eval $(call stamp,place,$(ORFS_RESULTS)/3_3_place_gp.odb $(ICE_FLOW_CONFIG),))
