@@ -43,3 +43,12 @@ signoff: final equiv-final
 
 # hand-off views of both revisions
 handoff: views views-final
+
+# the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
+# (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on
+DRC_EXTRA_OUT := $(SIGNOFF_OUT)/drc-extra
+drc-extra-%:
+	@mkdir -p $(DRC_EXTRA_OUT)/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(DRC_EXTRA_OUT)/config/$*.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)/config/$*.toml
+	signoff run $(DRC_EXTRA_OUT)/config/$*.toml -j 1 --only drc --out $(DRC_EXTRA_OUT)/$*
