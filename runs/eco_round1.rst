@@ -16,14 +16,10 @@ the parasitics of its own sign-off run, the worst setup path at the slow
 corner keeps +0.775 ns. It is the path that the first full pass named: the
 finger request goes through the row compare to the write enable of bank 3,
 over an ``and3_2`` and an ``a22oi_1`` whose outputs rise in 1.2 to 1.3 ns.
-Eleven endpoints have less than 1.1 ns of slack, and none fails.
-
-::
-
-    0 |  0 |  0 |  0 |  0 |  0 | +0.0% | 0.775 | -2.4 | 11 | u_residual.g_bank\[3\].u_bank.u_sram.u_macro/A_WEN
-
-(first row of the setup repair table, WNS and TNS counted against the
-1.1 ns margin)
+Eleven endpoints have less than 1.1 ns of slack, and none fails. The
+repair's first report gave the worst slack as +0.775 ns and the TNS against
+its 1.1 ns margin as -2.4 ns over those 11 endpoints (the row itself is kept
+with the tool's log excerpts in ``tools/``).
 
 Round
 -----
@@ -84,12 +80,8 @@ sign-off run extracted. The worst setup path of the round is in the pulse
 shaper (``product[9]`` to ``sample[32]``), and the worst hold path at the
 fast corner runs from ``scan_in[13]`` to ``product[206]``.
 
-The round's netlist was proved equal to the frozen RTL with scan held off:
-
-::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-    eqcheck: .../build/eco/round1/ice_top.v equals the RTL
+The round's netlist was proved equal to the frozen RTL with scan held off.
+The proof ended with a pass verdict and exit code 0.
 
 Sign-off
 --------
