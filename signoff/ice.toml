@@ -76,3 +76,64 @@ reason = "in scan mode the resets bypass their synchronisers and are held inacti
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.888
+
+# the design review's fixes undone one at a time, and the faulty inputs of the own checks
+[[fault]]
+patch = "tests/faults/r1_shared_capture.patch"
+fails = "bench:run/test=hazards,seed=3"
+
+[[fault]]
+patch = "tests/faults/r2_no_bypass_compare.patch"
+fails = "bench:run/test=hazards,seed=3"
+
+[[fault]]
+patch = "tests/faults/r3_ready_before_alignment.patch"
+fails = "bench:run/test=resets,seed=4"
+
+[[fault]]
+patch = "tests/faults/r4_no_window_check.patch"
+fails = "bench:run/test=deadlines,seed=8"
+
+[[fault]]
+patch = "tests/faults/r5_fixed_code_jump.patch"
+fails = "bench:run/test=code,seed=10"
+
+[[fault]]
+patch = "tests/faults/s1_count_zeroed_at_marker.patch"
+fails = "bench:run/test=timebase,seed=9"
+
+[[fault]]
+patch = "tests/faults/s2_setup_changes_pending_job.patch"
+fails = "bench:run/test=code,seed=10"
+
+[[fault]]
+patch = "tests/faults/s3_no_ready_release.patch"
+fails = "bench:run/test=fingers,seed=11"
+
+[[fault]]
+patch = "tests/faults/s4_unwritten_window_expires.patch"
+fails = "bench:run/test=deadlines,seed=8"
+
+[[fault]]
+patch = "tests/faults/s5_user_table_kept.patch"
+fails = "bench:run/test=resets,seed=4"
+
+[[fault]]
+name = "xcheck_status_count_reset"
+patch = "tests/faults/xcheck_status_count_reset.patch"
+command = "make -f tests/xcheck/xcheck.mk xcheck-rtl"
+says = "stat_valid is 1'bx"
+
+[[fault]]
+name = "scan_link"
+build = "make -f tests/scan/scan.mk scan-cut SCAN_NETLIST=build/ice/final/ice_top.v SCAN_CUT=link SCAN_CUT_OUT=build/ice/final/ice_top.v"
+command = "make -f tests/scan/scan.mk scan-sim-netlist SCAN_NETLIST=build/ice/final/ice_top.v"
+says = "the chain reaches nothing"
+needs = ["build/ice/final/ice_top.v"]
+
+[[fault]]
+name = "scan_enable"
+build = "make -f tests/scan/scan.mk scan-cut SCAN_NETLIST=build/ice/final/ice_top.v SCAN_CUT=enable SCAN_CUT_OUT=build/ice/final/ice_top.v"
+command = "make -f tests/scan/scan.mk scan-sim-netlist SCAN_NETLIST=build/ice/final/ice_top.v"
+says = "SCAN FAIL: 1 of 17 chains"
+needs = ["build/ice/final/ice_top.v"]

@@ -17,7 +17,7 @@ SCAN_MODELS := $(SCAN_MACROS:%=$(SCAN_LIB)/sg13g2_sram/verilog/%.v) \
   -v $(SCAN_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(SCAN_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SCAN_TRACE = $(PYTHON) tests/scan/scan_chains.py --liberty $(SCAN_LIBERTY) --chains $(SCAN_CHAINS)
 
-.PHONY: scan-sim scan-sim-netlist scan-sim-faults
+.PHONY: scan-sim scan-sim-netlist scan-sim-faults scan-cut
 
 scan-sim: scan-sim-netlist scan-sim-faults
 	@echo "scan-sim: all runs passed"
@@ -48,3 +48,17 @@ scan-sim-faults: scan-sim-netlist
 	    echo "scan-sim-faults: $$fault: $$(grep -m1 -o 'chain $(SCAN_FAULT_CHAIN): .*' $(SCAN_BUILD)/faults/$$fault/sim.log)"; \
 	  else cat $(SCAN_BUILD)/faults/$$fault.result; echo "scan-sim-faults: the shift did not fail on the $$fault fault (exit $$status)"; exit 1; fi; \
 	done
+
+# a copy of SCAN_NETLIST with the fault SCAN_CUT (link or enable) for the sign-off's fault check, which
+# puts it in place of the netlist in its own copy of the build. It is moved into place so that a netlist
+# linked to another build keeps its content.
+SCAN_CUT ?= link
+SCAN_CUT_OUT ?= $(SCAN_BUILD)/cut/$(SCAN_CUT).v
+
+scan-cut:
+	@mkdir -p $(SCAN_BUILD)/cut $(dir $(SCAN_CUT_OUT))
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --report $(SCAN_BUILD)/cut/chains.txt --options $(SCAN_BUILD)/cut/chains.f \
+	  --order $(SCAN_BUILD)/cut/order.txt > $(SCAN_BUILD)/cut/trace.log
+	$(PYTHON) tests/cases/scan_cut.py $(SCAN_NETLIST) $(SCAN_BUILD)/cut/order.txt $(SCAN_CUT_OUT).new \
+	  --fault $(SCAN_CUT) --chain $(SCAN_FAULT_CHAIN)
+	mv -f $(SCAN_CUT_OUT).new $(SCAN_CUT_OUT)
