@@ -42,7 +42,7 @@ signoff: final equiv-final
 	$(MAKE) --no-print-directory eco-signoff
 
 # hand-off views of both revisions
-handoff: views views-final
+handoff: views views-final gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on

@@ -13,26 +13,38 @@ base revision holds for the final one.
 Views
 -----
 
-Every view is built by the Makefile from the routed database of its revision.
+Every view is built by the Makefile from the routed database of its revision
+(``make handoff``).
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
 ===========  =====================================================  ====================
 GDS          the whole layout, with the standard cells and the ten  each revision
-             SRAMs merged
+             SRAMs merged, without metal fill
 LEF          outline, pins and obstructions (equal in both          each revision
              revisions)
 Liberty      timing model of the block                              each revision, at
-                                                                    ``slow_1p08V_125C``
-                                                                    and
+                                                                    ``slow_1p08V_125C``,
+                                                                    ``typ_1p20V_25C`` and
                                                                     ``fast_1p32V_m40C``
+SPEF         parasitics of the routed design: maximum RC at the     each revision and
+             slow corner, nominal at the typical one and minimum    corner
+             RC at the fast one
 netlist      Verilog of the routed design                           each revision
-SPEF         parasitics of the routed design, maximum RC for the    each revision and
-             slow corner and minimum RC for the fast one            corner
 SDC          constraints of the block                               each revision, in
                                                                     ``func`` and
                                                                     ``shift``
 ===========  =====================================================  ====================
+
+Each corner's SPEF is extracted as sign-off extracts it: the kit's rules are
+nominal, and the maximum and minimum RC take their capacitance times 1.12
+and 0.88 with the same resistance. The Liberty model of a corner is written
+from that corner's SPEF. The setup arcs of the slow model lie within 0.03 ns
+of the sign-off port paths, and its clock-to-output arcs leave out the 5%
+late derate, so they are 4 to 5% below sign-off's paths (Runs, Hand-off
+views at the sign-off corners). The chip must derate the block as it
+derates a cell, by 5% early and late, which restores the output arcs and
+takes about 0.03 ns more from the input arcs than sign-off does.
 
 Placement on the chip
 ---------------------
@@ -92,6 +104,50 @@ chip's limit is divided between the levels, and the chip's grid must hold
 its own drop at the pins of all six instances within the chip's limit less
 the block's share.
 
+Metal fill and density
+----------------------
+
+The block is handed over without metal fill. Its rows are filled with the
+kit's filler cells, without decap cells, and no fill shapes are drawn on any
+layer. The kit's density rules have not been run on the block: they belong
+to the chip, after the chip's fill, and the block's DRC runs leave them out.
+
+The chip's fill must keep out of the ten SRAM outlines on every layer that
+the SRAMs use, because the block's checks treat the SRAMs as black boxes and
+never look inside them. Elsewhere in the outline, fill on Metal1 to
+TopMetal1 must keep the kit's spacing to the block's wires and to its supply
+straps on Metal5 and TopMetal1. The block has no fill blockage of its own,
+so a fill tool that honours only blockages will fill the SRAM outlines, and
+the chip must give it their outlines from the LEF.
+
+Clock gating
+------------
+
+Registers with a common enable share a clock gate, ``sg13g2_slgcp_1`` with
+its test enable on ``scan_en``. ``make gating`` counts, in the final netlist
+of each revision, the flip-flops whose clock comes from a gate through the
+tree's buffers. The figures are equal in both revisions (final netlists of
+commit bebfad7).
+
+======================  ==========  =====================  =======
+Unit                    Flip-flops  Behind a clock gate    Share
+======================  ==========  =====================  =======
+``u_regen``             1,461       1,317                  90.1%
+``u_scheduler``         2,296       1,728                  75.3%
+``u_residual``          2,413       1,024                  42.4%
+``u_job_intake``        577         0                      0
+``u_front_end``         178         0                      0
+``u_config_sync``       141         0                      0
+``u_status_queue``      136         0                      0
+``u_config_ring``       134         0                      0
+``u_sram_user``         41          0                      0
+reset synchronisers     4           0                      0
+all                     7,381       4,069                  55.1%
+======================  ==========  =====================  =======
+
+There are 59 gates: 11 in the regeneration pipeline, 16 in the residual
+controller and 32 in the scheduler. The other units have none.
+
 Scan and test
 -------------
 
@@ -128,13 +184,13 @@ Building the views
 ------------------
 
 ``make views`` writes the base revision's views into ``build/views/base``:
-the GDS and the final netlist, the abstract LEF, a Liberty timing model at
-each of the slow, typical and fast corners at 10.016 ns, the SPEF and the
-two SDC files, and ``make views-final`` (or ``make handoff`` for both)
-writes the same views of the final revision at 9.645 ns into
-``build/views/final``. Each corner's model is written in a session of its own, and
-the SDC's port drivers are left out while the views are written, because
-the timing model would count them into every arc. The kit's extraction rules
-are nominal, so the one SPEF and the three models rest on the same
-parasitics. The models leave out path exceptions with ``-through`` or
-``-to``, which makes them slightly pessimistic.
+the GDS and the final netlist, the abstract LEF, a Liberty timing model and
+a SPEF at each of the slow, typical and fast corners at 10.016 ns, and the
+two SDC files. ``make views-final`` writes the same views of the final
+revision at 9.645 ns into ``build/views/final``, and ``make handoff`` does
+both and adds the clock gating report. Each corner is written in a session
+of its own, because with several corners loaded the fast model takes the
+slow delays, and the SDC's port drivers are left out while the views are
+written, because the timing model would count them into every arc. The
+models leave out path exceptions with ``-through`` or ``-to``, which makes
+them slightly pessimistic.

@@ -1,4 +1,4 @@
-# hand-off views of both revisions: GDS, LEF, Liberty at each corner, SPEF, netlist and SDC by mode
+# hand-off views of both revisions: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode
 ICE_VIEWS_DIR := build/views/base
 ICE_VIEW_PERIOD := 10.016
 ICE_VIEW_PERIOD_NAME := 99p84MHz
@@ -11,7 +11,7 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
-.PHONY: views views-final
+.PHONY: views views-final gating
 
 # each corner in a session of its own, since with several loaded the fast view takes the slow delays;
 # arguments: database, GDS and netlist folder, views folder, period, period name
@@ -36,3 +36,10 @@ views: $(ICE_FINAL_DIR)/$(ICE_TOP).def
 # the final revision, after the clock raise's round
 views-final: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	$(call write_views,$(ECO_ROUND1_DIR)/$(ICE_TOP).odb,$(ECO_ROUND1_DIR),build/views/final,9.645,103p68MHz)
+
+# share of flip-flops behind a clock gate, by unit, in the final netlist of each revision
+gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
+	@mkdir -p build/views/base build/views/final
+	$(PYTHON) $(ICE_ROOT)/flow/clock_gating.py $(ICE_FINAL_DIR)/$(ICE_TOP).v > build/views/base/clock_gating.txt
+	$(PYTHON) $(ICE_ROOT)/flow/clock_gating.py $(ECO_ROUND1_DIR)/$(ICE_TOP).v > build/views/final/clock_gating.txt
+	cat build/views/final/clock_gating.txt
