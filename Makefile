@@ -32,10 +32,11 @@ function:
 ci: function place-check early
 	@echo "ci: all checks passed"
 
-# the whole sign-off of the level, on a layout rebuilt from the committed files, then the
-# project's own checks on the final netlist, then the clock raise's round and its sign-off
+# the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
+# that sign-off holds equal to the committed ones, then the project's own checks on the final
+# netlist, then the clock raise's round and its sign-off
 FINAL_NETLIST := build/ice/final/ice_top.v
-signoff: final equiv-final
+signoff: final equiv-final views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)

@@ -58,7 +58,7 @@ eco-equiv1: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	  $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
 
 # sign-off of the round at the raised clock, then the project's own checks on its netlist
-eco-signoff: eco-equiv1
+eco-signoff: eco-equiv1 views-final
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_eco1.toml --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck XCHECK_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan SCAN_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v

@@ -11,6 +11,15 @@ gds = "build/ice/final/ice_top.gds"
 [decks]
 extra_rules = false
 
+# the committed hand-off views against the ones that this build writes (make views)
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/ice_top.lef"
+built = "build/views/base/ice_top.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ice_func.sdc"]

@@ -11,6 +11,15 @@ gds = "build/eco/round1/ice_top.gds"
 [decks]
 extra_rules = false
 
+# the committed hand-off views against the ones that this build writes (make views-final)
+[[rebuilt]]
+committed = "views/final/*.lib"
+built = "build/views/final/*.lib"
+
+[[rebuilt]]
+committed = "views/final/ice_top.lef"
+built = "build/views/final/ice_top.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ice_func.sdc"]
