@@ -57,6 +57,57 @@ upsized their neighbours instead, which is enough for the margin, so their
 slews stay near 1.2 ns. A second round could buffer their loads if later
 work needs the slack.
 
+Bank 3 write enable
+-------------------
+
+The path from the finger request to the write enable of bank 3 was read
+again on both revisions, timed with the hand-off SPEF at the slow corner
+(maximum RC). In the base revision its worst start is the request's valid
+register, and in the final revision the request's row address.
+
+===============================  ===========================  ===========================
+Stage                            Base revision (10.016 ns)    Final revision (9.645 ns)
+===============================  ===========================  ===========================
+request register                 (1912, 1251) um, 1.1 mm      (1912, 1225) um, row
+                                 from the east edge           address bit 9
+first long net                   ``and3_2`` drives 0.41 pF,   ``buf_2`` at the register
+                                 690 um south, 1.30 ns slew,  drives 0.40 pF, 1.26 ns
+                                 1.13 ns                      slew, 1.10 ns
+row compare                      ``a22oi_1`` drives 0.12 pF,  the same cell, 1.52 ns
+                                 315 um west, 1.00 ns         (slower input slew)
+bank select                      ``nand3_1`` drives 0.09 pF,  the same cell, 0.95 ns;
+                                 1.10 ns                      ``inv_2`` and ``nand2b_2``
+                                                              after it, upsized by the
+                                                              round
+slack                            +1.321 ns                    +1.732 ns (sign-off +1.580)
+===============================  ===========================  ===========================
+
+The placer puts the request registers where their loads pull them, near
+the middle of the band, since the request reaches all eight banks. The
+regions of the floorplan bound only each bank's capture and write registers,
+within 60 um of its pin edge, and not the compare logic between the request
+and the bank. The repair treats these nets as it treats any other: none of
+them breaks a slew, capacitance or fanout limit of the library, so the
+design repair leaves them alone, and the timing repair works only on paths
+within its setup margin (0.4 ns at the tree, 1.1 ns in the round). The two
+inverters that the placement repair put on the long net of the base
+revision stand at its far end, at the row compare, and the round upsized
+only the last two gates before the macro. No buffer stands at a driver, and
+the compare is not duplicated, because the RTL has one request register for
+all banks and is frozen.
+
+If a faster grade made this path critical (at 28 times the chip rate,
+9.301 ns, every slack falls by 0.344 ns, which leaves this path near
++1.2 ns and the pulse shaper near +0.78 ns), a timing round would put a
+buffer at each of the three drivers. From the slow Liberty tables, without
+the wire's resistance, ``and3_2`` and ``buf_8`` take 0.70 ns for the 0.41 pF
+net against 1.21 ns, ``a22oi_1`` and ``buf_4`` 0.69 ns against 1.24 ns, and
+``nand3_1`` and ``buf_4`` 0.66 ns against 1.06 ns, about 1.5 ns in all. A
+region for the request registers and the row compare at the middle of the
+band, or a request register for each half of the band, would shorten the
+nets themselves, but the first is a placement change outside a timing round
+and the second an RTL change.
+
 Results
 -------
 
