@@ -65,13 +65,26 @@ Pins and budgets
 ----------------
 
 The external delays of Plan, Ports and budgets are the chip's share of every
-path through a pin, referred to ``clk`` at the block's ``clk`` pin. The block's
-own share, with its clock insertion delay, is in its Liberty views, which are
-the views to time the chip with. The budgets are fractions of the ``clk``
-period, so the final revision asks more of the chip in ns than the base one.
-The block is closed with every input driven by ``sg13g2_buf_4`` and every
-output loaded with 10 fF, so a long chip net must be buffered next to the
-pin.
+path through a pin, referred to ``clk`` at the block's ``clk`` pin. They are
+fractions of the ``clk`` period, so the final revision asks more of the chip
+in ns than the base one. The chip's paths must stay within them.
+
+==============================  ==========  =======================  =======================
+Pins                            Edge        Base, 10.016 ns          Final, 9.645 ns
+==============================  ==========  =======================  =======================
+``job_*``, ``stat_*``           west        4.985 ns in and out      4.800 ns in and out
+``ant_*``                       south       4.465 ns in              4.300 ns in
+``fb_*``                        east        4.050 ns in and out      3.900 ns in and out
+``ring_*``                      south       16 ns of 40 ns, in and   the same
+                                            out, on ``ring_clk``
+``scan_*`` in ``shift``         south       16 ns of 40 ns           the same
+``scan_*`` in ``func``          south       4.006 ns (idle)          3.858 ns (idle)
+==============================  ==========  =======================  =======================
+
+The block's own share, with its clock insertion delay, is in its Liberty
+views, which are the views to time the chip with. The block is closed with
+every input driven by ``sg13g2_buf_4`` and every output loaded with 10 fF,
+so a long chip net must be buffered next to the pin.
 
 Clocks and resets
 -----------------
