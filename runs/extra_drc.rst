@@ -10,7 +10,7 @@ one core each, side by side, at commit bebfad7.
 ===========================  ========================  ========================
 Figure                       Base revision             Final revision
 ===========================  ========================  ========================
-GDS (SHA-256, first bytes)   ``e5199350ba11``          ``b78ffc84645c``
+GDS (SHA-256, first bytes)   ``e5199350ba11``          ``b78ffc846455``
 DEF held to the GDS          ``ad13c7c28c3a``          ``4ebc8152eb4c``
 rule groups                  front end, back end,      the same
                              wells, extra
