@@ -43,20 +43,20 @@ transition and 10 fF of external load. The table is from the base revision;
 the final revision gives the same model and sign-off figures, with budgets
 and slacks smaller by the change of the period.
 
-===============  ========  =======  =========  ========  ==========
-Port             Arc       Budget   Sign-off   Model     Difference
-===============  ========  =======  =========  ========  ==========
-``job_valid``    setup     4.985    0.632      0.604     -0.028
-``job_data[60]`` setup     4.985    0.210      0.189     -0.022
-``stat_ready``   setup     4.985    0.424      0.411     -0.013
-``fb_req``       setup     4.050    -0.010     -0.162    -0.152
-``job_ready``    output    4.985    3.739      3.574     -0.165
-``stat_valid``   output    4.985    3.393      3.238     -0.155
-``stat_data[0]`` output    4.985    3.425      3.273     -0.151
-``fb_ready``     output    4.050    4.195      3.980     -0.215
-``fb_rvalid``    output    4.050    3.556      3.375     -0.182
-``fb_rdata[0]``  output    4.050    4.281      4.069     -0.212
-===============  ========  =======  =========  ========  ==========
+================  ========  =======  =========  ========  ==========
+Port              Arc       Budget   Sign-off   Model     Difference
+================  ========  =======  =========  ========  ==========
+``job_valid``     setup     4.985    0.632      0.604     -0.028
+``job_data[60]``  setup     4.985    0.210      0.189     -0.022
+``stat_ready``    setup     4.985    0.424      0.411     -0.013
+``fb_req``        setup     4.050    -0.010     -0.162    -0.152
+``job_ready``     output    4.985    3.739      3.574     -0.165
+``stat_valid``    output    4.985    3.393      3.238     -0.155
+``stat_data[0]``  output    4.985    3.425      3.273     -0.151
+``fb_ready``      output    4.050    4.195      3.980     -0.215
+``fb_rvalid``     output    4.050    3.556      3.375     -0.182
+``fb_rdata[0]``   output    4.050    4.281      4.069     -0.212
+================  ========  =======  =========  ========  ==========
 
 Times in ns at 10.016 ns. With the nominal parasitics of the first views the
 differences were -0.111, -0.043, +0.009, -0.157 for the inputs and -0.25 to
