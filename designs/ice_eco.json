@@ -67,15 +67,15 @@
       "+test=workload +seed=1",
       "+test=workload +seed=2 +clocks_per_chip=27",
       "+test=hazards +seed=3",
-      "+test=resets +seed=4",
       "+test=powerup +seed=5 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=transfer +seed=6",
-      "+test=transfer_clk +seed=7",
       "+test=deadlines +seed=8",
       "+test=timebase +seed=9",
       "+test=code +seed=10",
       "+test=fingers +seed=11",
-      "+test=config +seed=12"
+      "+test=config +seed=12",
+      "+test=uncontended +seed=13",
+      "+test=uncontended +seed=19 +clocks_per_chip=27"
     ],
     "timescale": "1ns/1ps"
   },

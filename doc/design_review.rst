@@ -183,8 +183,8 @@ the first full pass to GDS and round 1 of the clock raise (Runs).
 Id     Runs                                                                 State
 =====  ===================================================================  ==========================
 R1     pipeline model; ``test=hazards``; ``test=workload`` (pass figure)      passes; 669 cycles a pass
-R2     pipeline model; ``test=hazards``                                       passes
-R3     ``test=resets``; ``test=powerup``                                      passes
+R2     pipeline model; ``test=hazards`` (edge rounds)                         passes
+R3     ``test=powerup`` (random start, then each reset alone and together)   passes
 R4     ``test=deadlines``; ``test=timebase``                                  passes
 R5     ``test=code`` with the code table in ``tests/cases``                   passes
 R6     ``test=workload`` at 26 and at 27 clocks a chip, RTL and netlists      passes; 669 and 668 cycles
@@ -196,8 +196,50 @@ S1     ``test=timebase``                                                      pa
 S2     ``test=code``                                                          passes
 S3     ``test=fingers``; pipeline model                                       passes
 S4     ``test=deadlines``                                                     passes
-S5     ``test=resets``; ``test=code``                                         passes
+S5     ``test=powerup``; ``test=code``                                        passes
 =====  ===================================================================  ==========================
+
+Faults
+------
+
+Each high-severity row, and the medium rows S2, S4 and S5, has a fault in
+the sign-off configuration of the base revision: a patch in ``tests/faults``
+that undoes the row's fix in a copy of the RTL, which must fail the bench run
+named below. The ``faults`` check runs them with every sign-off run. All
+thirteen faults, with the three faulty inputs of the four-state and shift
+checks, were caught in the run of the bench and faults checks before the
+recording run (146 s). The R2 fault passed every run until the ``hazards``
+run gained its edge rounds, in which a read-ahead meets a row that waits in
+the write register.
+
+=====  ======================================================  ==========================
+Id     Patch: the fix undone                                   Must fail
+=====  ======================================================  ==========================
+R1     ``r1_shared_capture``: one capture register for         ``test=hazards``
+       finger reads and the read-ahead
+R2     ``r2_no_bypass_compare``: no write-register compare     ``test=hazards``
+       when a read takes the bank
+R3     ``r3_ready_before_alignment``: ``fb_ready`` and         ``test=powerup``
+       ``job_ready`` high before the first marker
+R4     ``r4_no_window_check``: no window check against the     ``test=deadlines``
+       write pointer
+R5     ``r5_fixed_code_jump``: the slot-start state not        ``test=code``
+       advanced by the slot index
+S1     ``s1_count_zeroed_at_marker``: the chip count zeroed    ``test=timebase``
+       at every marker
+S2     ``s2_setup_changes_pending_job``: a user setup          ``test=code``
+       changes a pending job's code and timing
+S3     ``s3_no_ready_release``: ``fb_ready`` never falls at    ``test=fingers``
+       the wait limit
+S4     ``s4_unwritten_window_expires``: a job with an          ``test=deadlines``
+       unwritten window expires
+S5     ``s5_user_table_kept``: the user table kept across      ``test=powerup``
+       ``rst_n``
+=====  ======================================================  ==========================
+
+The patches are small edits and narrower than some failing cases: S2 reloads
+only the most recent job of the user, R5 fixes the x jump and keeps the y
+table, and R3 leaves the front end's own alignment in place.
 
 Changes after the review
 ------------------------

@@ -97,7 +97,7 @@ fails = "bench:run/test=hazards,seed=3"
 
 [[fault]]
 patch = "tests/faults/r3_ready_before_alignment.patch"
-fails = "bench:run/test=resets,seed=4"
+fails = "bench:run/test=powerup,seed=5,verilator+rand+reset+2,verilator+seed+7"
 
 [[fault]]
 patch = "tests/faults/r4_no_window_check.patch"
@@ -125,7 +125,7 @@ fails = "bench:run/test=deadlines,seed=8"
 
 [[fault]]
 patch = "tests/faults/s5_user_table_kept.patch"
-fails = "bench:run/test=resets,seed=4"
+fails = "bench:run/test=powerup,seed=5,verilator+rand+reset+2,verilator+seed+7"
 
 [[fault]]
 name = "xcheck_status_count_reset"
