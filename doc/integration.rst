@@ -14,7 +14,9 @@ Views
 -----
 
 Every view is built by the Makefile from the routed database of its revision
-(``make handoff``).
+(``make handoff``). The LEF and the Liberty models are also kept in the
+repository, in ``views/base`` and ``views/final``, and each revision's
+sign-off holds them equal to the ones that its build writes.
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
@@ -169,6 +171,20 @@ Chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``, both at 25 MHz
 with ``scan_en`` high. In functional operation ``scan_en`` and ``scan_mode``
 are held low. The SRAMs' BIST inputs are tied inactive inside the block, so
 the chip has no BIST access to them.
+
+Known weaknesses
+----------------
+
+- The clock-to-output arcs of the timing models leave out the 5% late
+  derate (Views). Hold arcs and the fast models were not compared with
+  sign-off.
+- The kit's density rules have not been run on the block (Metal fill and
+  density). Its extra DRC rules ran once on each revision's GDS, with no
+  marker, and are not part of the configured sign-off runs.
+- The typical models rest on nominal parasitics, which sign-off does not
+  time at the port budgets.
+- The output buffer of ``fb_rvalid`` drives 84 fF of wire inside the block,
+  so the pin's slew is about 0.6 ns at the slow corner with 10 fF outside.
 
 Figures from the layout
 -----------------------

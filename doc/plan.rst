@@ -512,6 +512,20 @@ costs little, so that the rounds have little left to do. The same netlist runs
 at 27 clocks a chip without change (see Time base and windows), and the port
 budgets keep their fractions, so they shrink in ns with the period.
 
+Revisions and hand-off
+----------------------
+
+Release 1.0 delivers two revisions of one netlist and floorplan: the base
+revision at 10.016 ns (99.84 MHz, 26 clocks a chip), configured by
+``signoff/ice.toml``, and the final revision at 9.645 ns (103.68 MHz, 27
+clocks a chip) after round 1 of the raise, configured by
+``signoff/ice_eco1.toml``. The LEF and the Liberty models of both, at the
+slow, typical and fast corners, are kept in ``views/``, and ``make handoff``
+writes the GDS, the netlists, the SPEF of each corner and the SDC. The limits
+that the chip must keep (port budgets in ns at each clock, the share of the
+IR drop, the orientation and the fill keep-outs) and the known weaknesses of
+the views are in the integration notes.
+
 RTL freeze
 ----------
 
