@@ -19,6 +19,11 @@ placement, 4 taps      e155be3    detailed place    +1.18     0        -0.629   
 placement, chain ends  482605b    detailed place    +0.83     0        -0.647     107 edges   -      0.802 mm2
 first full pass        d81f2b1    sign-off, GDS     +1.149    0        +0.064     8 edges     0      0.831 mm2
 clock raise, round 1   c4aaec4    ECO sign-off      +1.120 r  0        +0.076     -           0      25 touched
+hand-off views         bebfad7    views             see text  -        -          -           -      -
+extra DRC rules        bebfad7    DRC, both GDS     -         -        -          -           0      -
+bench and faults, 26   a0ec546    sign-off          +1.149    0        +0.064     -           0      0.831 mm2
+bench and faults, 27   a0ec546    ECO sign-off      +1.120 r  0        +0.076     -           0      25 touched
+release 1.0            RELEASE_C  clean clone       +1.149    0        +0.064     -           0      0.831 mm2
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
@@ -32,3 +37,6 @@ Records:
 - Placement at four taps (``placement_4_taps.rst``)
 - First full pass to GDS (``first_full_pass.rst``)
 - Clock raise, round 1 (``eco_round1.rst``)
+- Hand-off views at the sign-off corners (``handoff_views.rst``)
+- The kit's whole DRC deck on both revisions (``extra_drc.rst``)
+- Release 1.0, with the recording runs of the new bench (``release_1_0.rst``)

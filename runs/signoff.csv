@@ -1,5 +1,6 @@
 name,figure,value
 ice,bench_pass_cycles,669
+ice,bench_uncontended_pass_cycles,641
 ice,bench_workload_end_ns,812999
 ice,bench_workload_start_ns,330698
 ice,cell_area_um2,831053
@@ -16,6 +17,7 @@ ice,synth_cells,35818
 ice,timed_endpoints,35134
 ice,wire_length_um,5.00518e+06
 ice_eco1,bench_pass_cycles,669
+ice_eco1,bench_uncontended_pass_cycles,641
 ice_eco1,bench_workload_end_ns,808502
 ice_eco1,bench_workload_start_ns,318468
 ice_eco1,cell_area_um2,831148

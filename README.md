@@ -15,49 +15,62 @@ The placed design: banks 0, 2 and 4 along the north edge, 1, 3 and 5 along
 the south edge, 6 and 7 in the middle of the band, the decision memory and
 the user table at the west end.
 
+This is release 1.0. Two revisions are delivered: the base revision at
+99.84 MHz and the final revision at 103.68 MHz after one timing ECO round.
+Both give SIGNOFF PASS. The figures below come from the sign-off runs of
+commit RELEASE_COMMIT, rebuilt from a clean clone (`runs/release_1_0.rst`).
+The RTL is frozen at commit 0c779eb.
+
 ## Targets and results
 
-Both revisions are signed off: the base at 99.84 MHz and the final at
-103.68 MHz after one timing ECO round. Base figures are from the layout that
-commit d81f2b1 builds (placement of 482605b, `runs/first_full_pass.rst`),
-final figures from the round of commit c4aaec4 (`runs/eco_round1.rst`). The
-RTL is frozen at commit 0c779eb.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision, 99.84 MHz | Final revision, 103.68 MHz |
 |---|---|---|---|
-| clock at netlist freeze | 99.84 MHz (10.016 ns) | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | first full pass |
-| hold, slow and fast | met | +0.255 ns at slow, +0.064 ns at fast | first full pass |
-| placed timing | within about 5% of the period | setup +0.83 ns at slow after placement, ideal clocks | placement, chain ends |
-| clock after the ECO | 103.68 MHz (9.645 ns), at most 3 rounds, 4% of instances | setup +1.120 ns at slow, hold +0.255 / +0.076 ns; 1 round, 25 of 44,770 instances (0.056%), proved equal to the frozen RTL | clock raise, round 1 |
-| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL, the synthesized and the final netlist of both revisions | bench and gate simulation, first full pass, round 1 |
-| utilization | 56% | 56.1% | first full pass |
-| outline | 1.6:1, wider than tall | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um | first full pass |
-| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | first full pass |
-| `PULSE_TAPS` | 4 to 6 | 4 (nearest the plan; none within 15%) | trial synthesis |
-| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met in sign-off; port skew 0.110 ns | first full pass |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | first full pass |
-| static IR drop | 3% per rail, base held to 2.888% | base 0.089% (1.06 mV), final 0.094%, supplies fed over the TopMetal1 pins | first full pass, round 1 |
-| DRC, LVS, antennas | clean | clean (DRC without the kit's extra and density rules) | first full pass |
-| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 to 449 flops, 1 of 206; shift simulation passes | first full pass |
-| power | | 34.6 mW at 99.84 MHz, 36.5 mW at 103.68 MHz, sustained workload, typical corner | first full pass, round 1 |
+| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast |
+| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns |
+| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal |
+| uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 |
+| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists |
+| utilization | 56% | 56.1% | 56.1% |
+| outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same |
+| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed |
+| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same |
+| static IR drop | 3% per rail, base held to 2.888% | 0.089% | 0.094% |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) |
+| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same |
+| power | | 34.6 mW, sustained workload, typical corner | 36.5 mW |
+| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 16 of 20 caught at 9.645 ns; coverage the same |
 
 ## Status
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
-and the self-checking testbench (12 runs; coverage and mutant bars met), the
-constraints for `func` and `shift`, the base revision at 99.84 MHz,
-whose layout to GDS gave SIGNOFF PASS (recording run at commit 3eff158, and
-again from a clean checkout with `make signoff` at d1ffbd5), the clock raise
-to 103.68 MHz in one ECO round, which gave SIGNOFF PASS with its own
-configuration `signoff/ice_eco1.toml`, and the hand-off views of both
-revisions (`make handoff`: GDS, LEF, Liberty at each corner and clock, SPEF,
-netlist, SDC by mode). `runs/signoff.csv` holds the recorded figures.
+and the self-checking testbench (12 runs), the constraints for `func` and
+`shift`, both revisions with SIGNOFF PASS and `signoff run --release`, the
+faults that undo each high-severity fix of the design review, and the
+hand-off views: the LEF and the Liberty models of both revisions at the slow,
+typical and fast corners are committed in `views/` (`make views-commit`),
+and `make handoff` writes the GDS, SPEF at each corner, netlists and SDC.
 
-Open: the kit's extra DRC rules ran once on the base layout (no marker) but
-are left out of the configured runs, and its density rules have not been
-run. The Liberty views rest on the kit's nominal extraction rules at every
-corner. Nothing stands in `signoff/pending`.
+Open, and known weaknesses:
+
+- The kit's density rules have not been run; the block is handed over
+  without metal fill, and density belongs to the chip after its fill. The
+  kit's extra DRC rules are outside the configured runs (as at a release
+  over 10,000 cells) and were run once on each revision's GDS, with no marker
+  (`runs/extra_drc.rst`).
+- The timing models leave the 5% OCV derate out of their clock-to-output
+  arcs, which lie 4 to 5% below sign-off's port paths; the chip derates the
+  block as a cell (`runs/handoff_views.rst`). Hold arcs were not compared.
+- Four mutants survive: two reasoned to change no output, not proved, and
+  two that no run reaches (`tb/README.rst`). The bench's new bounds on
+  `fb_ready` and the edge rounds of the `hazards` run rest on readings of
+  the specification, listed there.
+- The rtl check rests on random cycles for 30 of its compare points.
+- The RTL has repeated port-list and declaration patterns; it is frozen, so
+  they were left.
+
+Nothing stands in `signoff/pending`.
 
 ## Use
 
@@ -72,15 +85,17 @@ with the checks of constraints, macros, supplies, equivalence and floorplan
 design.
 
 `make signoff` rebuilds the layout from the committed files to GDS, proves
-the final netlist equal to the RTL, runs the whole sign-off command and then
-the project's four-state and shift checks on the final netlist, then runs
-the clock raise's round, proves it equal to the frozen RTL and signs it off
-with the same checks. `make handoff` writes the views of both revisions
-into `build/views`. Other
-targets: `make synth`, `make floorplan`, `make place`, `make place-report`,
-`make cts`, `make global-route`, `make route`, `make final`, `make outline`,
-`make model` (Murphi models; needs the Debian package `rumur`),
-`make xcheck`, `make scan-sim`, `make mutants` and `make coverage`.
+the final netlist equal to the RTL, writes the views, runs the whole
+sign-off command and then the project's four-state and shift checks on the
+final netlist, then runs the clock raise's round, proves it equal to the
+frozen RTL and signs it off with the same checks. `make handoff` writes the
+views of both revisions into `build/views`, with the clock gating report.
+`make drc-extra-ice` and `make drc-extra-ice_eco1` run the kit's extra DRC
+rules on one revision (about 100 minutes on one core). Other targets: `make
+synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
+`make global-route`, `make route`, `make final`, `make outline`, `make model`
+(Murphi models; needs the Debian package `rumur`), `make xcheck`, `make
+scan-sim`, `make mutants` and `make coverage`.
 
 The project needs the sign-off command `signoff` and the programs listed in
 `tools/README.rst`, with the IHP SG13G2 kit in `$PDK_ROOT` and
@@ -96,10 +111,11 @@ folder; every result is rebuilt from committed files.
 | `tests/` | own checks and their cases and faults |
 | `model/` | Murphi models of the residual ordering |
 | `constraints/` | one SDC per mode |
-| `flow/` | flow settings and hooks |
+| `flow/` | flow settings and hooks, views and reports |
 | `tools/` | the commands of the programs, by step |
 | `eco/` | the clock raise's timing round |
 | `designs/` | the design description of the raised revision |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits |
+| `views/` | committed LEF and Liberty views of both revisions |
 | `doc/` | specification (plan, interface, residual controller, regeneration), integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
