@@ -23,7 +23,7 @@ hand-off views         bebfad7    views             see text  -        -        
 extra DRC rules        bebfad7    DRC, both GDS     -         -        -          -           0      -
 bench and faults, 26   a0ec546    sign-off          +1.149    0        +0.064     -           0      0.831 mm2
 bench and faults, 27   a0ec546    ECO sign-off      +1.120 r  0        +0.076     -           0      25 touched
-release 1.0            RELEASE_C  clean clone       +1.149    0        +0.064     -           0      0.831 mm2
+release 1.0            87049ea    clean clone       +1.149    0        +0.064     -           0      0.831 mm2
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a

@@ -18,7 +18,7 @@ the user table at the west end.
 This is release 1.0. Two revisions are delivered: the base revision at
 99.84 MHz and the final revision at 103.68 MHz after one timing ECO round.
 Both give SIGNOFF PASS. The figures below come from the sign-off runs of
-commit RELEASE_COMMIT, rebuilt from a clean clone (`runs/release_1_0.rst`).
+commit 87049ea, rebuilt from a clean clone (`runs/release_1_0.rst`).
 The RTL is frozen at commit 0c779eb.
 
 ## Targets and results
