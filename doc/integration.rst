@@ -41,12 +41,17 @@ SDC          constraints of the block                               each revisio
 Each corner's SPEF is extracted as sign-off extracts it: the kit's rules are
 nominal, and the maximum and minimum RC take their capacitance times 1.12
 and 0.88 with the same resistance. The Liberty model of a corner is written
-from that corner's SPEF. The setup arcs of the slow model lie within 0.03 ns
-of the sign-off port paths, and its clock-to-output arcs leave out the 5%
-late derate, so they are 4 to 5% below sign-off's paths (Runs, Hand-off
-views at the sign-off corners). The chip must derate the block as it
-derates a cell, by 5% early and late, which restores the output arcs and
-takes about 0.03 ns more from the input arcs than sign-off does.
+from that corner's SPEF. The setup arcs of the slow model lie 0.10 to
+0.12 ns above the sign-off port paths, and its clock-to-output arcs, which
+leave out the 5% late derate, 7.6 to 8.5% below them. The hold arcs of the
+fast model fall up to 0.10 ns short of sign-off at five of the seven inputs
+compared, and its minimum clock-to-output arcs lie up to 0.026 ns below
+sign-off's paths (Runs, Hand-off views at the sign-off corners). The chip
+must derate the block as it derates a cell, by 5% early and late, which
+takes about 0.03 ns more from the input arcs and leaves the output arcs up
+to 0.15 ns below sign-off's paths at the slow corner. The chip must also
+hold the block's inputs to their minimum budget of 0 ns, or check hold at
+them with 0.10 ns of extra margin.
 
 Placement on the chip
 ---------------------
@@ -175,9 +180,10 @@ the chip has no BIST access to them.
 Known weaknesses
 ----------------
 
-- The clock-to-output arcs of the timing models leave out the 5% late
-  derate (Views). Hold arcs and the fast models were not compared with
-  sign-off.
+- The clock-to-output arcs of the slow models lie up to 0.15 ns below
+  sign-off's paths even with the chip's derate, and the hold arcs of the
+  fast models up to 0.10 ns short at five inputs (Views). Beyond the
+  derate, the cause was not traced.
 - The kit's density rules have not been run on the block (Metal fill and
   density). Its extra DRC rules ran once on each revision's GDS, with no
   marker, and are not part of the configured sign-off runs.

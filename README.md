@@ -60,8 +60,10 @@ Open, and known weaknesses:
   over 10,000 cells) and were run once on each revision's GDS, with no marker
   (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
-  arcs, which lie 4 to 5% below sign-off's port paths; the chip derates the
-  block as a cell (`runs/handoff_views.rst`). Hold arcs were not compared.
+  arcs, which lie 7.6 to 8.5% below sign-off's port paths at the slow
+  corner; the chip derates the block as a cell (`runs/handoff_views.rst`).
+  The fast models' hold arcs fall up to 0.10 ns short of sign-off at five
+  of seven inputs (`runs/handoff_views.rst`).
 - Four mutants survive: two reasoned to change no output, not proved, and
   two that no run reaches (`tb/README.rst`). The bench's new bounds on
   `fb_ready` and the edge rounds of the `hazards` run rest on readings of
