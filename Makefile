@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/ice.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench mutants coverage signoff handoff
+.PHONY: all ci function bench bench-meco1 mutants coverage signoff handoff
 all: place
 
 include flow/flow.mk
@@ -29,21 +29,27 @@ coverage:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
-ci: function place-check early
+# the patched bench of the changed final revision, so that the patch is seen to apply on every landing
+bench-meco1: meco-src
+	signoff run signoff/ice_meco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-meco1
+
+ci: function bench-meco1 place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
-# netlist, then the clock raise's round and its sign-off
+# netlist, then the clock raise's round, the spare cells and the status change, each signed off
 FINAL_NETLIST := build/ice/final/ice_top.v
 signoff: final equiv-final views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-signoff-spares
+	$(MAKE) --no-print-directory eco-signoff-status
 
-# hand-off views of both revisions
-handoff: views views-final gating
+# hand-off views of the three revisions
+handoff: views views-final views-meco1 gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on

@@ -323,10 +323,35 @@ queued. The order of status words between jobs is free.
 =============  ===============================================================
 Bits           Field
 =============  ===============================================================
-``[15:12]``    result: 8 done, 0 to 7 expired after that many passes, 9 rejected
+``[15:12]``    result (below)
 ``[11:4]``     user (``[59:52]`` of the first word of a rejected message)
 ``[3:0]``      slot (``[51:48]`` of the first word of a rejected message)
 =============  ===============================================================
+
+The results of a rejection depend on the revision. The base revision
+(99.84 MHz) and the final revision of release 1.0 report 9 for every
+rejection. From release 1.1 the final revision (103.68 MHz) reports the
+cause.
+
+======  =====================================  =======================================
+Result  Base revision, and final revision      Final revision from release 1.1
+        of release 1.0
+======  =====================================  =======================================
+0 to 7  expired after that many passes         expired after that many passes
+8       done                                   done
+9       rejected, any cause                    job (type 1) with SF code 0 to 5 whose
+                                               user has had no setup message since the
+                                               last reset
+10      not sent                               job with SF code 6 or 7, whether its
+                                               user is set up or not
+11      not sent                               message of a type other than 1 or 2
+12-15   not sent                               not sent
+======  =====================================  =======================================
+
+A job whose SF code is 6 or 7 reports 10 even when its user has no setup
+either, so a demodulator that corrects the SF code can still receive 9 for
+the same user afterwards. The code of a word is fixed when the word is
+queued and does not change while it waits.
 
 Configuration ring
 ------------------

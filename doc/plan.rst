@@ -526,6 +526,93 @@ that the chip must keep (port budgets in ns at each clock, the share of the
 IR drop, the orientation and the fill keep-outs) and the known weaknesses of
 the views are in the integration notes.
 
+Spare cells
+-----------
+
+From release 1.1 the final revision carries spare cells, so that a
+functional fix after its masks are made needs new metal and via masks only.
+The spares are added by a scripted stage on the routed database of round 1 of
+the raise, after which nothing but wiring may change. Every cell of round 1
+keeps its place, and only fill gives way.
+
+A group is the smallest set from which a few small functions can be built: a
+flip-flop, a two-input NAND, a two-input NOR, an AND-OR-invert and an
+OR-AND-invert gate (``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``). A NAND or NOR with
+one input tied makes an inverter, and the two complex gates make a
+multiplexer between them. The 15 inputs of a group are held by one
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, each within the Liberty fanout
+limit of 8, and the outputs are left open. The flip-flop's reset is tied
+inactive and its clock, data and scan inputs low.
+
+Groups follow the logic. The core is cut into tiles of 175 by 175 um, and
+every tile that holds logic gets one group at the centroid of its logic
+cells, and one more for each full 1,000 logic cells, placed at the centroids
+of equal runs of the tile's cells along its wider spread. A tile's corner can
+lie 124 um from its centre, but the logic of a tile clusters around its
+centroid. The bound that the plan sets is 150 um from every logic cell to
+the nearest group, and the stage fails if a cell lies farther. A group
+takes the free sites nearest its centroid. Round 1's database has 41,760
+logic cells in 123 such tiles, which gives 129 groups and 903 instances, 2%
+of the instances and 1.4% counting only the gates and flip-flops (Runs,
+Spare cells and the status codes).
+
+The spares are not part of the clock raise. The raise ended in one round,
+which signed off at 9.645 ns, and its count of touched instances (25 of
+44,770) is unchanged. A later timing round would be made on the spare-cell
+database and may resize or move spares like any other cell.
+
+The spare flip-flops are scan flip-flops, kept off the chains with their
+scan inputs tied low. A spare has no function, and its output is open, so a
+chain through it would only lengthen the shift. A change that uses one
+connects its clock to the nearest leaf net of ``clk``, its reset to the
+reset net of the registers around it, its scan enable to the nearest
+``scan_en`` buffer, its scan input to the output of a chain flip-flop, and
+the scan input of that flip-flop's successor to the spare's output. The
+chain then grows by one, and the scan shift check takes the new length.
+Until then the scan checks run unchanged, and full scan still covers every
+flip-flop that has a function.
+
+Metal-only change of the status word
+------------------------------------
+
+In the base revision and in round 1 every rejection reports result 9. After
+``rst_n`` has invalidated the user table, the demodulator cannot tell a job
+whose user needs a new setup message from a malformed job or message. From
+release 1.1 the final revision reports the cause (Interface, Status port):
+9 for a job with SF code 0 to 5 whose user has had no setup message since
+the last reset, 10 for a job with SF code 6 or 7, and 11 for a message of a
+type other than 1 or 2. The user and slot fields do not change, and the base
+revision keeps 9 for all three.
+
+The intake holds two rejected words (``status_word``, offered to the status
+queue, and ``status_second``) and loads the first with a candidate word in
+every cycle in which its queue is empty, so the code is defined for every
+word, rejected or not. With ``other`` the existing decode of an accepted
+header word of another type and ``wide`` the test of the held SF code
+(``q >= 6``), the code is ``{1, 0, other | wide, other | !wide}``. Only bits
+13 and 12 of the two registers change, and each keeps its present load
+enable and its selection of the second word, so a waiting word keeps its
+code. The status queue already carries all 16 bits.
+
+The change is made in metal only, on the spare-cell database. A script finds
+the two registers, the held SF code and the select of the rejected word's
+fields by name and by the structure of their input logic, and stops if that
+structure is not the one it expects. It builds the new code bits and the
+two selections from the nearest free spare gates (eleven gates from four
+groups) and rewires the data inputs of the four register bits. ``other`` is
+taken from the existing decode, so no ``job_data`` net gains a load. Every
+new connection goes to the copy of its signal with the fewest loads, within
+the fanout limit of 8. No instance is added, removed, moved or resized, and
+only the nets whose pins change are routed again. The new paths are timed
+at both corners from the extracted database, and the run record gives their
+slack.
+
+The RTL change is a patch in ``eco/`` that make applies to a copy of the
+frozen RTL and bench. The routed netlist is proved equal to the patched RTL
+(sign-off's rtl check and eqcheck), and to a synthesis of it (sign-off's
+equiv check). The spare-cell netlist is proved equal to the frozen RTL.
+
 RTL freeze
 ----------
 

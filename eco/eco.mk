@@ -25,7 +25,7 @@ ECO_ROUND_ENV = ICE_TOP=$(ICE_TOP) ICE_SDC=$(ICE_SDC_FUNC) ICE_CLK_PERIOD=$(ECO_
   ICE_FILL_CELLS='$(ICE_FILL_CELLS)' ICE_RCX_RULES=$(ECO_RCX_RULES) ICE_CUT_RESISTANCE='$(ECO_CUT_RESISTANCE)' \
   ICE_REPAIR_SETUP_ARGS='$(PNR_ECO_SETUP_ARGS)' ICE_REPAIR_HOLD_ARGS='$(PNR_ECO_HOLD_ARGS)'
 
-.PHONY: eco-round1 eco-equiv1 eco-signoff
+.PHONY: eco-round1 eco-equiv1 eco-signoff eco-spares
 
 # GDS merge by the stock flow's KLayout step, with a layer file whose LEF paths are relative to the
 # round's folder, because the DEF is read from there. The SRAMs' LEF names bit-cell kits that their GDS
@@ -42,8 +42,10 @@ cd $(1) && GDS_ALLOW_EMPTY='$(ECO_GDS_ALLOW_EMPTY)' $(ICE_PIN) klayout -zz -rd d
 endef
 
 # round 1: resize and buffer at the raised clock, legalise, reroute what changed, fill, then the GDS
+$(eval $(call stamp,eco_round1,$(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_BASE_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_BASE_SPEF_DIR)/fast_1p32V_m40C.spef \
+  $(ICE_ROOT)/eco/round1.tcl $(ICE_ROOT)/tools/eco.mk $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV))))
 eco-round1: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
-$(ECO_ROUND1_DIR)/$(ICE_TOP).gds: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/round1.tcl $(ICE_ROOT)/tools/eco.mk $(ICE_SDC_FUNC)
+$(ECO_ROUND1_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/eco_round1.sha
 	@mkdir -p $(ECO_ROUND1_DIR)
 	$(ICE_PNR_ENV) $(ECO_ROUND_ENV) ICE_DB=$(ECO_BASE_DB) ICE_OUT=$(ECO_ROUND1_DIR) \
 	  ICE_SPEF_SLOW=$(ECO_BASE_SPEF_DIR)/slow_1p08V_125C.spef ICE_SPEF_FAST=$(ECO_BASE_SPEF_DIR)/fast_1p32V_m40C.spef \
@@ -62,3 +64,86 @@ eco-signoff: eco-equiv1 views-final
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_eco1.toml --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck XCHECK_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan SCAN_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v
+
+# metal-only change of the status word: the RTL and bench patch, applied to a copy of the frozen sources
+MECO_SRC_DIR := $(ICE_ROOT)/build/meco1/src
+MECO_PATCH := $(ICE_ROOT)/eco/status_codes.patch
+MECO_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv)
+$(eval $(call stamp,meco_src,$(MECO_COPIED) $(MECO_PATCH),))
+
+.PHONY: meco-src
+meco-src: $(MECO_SRC_DIR)/patched
+$(MECO_SRC_DIR)/patched: $(ICE_STAMPS)/meco_src.sha
+	rm -rf $(MECO_SRC_DIR)
+	mkdir -p $(MECO_SRC_DIR)
+	cp -r $(ICE_ROOT)/rtl $(ICE_ROOT)/tb $(MECO_SRC_DIR)/
+	cd $(MECO_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $(MECO_PATCH)
+	touch $@
+
+# spare groups on round 1's routed database: one group for each 175 um tile that holds logic, and one
+# more for every full 1,000 logic cells in it; no logic cell may lie over 150 um from a group
+ECO_SPARES_DIR := $(ECO_BUILD_DIR)/spares
+SPARE_TILE ?= 175
+SPARE_CELLS_PER_GROUP ?= 1000
+SPARE_DISTANCE ?= 150
+ECO_SPARES_ENV = ICE_SPARE_TILE=$(SPARE_TILE) ICE_SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) ICE_SPARE_DISTANCE=$(SPARE_DISTANCE)
+$(eval $(call stamp,eco_spares,$(ECO_ROUND1_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV) $(ECO_SPARES_ENV))))
+
+eco-spares: $(ECO_SPARES_DIR)/$(ICE_TOP).gds
+$(ECO_SPARES_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/eco_spares.sha $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
+	@mkdir -p $(ECO_SPARES_DIR)
+	$(ICE_PNR_ENV) $(ECO_ROUND_ENV) $(ECO_SPARES_ENV) ICE_DB=$(ECO_ROUND1_DIR)/$(ICE_TOP).odb ICE_OUT=$(ECO_SPARES_DIR) \
+	  $(ICE_PNR) $(ICE_ROOT)/eco/spares.tcl > $(ECO_SPARES_DIR)/spares.log 2>&1 || { tail -20 $(ECO_SPARES_DIR)/spares.log; exit 1; }
+	cat $(ECO_SPARES_DIR)/reports/spares.txt $(ECO_SPARES_DIR)/reports/timing.txt
+	$(call eco_gds,$(ECO_SPARES_DIR))
+
+# the patched RTL, synthesized for the equivalence checks of the change only
+MECO_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(MECO_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+MECO_SYNTH_DIR := $(ICE_ROOT)/build/meco1/synth
+$(eval $(call stamp,meco_synth,$(MECO_SRC_DIR)/patched $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
+.PHONY: meco-synth
+meco-synth: $(MECO_SYNTH_DIR)/$(ICE_TOP).v
+$(MECO_SYNTH_DIR)/$(ICE_TOP).v: $(ICE_STAMPS)/meco_synth.sha $(MECO_SRC_DIR)/patched
+	@mkdir -p $(MECO_SYNTH_DIR)/reports
+	rm -rf $(MECO_SYNTH_DIR)/stages
+	cd $(MECO_SYNTH_DIR) && SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(ICE_SLOW_LIBS)" SYNTH_TECH_LEF=$(ICE_TECH_LEF) \
+	  SYNTH_LEFS="$(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" SYNTH_DONT_USE="$(ICE_DONT_USE)" SYNTH_INCLUDES="$(ICE_INCLUDES)" \
+	  SYNTH_TOP=$(ICE_TOP) SYNTH_SOURCES="$(MECO_SOURCES)" SYNTH_SDC=$(ICE_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_STAGES=$(MECO_SYNTH_DIR)/stages SYNTH_REPORTS=$(MECO_SYNTH_DIR)/reports \
+	  SYNTH_NETLIST=$@.tmp $(ICE_PIN) $(SYNTH_RUN) > $(MECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(MECO_SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+# the change itself: spare gates wired into the intake's status registers, changed nets routed again
+ECO_STATUS_DIR := $(ECO_BUILD_DIR)/meco1
+ECO_STATUS_ENV = ICE_MAX_FANOUT=8
+$(eval $(call stamp,eco_status,$(ECO_SPARES_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/status_codes.tcl $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV) $(ECO_STATUS_ENV))))
+.PHONY: eco-status eco-equiv-spares eco-equiv-status eco-signoff-spares eco-signoff-status
+eco-status: $(ECO_STATUS_DIR)/$(ICE_TOP).gds
+$(ECO_STATUS_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/eco_status.sha $(ECO_SPARES_DIR)/$(ICE_TOP).gds
+	@mkdir -p $(ECO_STATUS_DIR)
+	$(ICE_PNR_ENV) $(ECO_ROUND_ENV) $(ECO_STATUS_ENV) ICE_DB=$(ECO_SPARES_DIR)/$(ICE_TOP).odb ICE_OUT=$(ECO_STATUS_DIR) \
+	  $(ICE_PNR) $(ICE_ROOT)/eco/status_codes.tcl > $(ECO_STATUS_DIR)/change.log 2>&1 || { tail -20 $(ECO_STATUS_DIR)/change.log; exit 1; }
+	cat $(ECO_STATUS_DIR)/reports/change.txt $(ECO_STATUS_DIR)/reports/timing.txt
+	$(call eco_gds,$(ECO_STATUS_DIR))
+
+# the spare-cell netlist against the frozen RTL, the changed one against the patched RTL
+eco-equiv-spares: $(ECO_SPARES_DIR)/$(ICE_TOP).gds
+	$(ICE_PIN) $(EQUIV_RUN) $(ECO_BUILD_DIR)/equiv/spares $(ECO_SPARES_DIR)/$(ICE_TOP).v "$(ICE_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
+	  $(ICE_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+eco-equiv-status: $(ECO_STATUS_DIR)/$(ICE_TOP).gds $(MECO_SYNTH_DIR)/$(ICE_TOP).v
+	$(ICE_PIN) $(EQUIV_RUN) $(ECO_BUILD_DIR)/equiv/meco1 $(ECO_STATUS_DIR)/$(ICE_TOP).v "$(MECO_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
+	  $(MECO_SYNTH_DIR)/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+
+# sign-off of the spare-cell and the changed revisions, then the project's own checks on their netlists
+ECO_SPARES_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_spares
+ECO_STATUS_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_meco1
+eco-signoff-spares: eco-equiv-spares
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_spares.toml --out $(ECO_SPARES_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_spares XCHECK_NETLIST=$(ECO_SPARES_DIR)/$(ICE_TOP).v
+	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_spares SCAN_NETLIST=$(ECO_SPARES_DIR)/$(ICE_TOP).v
+
+eco-signoff-status: eco-equiv-status views-meco1 meco-src
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_meco1.toml --out $(ECO_STATUS_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_meco1 XCHECK_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
+	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_meco1 SCAN_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
