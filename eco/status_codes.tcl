@@ -100,13 +100,25 @@ proc copies {net} {
   return $found
 }
 
-# the copy with the fewest loads, if it can take one more within the fanout limit
+# new loads are spread over the copies of a signal, first to the copy that has taken the fewest,
+# then to the one with the fewest loads, within the fanout limit; one weak driver that took every
+# new load slowed the paths that it already served
+set taken {}
 proc lightest {net} {
   set best {}
+  set best_key {}
   foreach copy [copies $net] {
-    if {$best eq "" || [loads $copy] < [loads $best]} { set best $copy }
+    if {[loads $copy] >= $::env(ICE_MAX_FANOUT)} continue
+    set name [$copy getName]
+    set key [list [expr {[dict exists $::taken $name] ? [dict get $::taken $name] : 0}] [loads $copy]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $copy
+      set best_key $key
+    }
   }
-  if {[loads $best] >= $::env(ICE_MAX_FANOUT)} { error "change: every copy of [$net getName] has [loads $best] loads" }
+  if {$best eq ""} { error "change: every copy of [$net getName] is at the fanout limit" }
+  dict incr ::taken [$best getName]
   return $best
 }
 

@@ -33,3 +33,20 @@ ice_eco1,setup_slack_ns,1.12042
 ice_eco1,synth_cells,35818
 ice_eco1,timed_endpoints,35134
 ice_eco1,wire_length_um,5.00389e+06
+ice_spares,bench_pass_cycles,669
+ice_spares,bench_uncontended_pass_cycles,641
+ice_spares,bench_workload_end_ns,808502
+ice_spares,bench_workload_start_ns,318468
+ice_spares,cell_area_um2,845425
+ice_spares,core_area_um2,5.67894e+06
+ice_spares,die_area_um2,5.78548e+06
+ice_spares,excepted_endpoints,4102
+ice_spares,exceptions,16
+ice_spares,hold_slack_ns,0.075748
+ice_spares,max_delays_ns,49.645
+ice_spares,period_ns,9.645
+ice_spares,power_mw,36.4993
+ice_spares,setup_slack_ns,1.12025
+ice_spares,synth_cells,35818
+ice_spares,timed_endpoints,35134
+ice_spares,wire_length_um,5.01096e+06
