@@ -101,13 +101,22 @@ proc copies {net} {
 }
 
 # new loads are spread over the copies of a signal, first to the copy that has taken the fewest,
-# then to the one with the fewest loads, within the fanout limit; one weak driver that took every
-# new load slowed the paths that it already served
+# then to the one with the fewest loads, within the fanout limit. A copy that drives only buffers
+# and inverters is an inner node of its tree, often a weak gate, and takes a load only when no
+# other copy can: the root of the type decode, a nor2, lost 0.6 ns to two such loads
 set taken {}
+proc inner {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
 proc lightest {net} {
+  set candidates [lmap copy [copies $net] { expr {[inner $copy] || [loads $copy] >= $::env(ICE_MAX_FANOUT) ? [continue] : $copy}}]
+  if {![llength $candidates]} { set candidates [copies $net] }
   set best {}
   set best_key {}
-  foreach copy [copies $net] {
+  foreach copy $candidates {
     if {[loads $copy] >= $::env(ICE_MAX_FANOUT)} continue
     set name [$copy getName]
     set key [list [expr {[dict exists $::taken $name] ? [dict get $::taken $name] : 0}] [loads $copy]]
