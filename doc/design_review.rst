@@ -271,3 +271,110 @@ the next review.
      - Antenna words must be at least 12 cycles apart. The pipeline model
        loses a word at a spacing of 10 with a wait limit of 8.
      - Pipeline model bound; Interface, Time base.
+
+Review of the late change
+-------------------------
+
+The plan of the spare cells and of the change of status codes (Plan, Spare
+cells, and Metal-only change of the status word) was read before the patch
+and the scripts were written, with only the requirements, Interface and that
+plan, and with the cases below worked through it. Rows L1 to L8 are the
+faults shown, with what was done. Cases that were worked without a fault: a
+job cut by ``rst_n`` part way through its nine words (the next word is a
+header, and no stale cause reaches a queued word), a full status queue in
+the RTL, the cause held across the words of a job, back-to-back rejections,
+a user set up by the message just before its job's header (one port cannot
+carry both in one cycle), one code for each cause, and the tie fanout of a
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - The plan did not say that the new bits keep their registers' load
+       enables and the selection of the second waiting word. Wired straight
+       to the new code, ``status_word`` would report a waiting type-5
+       message as 10 or 9 when the queue pops, and a waiting job's code
+       would follow the next header's SF code.
+     - Each changed bit keeps its load enable and its selection of
+       ``status_second`` (Plan, Metal-only change of the status word), and
+       the script builds both from spares.
+     - eqcheck of the changed netlist with the patched RTL; sign-off's rtl
+       and equiv checks; the patched bench's directed cases with the queue
+       full and two rejections of different codes waiting.
+   * - L2
+     - high
+     - The new code depends on the job port's type field, which arrives
+       4.8 ns into a 9.645 ns period, through gates of several spare groups.
+       An estimate of seven gate levels and 150 to 350 um of wire a hop gave
+       2.4 to 4.7 ns, near the 4.2 ns that remain, and the new loads slow
+       the paths that the type decode already serves.
+     - ``other`` is taken from the existing decode, not from the port. The
+       script spreads new loads over the copies of a signal and keeps them
+       off the inner nodes of buffer trees, after a first database lost
+       1.1 ns on existing paths (Runs, Spare cells and the status codes).
+     - Sign-off timing of the changed revision at both corners: +1.390 ns
+       setup at the slow corner and +0.276 ns hold at the fast corner on
+       the changed registers.
+   * - L3
+     - medium
+     - The frozen RTL holds bits 15 to 12 at 1001, so synthesis could have
+       removed the registers of bits 13 and 12, and the script would find
+       nothing to rewire.
+     - None needed: synthesis keeps every register under its RTL name
+       (tools, Synthesis). The script stops if a register or the expected
+       cells of its input logic are missing.
+     - The change stage itself; eqcheck.
+   * - L4
+     - medium
+     - The plan named "the type check of a header word", while the RTL
+       qualifies it with the word's acceptance. Built without it, a header
+       cycle with no valid word loads another code, and the register-matched
+       proof fails.
+     - ``other`` is the existing net that selects the rejected word's
+       fields, which carries the acceptance.
+     - eqcheck with the patched RTL; a rejected job whose word 8 has 0 in
+       its type bits, in the patched bench.
+   * - L5
+     - medium
+     - Spares on round 1's database seemed to leave no room for rounds 2 and
+       3 of the raise, and the plan did not say whether they count against
+       its 4% of instances.
+     - The raise ended in round 1 and its count (25 of 44,770) stands. The
+       spares are not a timing round. A later round would start from the
+       spare-cell database and may size or move spares like other cells.
+     - Sign-off of the spare-cell revision (every check but the first
+       record passed).
+   * - L6
+     - low
+     - The plan rewired only a spare flip-flop's scan input to join it to a
+       chain; with its scan enable and clock still tied it would break the
+       chain.
+     - The plan lists every pin that a change must connect (clock, reset,
+       scan enable, scan input, and the successor's scan input) and the new
+       chain length for the shift check.
+     - The scan shift check of any change that uses a spare flip-flop; none
+       does yet.
+   * - L7
+     - medium
+     - Interface gave 9 as the only rejection code, so a demodulator built
+       to it could not read 10 or 11, and it did not say that a job with SF
+       code 6 or 7 reports 10 also when its user has no setup.
+     - Interface, Status port gives the codes by revision and that case.
+       The integration notes say what chip verification must change.
+     - Interface; Integration notes.
+   * - L8
+     - low
+     - Proving the changed netlist only against a synthesis of the patched
+       RTL leaves that synthesis unproved.
+     - Sign-off's rtl check compares the changed netlist with the patched
+       RTL itself, and the spare-cell netlist with the frozen RTL.
+     - rtl and equiv checks of ``signoff/ice_meco1.toml`` and
+       ``signoff/ice_spares.toml``.

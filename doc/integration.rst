@@ -15,8 +15,10 @@ Views
 
 Every view is built by the Makefile from the routed database of its revision
 (``make handoff``). The LEF and the Liberty models are also kept in the
-repository, in ``views/base`` and ``views/final``, and each revision's
-sign-off holds them equal to the ones that its build writes.
+repository, in ``views/base``, ``views/final`` (the final revision of release
+1.0) and ``views/meco1`` (the final revision from release 1.1, with spare
+cells and the status codes), and each revision's sign-off holds them equal to
+the ones that its build writes.
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
@@ -168,6 +170,43 @@ all                     7,381       4,069                  55.1%
 There are 59 gates: 11 in the regeneration pipeline, 16 in the residual
 controller and 32 in the scheduler. The other units have none.
 
+Status codes and chip verification
+----------------------------------
+
+From release 1.1 the final revision reports the cause of a rejection in
+``stat_data[15:12]``: 9 for a job whose user has had no setup message since
+the last reset, 10 for a job with SF code 6 or 7 (also when its user has no
+setup), 11 for a message of another type (Interface, Status port). The base
+revision, and the final revision of release 1.0, report 9 for all three. The
+ports, the timing and every other result are the same. Chip verification
+must give its model of the status port the revision of each engine, expect
+9, 10 or 11 by cause in the final revision, and add one test for each cause
+and one for a job with both causes. A demodulator that resends a setup
+message on 9 must not do so on 10 or 11.
+
+Spare cells and later changes
+-----------------------------
+
+The final revision from release 1.1 holds 129 spare groups spread over the
+logic of the engine, so that no logic cell lies more than 134 um from one
+(Runs, Spare cells and the status codes). Each group has one scan
+flip-flop (``sg13g2_sdfrbpq_1``), one ``nand2_1``, one ``nor2_1``, one
+``a21oi_1`` and one ``o21ai_1``, with its inputs on one ``tielo`` and one
+``tiehi`` and its outputs open. The instances are named
+``spare_NNN_flop``, ``_nand2``, ``_nor2``, ``_a21oi``, ``_o21ai``,
+``_tielo`` and ``_tiehi``, and their places are in the DEF and the netlist.
+The spare flip-flops are off the scan chains and clocked by nothing.
+
+A later functional fix of this revision is made in metal only: an RTL
+patch in ``eco/``, applied to a copy of the frozen RTL; a script on the
+routed database that connects spare gates to the logic and rewires the pins
+it changes, found by name and by query (``eco/status_codes.tcl`` is the
+example); an incremental route of the changed nets with every cell and the
+fill in place; and a sign-off configuration with a ``[frozen]`` table that
+keeps ``base_layers``. Only the masks of Metal1 to Metal5 and their vias
+change. A fix that uses a spare flip-flop must also connect its clock,
+reset and scan pins and join it to a chain (Plan, Spare cells).
+
 Scan and test
 -------------
 
@@ -222,8 +261,10 @@ Building the views
 the GDS and the final netlist, the abstract LEF, a Liberty timing model and
 a SPEF at each of the slow, typical and fast corners at 10.016 ns, and the
 two SDC files. ``make views-final`` writes the same views of the final
-revision at 9.645 ns into ``build/views/final``, and ``make handoff`` does
-both and adds the clock gating report. Each corner is written in a session
+revision of release 1.0 at 9.645 ns into ``build/views/final``, ``make
+views-meco1`` those of the final revision from release 1.1 into
+``build/views/meco1``, and ``make handoff`` does all three and adds the clock
+gating report. Each corner is written in a session
 of its own, because with several corners loaded the fast model takes the
 slow delays, and the SDC's port drivers are left out while the views are
 written, because the timing model would count them into every arc. The
