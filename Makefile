@@ -14,6 +14,7 @@ include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
+-include tb/bench.mk
 
 # function checks: lock, design description and every bench run on the RTL
 bench:
@@ -44,9 +45,7 @@ signoff: final equiv-final views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco-signoff-spares
-	$(MAKE) --no-print-directory eco-signoff-status
+	$(MAKE) --no-print-directory -j 3 eco-signoff eco-signoff-spares eco-signoff-status
 
 # hand-off views of the three revisions
 handoff: views views-final views-meco1 gating

@@ -80,6 +80,41 @@ $(MECO_SRC_DIR)/patched: $(ICE_STAMPS)/meco_src.sha
 	cd $(MECO_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $(MECO_PATCH)
 	touch $@
 
+# the patched bench's run with the rejection cases on a gate netlist of the final revision, with the
+# kit's cell and SRAM models; its plusargs and clock come from the design description. Registers and
+# memories start at 0, because the run reads rows that were never written, which the four-state
+# models return as X (the x-check covers the netlist from X)
+MECO_DESIGN := $(ICE_ROOT)/designs/ice_meco1.json
+MECO_BENCH_RUN ?= +test=config
+MECO_BENCH_NETLIST ?= $(ECO_BUILD_DIR)/meco1/$(ICE_TOP).v
+MECO_BENCH_UNPATCHED := $(ECO_ROUND1_DIR)/$(ICE_TOP).v
+MECO_BENCH_BUILD ?= $(ICE_ROOT)/build/meco1/bench
+SIM_RUN ?= bash $(ICE_ROOT)/tools/sim.sh
+MECO_FIELD = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  print({"args": " ".join(a for a in b["plusargs"] if a.split()[0] == sys.argv[3]), "files": " ".join(b["files"]), \
+  "period": d["clocks"][0]["period_ns"]}[sys.argv[2]])' $(MECO_DESIGN) $(1) $(MECO_BENCH_RUN))
+MECO_BENCH_MODELS = $(ICE_SRAM_MACROS:%=$(ICE_SRAM_DIR)/verilog/%.v) \
+  $(ICE_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(ICE_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+MECO_BENCH_SIM = cd $(ICE_ROOT) && SIM_X_INITIAL=0 $(SIM_RUN) $(1) ice_tb BENCH $(2) $(MECO_BENCH_MODELS) $(call MECO_FIELD,files) \
+  $(call MECO_FIELD,args) +period_ns=$(call MECO_FIELD,period)
+
+.PHONY: meco-bench-netlist meco-bench-unpatched
+meco-bench-netlist: $(MECO_SRC_DIR)/patched
+	@[ -n "$(call MECO_FIELD,args)" ] || { echo "meco-bench-netlist: no run $(MECO_BENCH_RUN) in $(MECO_DESIGN)"; exit 1; }
+	$(call MECO_BENCH_SIM,$(MECO_BENCH_BUILD)/netlist,$(MECO_BENCH_NETLIST))
+	@grep -E '^reads checked|^BENCH' $(MECO_BENCH_BUILD)/netlist/sim.log
+
+# the same run on round 1's netlist, which reports 9 for every rejection, must fail on a result
+meco-bench-unpatched: $(MECO_SRC_DIR)/patched
+	@[ -n "$(call MECO_FIELD,args)" ] || { echo "meco-bench-unpatched: no run $(MECO_BENCH_RUN) in $(MECO_DESIGN)"; exit 1; }
+	@mkdir -p $(MECO_BENCH_BUILD)
+	@status=0; $(call MECO_BENCH_SIM,$(MECO_BENCH_BUILD)/unpatched,$(MECO_BENCH_UNPATCHED)) \
+	  > $(MECO_BENCH_BUILD)/unpatched.txt 2>&1 || status=$$?; \
+	first=$$(grep -m1 'CHECK FAIL.*rejection result' $(MECO_BENCH_BUILD)/unpatched/sim.log); \
+	if [ $$status -eq 1 ] && [ -n "$$first" ]; then echo "meco-bench-unpatched: failed as it must, first mismatch: $$first"; \
+	else cat $(MECO_BENCH_BUILD)/unpatched.txt; echo "meco-bench-unpatched: no rejection result mismatch (exit $$status)"; exit 1; fi
+
 # spare groups on round 1's routed database: one group for each 175 um tile that holds logic, and one
 # more for every full 1,000 logic cells in it; no logic cell may lie over 150 um from a group
 ECO_SPARES_DIR := $(ECO_BUILD_DIR)/spares
@@ -147,3 +182,9 @@ eco-signoff-status: eco-equiv-status views-meco1 meco-src
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_meco1.toml --out $(ECO_STATUS_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_meco1 XCHECK_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_meco1 SCAN_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
+
+# map of the spare groups over the macros and the logic, committed as doc/images/ice_spares.png
+.PHONY: spares-picture
+spares-picture: $(ECO_SPARES_DIR)/$(ICE_TOP).gds
+	cd $(ECO_SPARES_DIR) && klayout -zz -rd def=$(ECO_SPARES_DIR)/$(ICE_TOP).def -rd image=$(ECO_SPARES_DIR)/spares.png \
+	  -r $(ICE_ROOT)/flow/spares_picture.py

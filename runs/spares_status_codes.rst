@@ -30,7 +30,10 @@ ones into free sites, routes the tie nets and places fill again.
     spare area 14277.5 um2, 0.45% of the cell and macro area
     largest distance from a logic cell to its nearest group 134.1 um, at (2297.5, 391.2)
 
-Groups spread by up to 12 um around their centroids, except one in the
+.. image:: ../doc/images/ice_spares.png
+
+The map (``make spares-picture``, drawn from the stage's DEF) shows the
+groups in red over the SRAMs and the logic cells. Groups spread by up to 12 um around their centroids, except one in the
 congested band near bank 3 (``spare_057``), whose flip-flop found its site
 63 um from the target, so the group spreads 31 um. The list of groups with
 their places is written to ``reports/groups.txt`` in the stage's folder.
