@@ -31,6 +31,7 @@ done
 # the kit's models run with their timing blocks off, from X
 options=(-nospecify -DFUNCTIONAL --top "$top" --seed "${SIM_SEED:-1}" --threads "${SIM_THREADS:-4}")
 [ -n "${SIM_VCD:-}" ] && options+=(-vcd "$out/$top.vcd")
+[ -n "${SIM_X_INITIAL:-}" ] && options+=(--x-initial "$SIM_X_INITIAL")
 echo "poppy sim ${options[*]} -f $list ${plusargs[*]}" > "$out/command"
 timeout "${SIM_TIMEOUT:-1800}" poppy sim "${options[@]}" -f "$list" "${plusargs[@]}" >> "$log" 2>&1
 status=$?
