@@ -34,7 +34,7 @@ function:
 bench-meco1: meco-src
 	signoff run signoff/ice_meco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-meco1
 
-ci: function bench-meco1 place-check early
+ci: function bench-meco1 bench-checks place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
