@@ -521,7 +521,13 @@ revision at 10.016 ns (99.84 MHz, 26 clocks a chip), configured by
 clocks a chip) after round 1 of the raise, configured by
 ``signoff/ice_eco1.toml``. The LEF and the Liberty models of both, at the
 slow, typical and fast corners, are kept in ``views/``, and ``make handoff``
-writes the GDS, the netlists, the SPEF of each corner and the SDC. The limits
+writes the GDS, the netlists, the SPEF of each corner and the SDC. Release
+1.1 adds a third revision, the final one with spare cells and the status
+codes (Spare cells, and Metal-only change of the status word), configured by
+``signoff/ice_spares.toml`` for the spare-cell layout and
+``signoff/ice_meco1.toml`` for the changed one, with its views in
+``views/meco1``. The base revision and the final revision of release 1.0 do
+not change. The limits
 that the chip must keep (port budgets in ns at each clock, the share of the
 IR drop, the orientation and the fill keep-outs) and the known weaknesses of
 the views are in the integration notes.

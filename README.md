@@ -13,61 +13,75 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 
 The placed design: banks 0, 2 and 4 along the north edge, 1, 3 and 5 along
 the south edge, 6 and 7 in the middle of the band, the decision memory and
-the user table at the west end.
+the user table at the west end. A map of the spare groups is in
+`runs/spares_status_codes.rst`.
 
-This is release 1.0. Two revisions are delivered: the base revision at
-99.84 MHz and the final revision at 103.68 MHz after one timing ECO round.
-Both give SIGNOFF PASS. The figures below come from the sign-off runs of
-commit 87049ea, rebuilt from a clean clone (`runs/release_1_0.rst`).
-The RTL is frozen at commit 0c779eb.
+This is release 1.1. Three revisions are delivered: the base revision at
+99.84 MHz, the final revision of release 1.0 at 103.68 MHz after one timing
+ECO round, and, from release 1.1, the final revision with 129 groups of spare
+cells and a metal-only change that makes the status word report the cause
+of a rejection (9, 10 or 11; Interface, Status port). All four layouts (base,
+round 1, spare cells, status change) give SIGNOFF PASS. The figures below
+come from the sign-off runs of commit RELEASE_COMMIT, rebuilt from a clean clone
+(`runs/release_1_1.rst`). The RTL is frozen at commit 0c779eb; the status
+change is the patch `eco/status_codes.patch`, applied to a copy.
 
 ## Targets and results
 
-| Target | Specification | Base revision, 99.84 MHz | Final revision, 103.68 MHz |
-|---|---|---|---|
-| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast |
-| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns |
-| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal |
-| uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 |
-| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists |
-| utilization | 56% | 56.1% | 56.1% |
-| outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same |
-| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed |
-| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same |
-| static IR drop | 3% per rail, base held to 2.888% | 0.089% | 0.094% |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) |
-| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same |
-| power | | 34.6 mW, sustained workload, typical corner | 36.5 mW |
-| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 16 of 20 caught at 9.645 ns; coverage the same |
+| Target | Specification | Base revision, 99.84 MHz | Final revision of 1.0, 103.68 MHz | Final revision from 1.1, spares and status codes |
+|---|---|---|---|---|
+| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast | MECO_SETUP |
+| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns | MECO_HOLD |
+| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal | round 1, then 903 spare instances added in free sites, then a change of metal only: 0 cells added, removed, moved or resized, MECO_NETS nets rerouted; proved equal to the patched RTL |
+| uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 | 641 and 642 |
+| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists | 669 and 668, on the patched RTL and its netlists |
+| utilization | 56% | 56.1% | 56.1% | 56.4% (spares 0.25 points) |
+| outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same | the same |
+| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed | 45,666 placed, 903 of them spares (1.98%) |
+| spare cells | - | - | - | 129 groups of a scan flip-flop and four gates; every logic cell within 134.1 um of a group (bound 150 um) |
+| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns | met |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same | the same |
+| static IR drop | 3% per rail, base held to 2.888% | 0.089% | 0.094% | 0.094% |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules not run |
+| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains |
+| power | | 34.6 mW, sustained workload, typical corner | 36.5 mW | 36.5 mW |
+| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; coverage the same | MECO_MUTANTS |
 
 ## Status
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
 and the self-checking testbench (12 runs), the constraints for `func` and
-`shift`, both revisions with SIGNOFF PASS and `signoff run --release`, the
-faults that undo each high-severity fix of the design review, and the
-hand-off views: the LEF and the Liberty models of both revisions at the slow,
-typical and fast corners are committed in `views/` (`make views-commit`),
-and `make handoff` writes the GDS, SPEF at each corner, netlists and SDC.
+`shift`, the three revisions with SIGNOFF PASS and `signoff run --release`
+on all four configurations, the faults that undo each high-severity fix of
+the design review, the review of the late change (`doc/design_review.rst`,
+rows L1 to L8), and the hand-off views: the LEF and the Liberty models of
+each revision at the slow, typical and fast corners are committed in
+`views/` (`make views-commit`), and `make handoff` writes the GDS, SPEF at
+each corner, netlists and SDC.
 
 Open, and known weaknesses:
 
 - The kit's density rules have not been run; the block is handed over
   without metal fill, and density belongs to the chip after its fill. The
   kit's extra DRC rules are outside the configured runs (as at a release
-  over 10,000 cells) and were run once on each revision's GDS, with no marker
-  (`runs/extra_drc.rst`).
+  over 10,000 cells) and were run once on each revision's GDS of release
+  1.0, with no marker (`runs/extra_drc.rst`); they were not run on the two
+  layouts of release 1.1.
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, which lie 7.6 to 8.5% below sign-off's port paths at the slow
   corner; the chip derates the block as a cell (`runs/handoff_views.rst`).
   The fast models' hold arcs fall up to 0.10 ns short of sign-off at five
   of seven inputs (`runs/handoff_views.rst`).
-- Four mutants survive: two reasoned to change no output, not proved, and
-  two that no run reaches (`tb/README.rst`). The bench's new bounds on
-  `fb_ready` and the edge rounds of the `hazards` run rest on readings of
-  the specification, listed there.
+- Four mutants survive: two reasoned to change no output, not proved, one
+  whose state is reasoned unreachable by one cycle and guarded by a bound
+  assertion (`make bench-checks`), and one more reasoned not visible at the
+  ports (`tb/README.rst`). The bench's bounds on `fb_ready`, the edge rounds
+  of the `hazards` run and the entry-20 case of the `deadlines` run rest on
+  readings of the specification, listed there.
+- When many jobs expire at one deadline, the last status was seen 55 cycles
+  after expiry, against the 40 of Interface, Windows and deadlines. The
+  bench does not judge that case (`tb/README.rst`, Limits).
 - The rtl check rests on random cycles for 30 of its compare points.
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
@@ -81,21 +95,27 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command on the lock, the design description, every
-bench run, the mutants and coverage, then synthesis, floorplan and placement
-with the checks of constraints, macros, supplies, equivalence and floorplan
-(each also on a bad input), then the early sign-off run on the placed
-design.
+bench run, the mutants and coverage, then the patched bench of the status
+change (`--only lock,design,bench` on `signoff/ice_meco1.toml`), the bench
+runs with the assertions bound into the design, then synthesis, floorplan
+and placement with the checks of constraints, macros, supplies, equivalence
+and floorplan (each also on a bad input), then the early sign-off run on the
+placed design.
 
 `make signoff` rebuilds the layout from the committed files to GDS, proves
 the final netlist equal to the RTL, writes the views, runs the whole
 sign-off command and then the project's four-state and shift checks on the
-final netlist, then runs the clock raise's round, proves it equal to the
-frozen RTL and signs it off with the same checks. `make handoff` writes the
-views of both revisions into `build/views`, with the clock gating report.
+final netlist. It then runs the clock raise's round, the spare-cell stage
+and the status change, proves each equal to its RTL (the frozen one, or the
+patched one for the change) and signs off the three side by side with the
+same checks. `make handoff` writes the views of the three revisions into
+`build/views`, with the clock gating report.
 `make drc-extra-ice` and `make drc-extra-ice_eco1` run the kit's extra DRC
 rules on one revision (about 100 minutes on one core). Other targets: `make
 synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
-`make global-route`, `make route`, `make final`, `make outline`, `make model`
+`make global-route`, `make route`, `make final`, `make eco-round1`, `make
+eco-spares`, `make eco-status`, `make spares-picture`, `make meco-src`,
+`make meco-bench-netlist`, `make meco-bench-unpatched`, `make outline`, `make model`
 (Murphi models; needs the Debian package `rumur`), `make xcheck`, `make
 scan-sim`, `make mutants` and `make coverage`.
 
@@ -115,9 +135,9 @@ folder; every result is rebuilt from committed files.
 | `constraints/` | one SDC per mode |
 | `flow/` | flow settings and hooks, views and reports |
 | `tools/` | the commands of the programs, by step |
-| `eco/` | the clock raise's timing round |
-| `designs/` | the design description of the raised revision |
+| `eco/` | the clock raise's timing round, the spare-cell stage, the status change and its patch |
+| `designs/` | the design descriptions of the raised revision and of the status change |
 | `signoff/` | sign-off configuration, locked limits |
-| `views/` | committed LEF and Liberty views of both revisions |
+| `views/` | committed LEF and Liberty views of the three revisions |
 | `doc/` | specification (plan, interface, residual controller, regeneration), integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
