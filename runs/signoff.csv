@@ -33,6 +33,23 @@ ice_eco1,setup_slack_ns,1.12042
 ice_eco1,synth_cells,35818
 ice_eco1,timed_endpoints,35134
 ice_eco1,wire_length_um,5.00389e+06
+ice_meco1,bench_pass_cycles,669
+ice_meco1,bench_uncontended_pass_cycles,641
+ice_meco1,bench_workload_end_ns,808502
+ice_meco1,bench_workload_start_ns,318468
+ice_meco1,cell_area_um2,845425
+ice_meco1,core_area_um2,5.67894e+06
+ice_meco1,die_area_um2,5.78548e+06
+ice_meco1,excepted_endpoints,4102
+ice_meco1,exceptions,16
+ice_meco1,hold_slack_ns,0.075896
+ice_meco1,max_delays_ns,49.645
+ice_meco1,period_ns,9.645
+ice_meco1,power_mw,36.5013
+ice_meco1,setup_slack_ns,1.12025
+ice_meco1,synth_cells,35957
+ice_meco1,timed_endpoints,35134
+ice_meco1,wire_length_um,5.01528e+06
 ice_spares,bench_pass_cycles,669
 ice_spares,bench_uncontended_pass_cycles,641
 ice_spares,bench_workload_end_ns,808502
