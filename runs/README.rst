@@ -24,6 +24,11 @@ extra DRC rules        bebfad7    DRC, both GDS     -         -        -        
 bench and faults, 26   a0ec546    sign-off          +1.149    0        +0.064     -           0      0.831 mm2
 bench and faults, 27   a0ec546    ECO sign-off      +1.120 r  0        +0.076     -           0      25 touched
 release 1.0            87049ea    clean clone       +1.149    0        +0.064     -           0      0.831 mm2
+spare cells            5ed89dd    ECO sign-off      +1.120 r  0        +0.076     -           0      903 added
+status change, first   5ed89dd    ECO timing        +0.677 r  0        +0.076     -           0      0 touched
+status change, spread  317828d    ECO timing        +0.855 r  0        +0.076     -           0      0 touched
+status change          8fce377    ECO sign-off      +1.120 r  0        +0.076     -           0      0 touched
+release 1.1            e395c06    clean clone       see text  0        see text   -           0      see text
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
@@ -40,3 +45,5 @@ Records:
 - Hand-off views at the sign-off corners (``handoff_views.rst``)
 - The kit's whole DRC deck on both revisions (``extra_drc.rst``)
 - Release 1.0, with the recording runs of the new bench (``release_1_0.rst``)
+- Spare cells and the status codes (``spares_status_codes.rst``)
+- Release 1.1 (``release_1_1.rst``)
