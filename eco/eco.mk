@@ -115,6 +115,13 @@ meco-bench-unpatched: $(MECO_SRC_DIR)/patched
 	if [ $$status -eq 1 ] && [ -n "$$first" ]; then echo "meco-bench-unpatched: failed as it must, first mismatch: $$first"; \
 	else cat $(MECO_BENCH_BUILD)/unpatched.txt; echo "meco-bench-unpatched: no rejection result mismatch (exit $$status)"; exit 1; fi
 
+# the base revision's parasitics come from its sign-off run
+$(ECO_BASE_SPEF_DIR)/%.spef:
+	@echo "eco: no $@; the base revision's sign-off run writes it (make signoff)"; exit 1
+
+# databases and DEFs that a stage leaves beside its GDS
+$(ECO_ROUND1_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).odb $(ECO_ROUND1_DIR)/$(ICE_TOP).v: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds ;
+
 # spare groups on round 1's routed database: one group for each 175 um tile that holds logic, and one
 # more for every full 1,000 logic cells in it; no logic cell may lie over 150 um from a group
 ECO_SPARES_DIR := $(ECO_BUILD_DIR)/spares
@@ -124,6 +131,7 @@ SPARE_DISTANCE ?= 150
 ECO_SPARES_ENV = ICE_SPARE_TILE=$(SPARE_TILE) ICE_SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) ICE_SPARE_DISTANCE=$(SPARE_DISTANCE)
 $(eval $(call stamp,eco_spares,$(ECO_ROUND1_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV) $(ECO_SPARES_ENV))))
 
+$(ECO_SPARES_DIR)/$(ICE_TOP).def $(ECO_SPARES_DIR)/$(ICE_TOP).odb $(ECO_SPARES_DIR)/$(ICE_TOP).v: $(ECO_SPARES_DIR)/$(ICE_TOP).gds ;
 eco-spares: $(ECO_SPARES_DIR)/$(ICE_TOP).gds
 $(ECO_SPARES_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/eco_spares.sha $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	@mkdir -p $(ECO_SPARES_DIR)
