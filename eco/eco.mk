@@ -68,7 +68,7 @@ eco-signoff: eco-equiv1 views-final
 # metal-only change of the status word: the RTL and bench patch, applied to a copy of the frozen sources
 MECO_SRC_DIR := $(ICE_ROOT)/build/meco1/src
 MECO_PATCH := $(ICE_ROOT)/eco/status_codes.patch
-MECO_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv)
+MECO_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv) $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv
 $(eval $(call stamp,meco_src,$(MECO_COPIED) $(MECO_PATCH),))
 
 .PHONY: meco-src
@@ -77,6 +77,8 @@ $(MECO_SRC_DIR)/patched: $(ICE_STAMPS)/meco_src.sha
 	rm -rf $(MECO_SRC_DIR)
 	mkdir -p $(MECO_SRC_DIR)
 	cp -r $(ICE_ROOT)/rtl $(ICE_ROOT)/tb $(MECO_SRC_DIR)/
+	mkdir -p $(MECO_SRC_DIR)/tests/xcheck
+	cp $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv $(MECO_SRC_DIR)/tests/xcheck/
 	cd $(MECO_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $(MECO_PATCH)
 	touch $@
 
@@ -188,7 +190,8 @@ eco-signoff-spares: eco-equiv-spares
 
 eco-signoff-status: eco-equiv-status views-meco1 meco-src
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_meco1.toml --out $(ECO_STATUS_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_meco1 XCHECK_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_meco1 XCHECK_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v \
+	  XCHECK_BENCH=$(MECO_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_meco1 SCAN_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v
 
 # map of the spare groups over the macros and the logic, committed as doc/images/ice_spares.png
