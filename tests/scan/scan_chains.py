@@ -3,7 +3,8 @@
 
 A chain link runs from a scan flop's output, through buffers and inverters only, into the SCD pin of
 the next scan flop. The script writes a table of the chains and an option file with one
-+length<k> and one +invert<k> for the shift testbench. It exits 1 when a chain cannot be traced.
++length<k> and one +invert<k> for the shift testbench. It exits 1 when a chain cannot be traced,
+or when a scan flop is on no chain, unless it is a spare: clocked by a tie cell, its outputs open.
 """
 import argparse
 import re
@@ -240,9 +241,29 @@ def main():
     scan_flops = [name for name, (cell, _) in instances.items() if cell in cells and kind(cell) == 'scan']
     off_chain = [name for name in scan_flops if name not in on_chain]
 
+    # a spare flip-flop has no function: its clock comes from a tie cell and its outputs load nothing
+    constants = set()
+    for name, (cell, pins) in instances.items():
+        library = cells.get(cell)
+        if library is not None and not library['inputs'] and len(library['outputs']) == 1:
+            net = pins.get(next(iter(library['outputs'])))
+            if net:
+                constants.add(root(net))
+
+    def spare(name):
+        cell, pins = instances[name]
+        clock = pins.get('CLK')
+        if not clock or root(clock) not in constants:
+            return False
+        return all(not pins.get(pin) or not sinks.get(root(pins[pin])) for pin in cells[cell]['outputs'])
+
+    spares = [name for name in off_chain if spare(name)]
+    off_chain = [name for name in off_chain if name not in spares]
+
     with open(args.report, 'w') as report:
         report.write(f'netlist {args.netlist}\n')
-        report.write(f'scan flops {len(scan_flops)}, on chains {len(on_chain)}, off chains {len(off_chain)}\n\n')
+        report.write(f'scan flops {len(scan_flops)}, on chains {len(on_chain)}, off chains {len(off_chain)}, '
+                     f'spares off chains {len(spares)} (clock tied, outputs open)\n\n')
         report.write(f"{'chain':>5}  {'length':>6}  {'inverted':>8}  first / last flop\n")
         for k, length, inverted, first, last in rows:
             report.write(f'{k:>5}  {length:>6}  {inverted:>8}  {first} / {last}\n')
