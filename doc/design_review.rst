@@ -361,7 +361,8 @@ group.
        scan enable, scan input, and the successor's scan input) and the new
        chain length for the shift check.
      - The scan shift check of any change that uses a spare flip-flop; none
-       does yet.
+       does yet. The scan trace accepts a flop off the chains only while its
+       clock is tied and its outputs are open.
    * - L7
      - medium
      - Interface gave 9 as the only rejection code, so a demodulator built

@@ -125,3 +125,17 @@ Register, data input        Setup slow (start)       Setup fast           Hold f
 eqcheck proves the changed netlist equal to the patched RTL, and the
 spare-cell netlist equal to the frozen RTL (``make eco-equiv-status`` and
 ``make eco-equiv-spares``, exit 0).
+
+The frozen check of the changed revision, against the spare-cell database
+with ``base_layers`` kept, counts 0 cells added, removed, resized or moved
+and 44 nets rerouted (the script's own count of nets whose pins changed is
+33; sign-off also counts the nets whose wires the router moved). Both ECO
+revisions signed off in the release run (Release 1.1).
+
+The scan trace of the project's shift check refused the spare flip-flops at
+first, as scan flops on no chain. It now accepts a flop off the chains only
+when its clock comes from a tie cell and its outputs load nothing, and
+reports them apart (``scan flops 7510, on chains 7381, off chains 0, spares
+off chains 129``). A copy of the spare-cell netlist with one spare clocked
+from a leaf net, and one with a spare's output driving a gate, were both
+refused.

@@ -22,17 +22,18 @@ ECO round, and, from release 1.1, the final revision with 129 groups of spare
 cells and a metal-only change that makes the status word report the cause
 of a rejection (9, 10 or 11; Interface, Status port). All four layouts (base,
 round 1, spare cells, status change) give SIGNOFF PASS. The figures below
-come from the sign-off runs of commit RELEASE_COMMIT, rebuilt from a clean clone
-(`runs/release_1_1.rst`). The RTL is frozen at commit 0c779eb; the status
+come from the sign-off runs of commit aa42238, rebuilt from a clean clone,
+and from the four-state and shift checks of the ECO revisions at commit
+f0fa9f1 in the same clone (`runs/release_1_1.rst`). The RTL is frozen at commit 0c779eb; the status
 change is the patch `eco/status_codes.patch`, applied to a copy.
 
 ## Targets and results
 
 | Target | Specification | Base revision, 99.84 MHz | Final revision of 1.0, 103.68 MHz | Final revision from 1.1, spares and status codes |
 |---|---|---|---|---|
-| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast | MECO_SETUP |
-| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns | MECO_HOLD |
-| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal | round 1, then 903 spare instances added in free sites, then a change of metal only: 0 cells added, removed, moved or resized, MECO_NETS nets rerouted; proved equal to the patched RTL |
+| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast | setup +1.120 ns at slow (+1.390 ns on the changed registers), +3.302 ns at fast |
+| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns | +0.256 ns, +0.076 ns |
+| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal | round 1, then 903 spare instances added in free sites, then a change of metal only: 0 cells added, removed, moved or resized, 44 nets rerouted; proved equal to the patched RTL |
 | uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 | 641 and 642 |
 | sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists | 669 and 668, on the patched RTL and its netlists |
 | utilization | 56% | 56.1% | 56.1% | 56.4% (spares 0.25 points) |
@@ -45,7 +46,7 @@ change is the patch `eco/status_codes.patch`, applied to a copy.
 | DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules not run |
 | scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains |
 | power | | 34.6 mW, sustained workload, typical corner | 36.5 mW | 36.5 mW |
-| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; coverage the same | MECO_MUTANTS |
+| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; coverage the same | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.2%, branches 98.7% |
 
 ## Status
 
