@@ -28,7 +28,7 @@ spare cells            5ed89dd    ECO sign-off      +1.120 r  0        +0.076   
 status change, first   5ed89dd    ECO timing        +0.677 r  0        +0.076     -           0      0 touched
 status change, spread  317828d    ECO timing        +0.855 r  0        +0.076     -           0      0 touched
 status change          8fce377    ECO sign-off      +1.120 r  0        +0.076     -           0      0 touched
-release 1.1            e395c06    clean clone       see text  0        see text   -           0      see text
+release 1.1            aa42238    clean clone       +1.120 r  0        +0.064     -           0      45,666 cells
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a

@@ -87,6 +87,13 @@ Open, and known weaknesses:
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
 
+- In the release run, `make signoff` at aa42238 gave SIGNOFF PASS on all
+  four configurations but exited 2 on two of the project's own checks of the
+  new layouts (the four-state bench waited for result 9, and the scan trace
+  refused the spare flip-flops). Both were fixed (57b7435, f0fa9f1) and run
+  again on the same layouts in the same clone, where they pass. A whole
+  `make signoff` at the release commit has not been run end to end.
+
 Nothing stands in `signoff/pending`.
 
 ## Use
