@@ -57,11 +57,14 @@ ICE_PNR_ENV = ICE_RESULTS=$(ORFS_RESULTS) ICE_SLOW_LIBS="$(ICE_SLOW_LIBS)" ICE_F
 # scan flops come in after the floorplan, so synthesis may not use them
 ICE_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# content stamps: a stage runs again only when the hash of its inputs changes
+# content stamps: a stage runs again only when the hash of its inputs changes. File names lose their
+# folders and the settings lose the build and checkout paths, so a moved build folder or checkout
+# reruns nothing
+ICE_STAMP_PATHS = $(subst $(ICE_ROOT),<root>,$(subst $(BUILD_DIR),<build>,$(1)))
 define stamp
 $(ICE_STAMPS)/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's/ .*\// /'; echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) | sed 's/ .*\// /'; echo '$(call ICE_STAMP_PATHS,$(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
