@@ -15,6 +15,9 @@ CPU_LIST ?=
 ICE_PIN = $(if $(CPU_LIST),taskset -c $(CPU_LIST))
 
 ICE_FLOW_CONFIG := $(ICE_ROOT)/flow/config.mk
+# every settings file that the flow reads, and the floorplan's hooks, for the stage stamps
+ICE_FLOW_CONFIGS ?= $(ICE_FLOW_CONFIG)
+ICE_FLOOR_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl)
 ICE_SDC_FUNC := $(ICE_ROOT)/constraints/ice_func.sdc
 ICE_SDC_SHIFT := $(ICE_ROOT)/constraints/ice_shift.sdc
 ICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -70,11 +73,14 @@ endef
 
 # the design description's bench entries are left out, so a new bench run rebuilds nothing
 ICE_SYNTH_SETTINGS = $(ICE_TOP) $(call ICE_DESIGN_FIELD,inc) $(NUM_CORES) $(ICE_DONT_USE) $(shell $(SYNTH_VERSION) 2>&1)
+ifneq ($(CLK_PERIOD),)
+ICE_SYNTH_SETTINGS += period $(CLK_PERIOD)
+endif
 ICE_FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(ICE_BANK_REGISTERS) $(ICE_ROW_ALIGN) $(ICE_HALVES_CHANNEL) $(ICE_MIDDLE_GAP) $(shell $(PNR_VERSION) 2>&1)
 $(eval $(call stamp,synth,$(ICE_SOURCES) $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
-$(eval $(call stamp,floorplan,$(ICE_NETLIST) $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIG) $(addprefix $(ICE_ROOT)/flow/,floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl),$(ICE_FLOOR_SETTINGS)))
-$(eval $(call stamp,place_gp,$(ORFS_RESULTS)/2_floorplan.odb $(ICE_FLOW_CONFIG) $(ICE_ROOT)/flow/scan_stitch.tcl,$(GPL_TIMING_DRIVEN)))
-$(eval $(call stamp,place,$(ORFS_RESULTS)/3_3_place_gp.odb $(ICE_FLOW_CONFIG),))
+$(eval $(call stamp,floorplan,$(ICE_NETLIST) $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIGS) $(ICE_FLOOR_HOOKS),$(ICE_FLOOR_SETTINGS)))
+$(eval $(call stamp,place_gp,$(ORFS_RESULTS)/2_floorplan.odb $(ICE_FLOW_CONFIGS) $(ICE_ROOT)/flow/scan_stitch.tcl,$(GPL_TIMING_DRIVEN)))
+$(eval $(call stamp,place,$(ORFS_RESULTS)/3_3_place_gp.odb $(ICE_FLOW_CONFIGS),))
 
 # synthesis
 synth: $(ICE_NETLIST)

@@ -39,9 +39,9 @@ ICE_DRT_VARS = 'FILL_CELLS=$(ICE_FILL_CELLS)'
 
 ICE_CTS_HOOKS := $(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts.tcl sram_clock.tcl report_timing.tcl)
 ICE_GRT_HOOKS := $(addprefix $(ICE_ROOT)/flow/,route_layers.tcl post_global_route.tcl sram_clock.tcl report_timing.tcl)
-$(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIG) $(ICE_CTS_HOOKS),$(subst ',,$(ICE_CTS_VARS)) $(shell $(PNR_VERSION) 2>&1)))
-$(eval $(call stamp,global_route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(ICE_FLOW_CONFIG) $(ICE_GRT_HOOKS),$(subst ',,$(ICE_GRT_VARS))))
-$(eval $(call stamp,route,$(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc $(ICE_FLOW_CONFIG),$(subst ',,$(ICE_DRT_VARS))))
+$(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIGS) $(ICE_CTS_HOOKS),$(subst ',,$(ICE_CTS_VARS)) $(shell $(PNR_VERSION) 2>&1)))
+$(eval $(call stamp,global_route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(ICE_FLOW_CONFIGS) $(ICE_GRT_HOOKS),$(subst ',,$(ICE_GRT_VARS))))
+$(eval $(call stamp,route,$(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc $(ICE_FLOW_CONFIGS),$(subst ',,$(ICE_DRT_VARS))))
 $(eval $(call stamp,final,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ICE_ROOT)/flow/final.tcl,))
 
 # databases that a stage leaves beside its main one
