@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/route.mk
 include eco/eco.mk
+include flow/grade.mk
 include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
@@ -34,21 +35,22 @@ function:
 bench-meco1: meco-src
 	signoff run signoff/ice_meco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-meco1
 
-ci: function bench-meco1 bench-checks place-check early
+ci: function bench-meco1 bench-grade32 bench-checks place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
-# netlist, then the clock raise's round, the spare cells and the status change, each signed off
+# netlist, then the clock raise's round, the spare cells, the status change and the 122.88 MHz
+# speed grade, each signed off
 FINAL_NETLIST := build/ice/final/ice_top.v
-signoff: final equiv-final views
+signoff: final equiv-final views grade-close
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory -j 3 eco-signoff eco-signoff-spares eco-signoff-status
+	$(MAKE) --no-print-directory -j 4 eco-signoff eco-signoff-spares eco-signoff-status grade-signoff
 
-# hand-off views of the three revisions
-handoff: views views-final views-meco1 gating
+# hand-off views of the three revisions and of the speed grade
+handoff: views views-final views-meco1 views-grade32 gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on

@@ -1,4 +1,4 @@
-# hand-off views of both revisions: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode
+# hand-off views of the revisions and the speed grade: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode
 ICE_VIEWS_DIR := build/views/base
 ICE_VIEW_PERIOD := 10.016
 ICE_VIEW_PERIOD_NAME := 99p84MHz
@@ -11,7 +11,7 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
-.PHONY: views views-final views-meco1 gating views-commit
+.PHONY: views views-final views-meco1 views-grade32 gating views-commit
 
 # the first line of each LEF and Liberty view names the program that wrote it; it is replaced by
 # the target that writes the view, so that the committed copies name no tool
@@ -51,6 +51,10 @@ views-final: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 views-meco1: $(ECO_STATUS_DIR)/$(ICE_TOP).gds
 	$(call write_views,$(ECO_STATUS_DIR)/$(ICE_TOP).odb,$(ECO_STATUS_DIR),build/views/meco1,9.645,103p68MHz,views-meco1)
 
+# the 122.88 MHz speed grade, with its spare cells and its closing stage (flow/grade.mk)
+views-grade32: $(GRADE_CLOSE_DIR)/$(ICE_TOP).gds
+	$(call write_views,$(GRADE_CLOSE_DIR)/$(ICE_TOP).odb,$(GRADE_CLOSE_DIR),build/views/grade32,$(GRADE_PERIOD),122p88MHz,views-grade32)
+
 # share of flip-flops behind a clock gate, by unit, in the final netlist of each revision
 gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	@mkdir -p build/views/base build/views/final
@@ -59,8 +63,9 @@ gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	cat build/views/final/clock_gating.txt
 
 # the committed LEF and Liberty views, copied from the views just built; sign-off holds the two equal
-views-commit: views views-final views-meco1
-	mkdir -p views/base views/final views/meco1
+views-commit: views views-final views-meco1 views-grade32
+	mkdir -p views/base views/final views/meco1 views/grade32
 	cp build/views/base/$(ICE_TOP).lef build/views/base/$(ICE_TOP)_*_99p84MHz.lib views/base/
 	cp build/views/final/$(ICE_TOP).lef build/views/final/$(ICE_TOP)_*_103p68MHz.lib views/final/
 	cp build/views/meco1/$(ICE_TOP).lef build/views/meco1/$(ICE_TOP)_*_103p68MHz.lib views/meco1/
+	cp build/views/grade32/$(ICE_TOP).lef build/views/grade32/$(ICE_TOP)_*_122p88MHz.lib views/grade32/
