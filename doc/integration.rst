@@ -4,11 +4,13 @@ Kamancheh-ICE integration notes
 The engine is handed to chip integration as a hard block, the flat level
 ``ice`` with the top module ``ice_top``. The baseband chip holds six
 instances, one for each cell, each with its own demodulator, front end and
-finger bank. Two revisions are delivered, the base revision signed off at
+finger bank. Two revisions were delivered first, the base revision signed off at
 99.84 MHz and the final revision at 103.68 MHz after the timing ECO. They
 share the outline, the pins, the macros, the power grid and the clock tree
 above its leaf buffers (Plan, Clock raise), so a chip floorplan made for the
-base revision holds for the final one.
+base revision holds for the final one. Release 1.1 added spare cells and the
+status codes to the final revision, and release 1.2 adds a speed grade at
+122.88 MHz in the same outline and pins (Speed grade at 122.88 MHz).
 
 Views
 -----
@@ -16,9 +18,10 @@ Views
 Every view is built by the Makefile from the routed database of its revision
 (``make handoff``). The LEF and the Liberty models are also kept in the
 repository, in ``views/base``, ``views/final`` (the final revision of release
-1.0) and ``views/meco1`` (the final revision from release 1.1, with spare
-cells and the status codes), and each revision's sign-off holds them equal to
-the ones that its build writes.
+1.0), ``views/meco1`` (the final revision from release 1.1, with spare
+cells and the status codes) and ``views/grade32`` (the speed grade of
+release 1.2), and each sign-off configuration holds them equal to the ones
+that its build writes.
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
@@ -207,6 +210,52 @@ keeps ``base_layers``. Only the masks of Metal1 to Metal5 and their vias
 change. A fix that uses a spare flip-flop must also connect its clock,
 reset and scan pins and join it to a chain (Plan, Spare cells).
 
+Speed grade at 122.88 MHz
+-------------------------
+
+Release 1.2 adds a speed grade for a chip that runs the baseband at
+122.88 MHz, 32 times the chip rate: a new layout of the final revision's
+function, with the status codes of release 1.1, signed off at 8.138 ns. It
+replaces the 103.68 MHz revision in the same place. Its outline, its pins
+(shapes, layers and order), its supply pins and its obstructions are those of
+the released LEF, so a chip floorplan made for the released revisions holds,
+and only the antenna figures of the pins differ. Its views are in
+``views/grade32`` and ``build/views/grade32`` (``make views-grade32``), with
+the Liberty models named ``ice_top_CORNER_122p88MHz.lib``.
+
+==============================  ==========  ============================
+Pins                            Edge        Grade, 8.138 ns
+==============================  ==========  ============================
+``job_*``, ``stat_*``           west        4.050 ns in and out
+``ant_*``                       south       3.628 ns in
+``fb_*``                        east        3.291 ns in and out
+``ring_*``                      south       16 ns of 40 ns, unchanged
+``scan_*`` in ``shift``         south       16 ns of 40 ns, unchanged
+``scan_*`` in ``func``          south       3.255 ns (idle)
+==============================  ==========  ============================
+
+To use the grade the chip must:
+
+- clock ``clk`` at 8.138 ns and give one ``ant_`` word per chip period of 32
+  clocks. The block counts no clocks a chip, so nothing inside it changes.
+- keep its share of every path through a pin to the budgets above, which are
+  the fractions of Plan, Ports and budgets at 8.138 ns. The ``fb_`` read data
+  still follows the request by five cycles, now 40.7 ns.
+- time the block with the grade's Liberty models, and read its SDC with the
+  Tcl variable ``CLK_PERIOD`` set to 8.138 (the SDC of the views defaults to
+  10.016 ns).
+- swap the GDS, the netlist and the SPEF of the 103.68 MHz revision for the
+  grade's, and give chip verification the grade as a final revision (status
+  codes 9, 10 and 11).
+
+The grade's own static IR drop is within the block's 3% per rail at
+122.88 MHz, so the chip's share of the drop is as for the other revisions.
+
+The grade carries 133 spare groups of the same cells and names as the final
+revision (Spare cells and later changes), with no logic cell more than
+130.2 um from one. A later functional fix of the grade is made in metal only,
+as for the final revision, on the grade's own routed database.
+
 Scan and test
 -------------
 
@@ -263,8 +312,9 @@ a SPEF at each of the slow, typical and fast corners at 10.016 ns, and the
 two SDC files. ``make views-final`` writes the same views of the final
 revision of release 1.0 at 9.645 ns into ``build/views/final``, ``make
 views-meco1`` those of the final revision from release 1.1 into
-``build/views/meco1``, and ``make handoff`` does all three and adds the clock
-gating report. Each corner is written in a session
+``build/views/meco1``, ``make views-grade32`` those of the speed grade at
+8.138 ns into ``build/views/grade32``, and ``make handoff`` does all four and
+adds the clock gating report. Each corner is written in a session
 of its own, because with several corners loaded the fast model takes the
 slow delays, and the SDC's port drivers are left out while the views are
 written, because the timing model would count them into every arc. The

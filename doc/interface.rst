@@ -331,11 +331,12 @@ Bits           Field
 The results of a rejection depend on the revision. The base revision
 (99.84 MHz) and the final revision of release 1.0 report 9 for every
 rejection. From release 1.1 the final revision (103.68 MHz) reports the
-cause.
+cause, and so does the speed grade of release 1.2 (122.88 MHz), which has the
+final revision's function.
 
 ======  =====================================  =======================================
-Result  Base revision, and final revision      Final revision from release 1.1
-        of release 1.0
+Result  Base revision, and final revision      Final revision from release 1.1, and
+        of release 1.0                         the speed grade
 ======  =====================================  =======================================
 0 to 7  expired after that many passes         expired after that many passes
 8       done                                   done

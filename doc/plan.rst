@@ -526,8 +526,11 @@ writes the GDS, the netlists, the SPEF of each corner and the SDC. Release
 codes (Spare cells, and Metal-only change of the status word), configured by
 ``signoff/ice_spares.toml`` for the spare-cell layout and
 ``signoff/ice_meco1.toml`` for the changed one, with its views in
-``views/meco1``. The base revision and the final revision of release 1.0 do
-not change. The limits
+``views/meco1``. Release 1.2 adds the speed grade at 8.138 ns (122.88 MHz,
+32 clocks a chip), a new layout of the final revision's function
+(Speed grade at 122.88 MHz), configured by ``signoff/ice_grade32.toml``,
+with its views in ``views/grade32``. The released revisions do not
+change. The limits
 that the chip must keep (port budgets in ns at each clock, the share of the
 IR drop, the orientation and the fill keep-outs) and the known weaknesses of
 the views are in the integration notes.
@@ -618,6 +621,119 @@ The RTL change is a patch in ``eco/`` that make applies to a copy of the
 frozen RTL and bench. The routed netlist is proved equal to the patched RTL
 (sign-off's rtl check and eqcheck), and to a synthesis of it (sign-off's
 equiv check). The spare-cell netlist is proved equal to the frozen RTL.
+
+Speed grade at 122.88 MHz
+-------------------------
+
+Release 1.2 adds a speed grade for a chip stepping that runs the baseband at
+122.88 MHz, 32 clocks a chip. It is a new layout of the final revision's
+function (the frozen RTL with ``eco/status_codes.patch``), signed off at
+8.138 ns, and it takes the place of the final revision on the chip. Its
+outline, pin shapes and pin order are those of the released abstract: the
+floorplan is made by the same script, and the pins are then set back to the
+shapes of ``views/meco1/ice_top.lef``. The function needs no change, because
+the write pointer and the time base follow the ``ant_`` strobe (Time base and
+windows). The three released revisions stay as they are. The grade is
+configured by ``signoff/ice_grade32.toml``, against the base revision's DEF
+for its frozen ports, pins, pin order and outline.
+
+The ports keep the fractions of the specification's limits, so their budgets
+shrink with the period.
+
+==========  ============  =============  ================
+Prefix      At 8.138 ns   Inside, after  Inside, before
+                          uncertainty    uncertainty
+==========  ============  =============  ================
+``job_``    4.050 ns      3.788 ns       4.088 ns
+``stat_``   4.050 ns      3.788 ns       4.088 ns
+``ant_``    3.628 ns      4.210 ns       4.510 ns
+``fb_``     3.291 ns      4.547 ns       4.847 ns
+``ring_``   16 ns         23.7 ns        24.0 ns
+==========  ============  =============  ================
+
+The ``fb_`` read data still appears five cycles after the request, now
+40.7 ns, and ``ring_clk`` and ``shift`` do not change. At 32 clocks a chip a
+pass of 642 to 720 cycles lasts 20.1 to 22.5 chips, and the overwrite margin
+of 64 chips is 2,048 cycles, 2.8 times the 720-cycle average, so the window
+rules of Time base and windows hold with more room than at 27.
+
+Read window of the banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 read binds. From the kit's slow Liberty tables, at clock slews of
+0.05 to 0.2 ns and loads of 5 to 15 fF, read data follows the clock by 7.196
+to 7.377 ns, 7.556 to 7.746 ns with the 5% late derate. The capture register
+(``sg13g2_sdfrbpq_1``) needs 0.291 to 0.375 ns of setup, and the uncertainty
+is 0.3 ns, so the read needs 8.15 to 8.42 ns against the period of 8.138 ns.
+With the advance ``L`` of Clock tree the inequalities of that section give:
+
+=======================  =========================================  ===================================
+Check                    Bound at 8.138 ns                          With ``L`` = 1.2 ns
+=======================  =========================================  ===================================
+read                     ``L`` >= 0.28 ns with no wire, 0.38 ns     0.92 ns to spare (0.82 ns with
+                         with 0.1 ns of wire and skew               0.1 ns of wire and skew)
+input setup, enables     path <= 6.80 - ``L`` ns (``MEN`` 0.580     5.60 ns for the path
+                         and ``WEN`` 0.572 ns of setup)
+input setup, address     path <= 7.84 - ``L`` ns (setup -0.455)     6.64 ns
+and data
+hold, slow               ``L`` >= 0.82 ns with no added delay        met without hold buffers
+                         (``DIN`` 1.067 ns)
+hold, fast               ``Lf`` >= 0.38 ns (``ADDR`` 0.463 ns)       met, ``Lf`` about 0.5 to 0.65 ns
+=======================  =========================================  ===================================
+
+The 512x32 (6.47 to 6.65 ns) and the 256x64 (5.07 to 5.25 ns) need no
+advance. The grade keeps the advance of the released revisions, 1.2 ns at
+the slow corner, built by the same spine script, which finds the macro clock
+pins and the mean flip-flop arrival by query. A smaller advance would leave
+the data pins short of hold at the slow corner and need delay cells on 64
+pins a bank, and a larger one would take from the enables, which carry the
+bank 3 path below. No multicycle path is set on the read.
+
+Paths that the released revisions name
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of round 1, +1.120 ns at 9.645 ns, runs into the pulse
+shaper's products. Unchanged it would keep about -0.39 ns at 8.138 ns. Its
+logic is the sum of four signed weights, the tap coefficient select and an
+8 by 10 bit multiply, about 35 cells deep, whose last adder the synthesis
+at 8.138 ns still maps as a ripple of ``a21oi`` cells. The measure is synthesis and
+repair for the faster clock: the grade is synthesized at 8.138 ns, and its
+repair keeps a margin of 0.2 ns at 8.138 ns (the base revision kept 0.4 ns
+at 10.016 ns).
+
+The write enable of bank 3, from the finger request through the row compare
+(+1.58 ns at 9.645 ns, about +0.07 ns at 8.138 ns), ends at an SRAM input and
+so loses the advance. It starts at the request registers, 1.1 mm from the
+east edge, and its two long nets (690 and 315 um) are driven by an
+``and3_2`` and an ``a22oi_1``, which have no larger size (Runs, Clock
+raise, round 1). The
+measure is the same repair at the faster clock, which buffers the long nets
+at their drivers; the budget above leaves this path 5.60 ns.
+
+Area and routing
+~~~~~~~~~~~~~~~~
+
+Synthesis at the faster clock was expected to add a few per cent of cells,
+mostly in the pulse shaper, and the tree and repairs the same share as in
+the base revision (Size). At 56% the released outline holds the base
+revision with its spares at 56.36%, and global routing of the base revision
+left Metal2 and Metal3 at about a third of their capacity, so a few per cent
+more cells stay routable.
+
+Spares and closing
+~~~~~~~~~~~~~~~~~~
+
+The grade carries spare groups as the final revision does (Spare cells),
+added by the same stage on its routed database. A closing stage follows on
+the database with spares: it sizes up drivers that exceed their capacitance
+or slew limit on the extracted wires, repairs setup on those wires with a
+margin of 0.3 ns by sizes and buffers only, and routes again the nets whose
+extracted network does not join every load as the open extractor of
+sign-off builds it. Only the cells and nets that it changes are placed and
+routed again. The grade's netlist is proved equal to the patched RTL.
+
+The figures of the first placement, the tree and the routed grade are in the
+run record (Runs, Speed grade at 122.88 MHz).
 
 RTL freeze
 ----------

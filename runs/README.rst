@@ -29,9 +29,15 @@ status change, first   5ed89dd    ECO timing        +0.677 r  0        +0.076   
 status change, spread  317828d    ECO timing        +0.855 r  0        +0.076     -           0      0 touched
 status change          8fce377    ECO sign-off      +1.120 r  0        +0.076     -           0      0 touched
 release 1.1            aa42238    clean clone       +1.120 r  0        +0.064     -           0      45,666 cells
+grade, placement       e17da5b    detailed place    -0.37 g   -215.1   -0.671     -           -      36,015 synth
+grade, global route    e17da5b    global route      +0.72 g   0        +0.100     0           -      3.193 mm2 d
+grade, first sign-off  e17da5b    sign-off          +0.083 g  0        +0.271 c   -           0      2 checks fail
+grade, closed          5459daa    sign-off          +0.433 g  0        +0.096     -           0      46,682 cells
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
-``r`` marks a slack at the raised clock, 9.645 ns. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
+``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
+grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone, and
+``d`` the design area with the macros. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
 the first shaper (80 general multipliers, five taps).
 
@@ -47,3 +53,4 @@ Records:
 - Release 1.0, with the recording runs of the new bench (``release_1_0.rst``)
 - Spare cells and the status codes (``spares_status_codes.rst``)
 - Release 1.1 (``release_1_1.rst``)
+- Speed grade at 122.88 MHz (``speed_grade.rst``)
