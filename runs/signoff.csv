@@ -33,6 +33,23 @@ ice_eco1,setup_slack_ns,1.12042
 ice_eco1,synth_cells,35818
 ice_eco1,timed_endpoints,35134
 ice_eco1,wire_length_um,5.00389e+06
+ice_grade32,bench_pass_cycles,668
+ice_grade32,bench_uncontended_pass_cycles,641
+ice_grade32,bench_workload_end_ns,681907
+ice_grade32,bench_workload_start_ns,268766
+ice_grade32,cell_area_um2,852249
+ice_grade32,core_area_um2,5.67894e+06
+ice_grade32,die_area_um2,5.78548e+06
+ice_grade32,excepted_endpoints,4102
+ice_grade32,exceptions,16
+ice_grade32,hold_slack_ns,0.095962
+ice_grade32,max_delays_ns,48.138
+ice_grade32,period_ns,8.138
+ice_grade32,power_mw,43.2207
+ice_grade32,setup_slack_ns,0.432526
+ice_grade32,synth_cells,36005
+ice_grade32,timed_endpoints,35134
+ice_grade32,wire_length_um,4.98326e+06
 ice_meco1,bench_pass_cycles,669
 ice_meco1,bench_uncontended_pass_cycles,641
 ice_meco1,bench_workload_end_ns,808502
