@@ -41,13 +41,14 @@ ci: function bench-meco1 bench-grade32 bench-checks place-check early
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
 # netlist, then the clock raise's round, the spare cells, the status change and the 122.88 MHz
-# speed grade, each signed off
+# speed grade, each signed off. Two sign-off runs go side by side: each holds up to 7 GB, and four at
+# once ran out of memory on 47 GB beside other work
 FINAL_NETLIST := build/ice/final/ice_top.v
 signoff: final equiv-final views grade-close
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory -j 4 eco-signoff eco-signoff-spares eco-signoff-status grade-signoff
+	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status grade-signoff
 
 # hand-off views of the three revisions and of the speed grade
 handoff: views views-final views-meco1 views-grade32 gating
