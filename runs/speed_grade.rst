@@ -133,6 +133,11 @@ parasitics                         1 net split         pass
 electrical                         1 pin over          pass
 =================================  ==================  ==================
 
+The frozen check held the ports, pins, pin order and outline equal to the
+base revision's DEF, and the grade's abstract equals the released one
+(``views/meco1/ice_top.lef``) in its size, pins and obstructions, line for
+line apart from the pins' antenna figures.
+
 The paths that the plan named were read again with the router's timer on
 sign-off's parasitics of the closed layout, at the slow corner:
 
