@@ -109,3 +109,9 @@ grade-signoff: grade-equiv views-grade32 $(ICE_FINAL_DIR)/$(ICE_TOP).def
 # the grade's bench on the patched RTL, so that its patches are seen to apply on every landing
 bench-grade32: grade-src
 	signoff run signoff/ice_grade32.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-grade32
+
+# map of the grade's spare groups over its macros and logic, committed as doc/images/ice_grade32.png
+.PHONY: grade-picture
+grade-picture: $(GRADE_CLOSE_DIR)/$(ICE_TOP).gds
+	cd $(GRADE_CLOSE_DIR) && klayout -zz -rd def=$(GRADE_CLOSE_DIR)/$(ICE_TOP).def -rd image=$(GRADE_CLOSE_DIR)/grade32.png \
+	  -r $(ICE_ROOT)/flow/spares_picture.py

@@ -63,6 +63,11 @@ shaper's history to its samples (+0.715 ns). Detailed routing ended with no
 violation and no antenna fault, and 45,751 cells were placed, 991 more than
 the base revision (2.2%), for 0.2% more design area.
 
+.. image:: ../doc/images/ice_grade32.png
+
+The closed grade (``make grade-picture``): the ten SRAMs in their released
+places, the logic cells in grey and the spare groups in red.
+
 The spare stage added 133 groups (931 instances, 1.99% of instances), with
 every logic cell within 130.2 um of a group, and the utilization rose to
 56.48%.
