@@ -49,7 +49,7 @@ Records:
 - First full pass to GDS (``first_full_pass.rst``)
 - Clock raise, round 1 (``eco_round1.rst``)
 - Hand-off views at the sign-off corners (``handoff_views.rst``)
-- The kit's whole DRC deck on both revisions (``extra_drc.rst``)
+- The kit's whole DRC deck on each layout (``extra_drc.rst``)
 - Release 1.0, with the recording runs of the new bench (``release_1_0.rst``)
 - Spare cells and the status codes (``spares_status_codes.rst``)
 - Release 1.1 (``release_1_1.rst``)

@@ -1,5 +1,5 @@
-The kit's whole DRC deck on both revisions
-==========================================
+The kit's whole DRC deck
+========================
 
 The configured sign-off runs leave out the kit's extra DRC rules, as a release
 does over 10,000 cells. They were run here on the GDS of each revision with
@@ -23,3 +23,33 @@ the recorded sign-off runs of the two revisions. The GDS hashes differ from
 those runs because the merge writes its time into the file. The SRAMs are
 black boxes for the deck, and the density rules were not run (Integration,
 Metal fill and density).
+
+Release 1.2
+-----------
+
+The extra rules were then run once on each layout that release 1.1 added and
+on the speed grade, with ``make drc-extra-ice_spares``,
+``drc-extra-ice_meco1`` and ``drc-extra-ice_grade32``, on one core each. The
+spare-cell and changed layouts were those of a clean clone at commit c3e0bc6,
+whose DEFs come from the same stages and inputs as release 1.1's; the grade's
+was the closed layout of the working tree at commit 5459daa, whose DEF equals
+the release run's byte for byte.
+
+===========================  ========================  ========================  ========================
+Figure                       Spare cells               Status change             Speed grade
+===========================  ========================  ========================  ========================
+GDS (SHA-256, first bytes)   SPARES_GDS                MECO_GDS                  ``5ed478b1d869``
+DEF held to the GDS          SPARES_DEF                MECO_DEF                  ``f884541fff6f``
+rule groups                  front end, back end,      the same                  the same
+                             wells, extra
+markers                      SPARES_MARKERS            MECO_MARKERS              0
+wall time                    SPARES_TIME               MECO_TIME                 7,789 s
+===========================  ========================  ========================  ========================
+
+The grade's run gave ``PASS drc 3 of 3 items passed`` (``ran 862 KLayout
+rules``). The first runs on the spare-cell and changed layouts were stopped
+after about 100 minutes, unfinished, because three deck runs of 5.5 to 6 GB
+each beside the release run's sign-off left too little memory, and the
+release run's ``make signoff`` had lost a sign-off run to the kernel's
+out-of-memory stop (Runs, Release 1.2). They were started again one at a
+time.
