@@ -248,8 +248,10 @@ To use the grade the chip must:
   grade's, and give chip verification the grade as a final revision (status
   codes 9, 10 and 11).
 
-The grade's own static IR drop is within the block's 3% per rail at
-122.88 MHz, so the chip's share of the drop is as for the other revisions.
+The grade's own static IR drop is 0.133% at most, against the block's 3% per
+rail at 122.88 MHz, and it takes 43.2 mW in the sustained workload at the
+typical corner (36.5 mW for the final revision), so the chip's grid must
+carry about 18% more current for each instance (Runs, Release 1.2).
 
 The grade carries 133 spare groups of the same cells and names as the final
 revision (Spare cells and later changes), with no logic cell more than
