@@ -33,11 +33,15 @@ grade, placement       e17da5b    detailed place    -0.37 g   -215.1   -0.671   
 grade, global route    e17da5b    global route      +0.72 g   0        +0.100     0           -      3.193 mm2 d
 grade, first sign-off  e17da5b    sign-off          +0.083 g  0        +0.271 c   -           0      2 checks fail
 grade, closed          5459daa    sign-off          +0.433 g  0        +0.096     -           0      46,682 cells
+extra DRC rules, 1.2   c3e0bc6    DRC, three GDS    -         -        -          -           0 x    -
+release 1.2            1b7b2ed    clean clone       +0.433 g  0        +0.064     -           0      46,682 cells
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
-grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone, and
-``d`` the design area with the macros. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
+grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
+``d`` the design area with the macros, and ``x`` a count over the layouts
+whose run finished (the grade's GDS came from commit 5459daa). The release
+1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
 the first shaper (80 general multipliers, five taps).
 

@@ -38,16 +38,20 @@ the release run's byte for byte.
 ===========================  ========================  ========================  ========================
 Figure                       Spare cells               Status change             Speed grade
 ===========================  ========================  ========================  ========================
-GDS (SHA-256, first bytes)   SPARES_GDS                MECO_GDS                  ``5ed478b1d869``
-DEF held to the GDS          SPARES_DEF                MECO_DEF                  ``f884541fff6f``
+GDS (SHA-256, first bytes)   ``edd14175b46f``          ``9425c22a14e4``          ``5ed478b1d869``
+DEF held to the GDS          ``2a44ce07ff78``          ``10fc7462d072``          ``f884541fff6f``
 rule groups                  front end, back end,      the same                  the same
                              wells, extra
-markers                      SPARES_MARKERS            MECO_MARKERS              0
-wall time                    SPARES_TIME               MECO_TIME                 7,789 s
+markers                      0                         not finished              0
+wall time                    7,303 s                   started 01:44 UTC         7,789 s
 ===========================  ========================  ========================  ========================
 
-The grade's run gave ``PASS drc 3 of 3 items passed`` (``ran 862 KLayout
-rules``). The first runs on the spare-cell and changed layouts were stopped
+The spare-cell and grade runs each gave ``PASS drc 3 of 3 items passed``
+(``ran 862 KLayout rules``), and the DEFs of the spare-cell and changed
+layouts equal those of the release run. The run on the changed layout had
+not finished when this record was written, and its result stands open.
+
+The first runs on the spare-cell and changed layouts were stopped
 after about 100 minutes, unfinished, because three deck runs of 5.5 to 6 GB
 each beside the release run's sign-off left too little memory, and the
 release run's ``make signoff`` had lost a sign-off run to the kernel's

@@ -22,8 +22,9 @@ Step                                    Wall time     Verdict
                                                       eqcheck equal on all five; four-state and shift
                                                       checks pass on all five netlists
 ``make handoff``                        63 s          views of the three revisions and the grade written
-``--release``, ice and ice_grade32      RELEASE_G1
-``--release``, ice_eco1 and ice_spares  RELEASE_G2
+``--release``, ice and ice_grade32      1,817 s       SIGNOFF PASS ice: 32 passed; ice_grade32: 32 passed
+``--release``, ice_eco1 and ice_spares  1,665 s       SIGNOFF PASS ice_eco1: 32 passed; ice_spares: 31
+                                                      passed
 ``--release``, ice_meco1                RELEASE_G3
 ======================================  ============  ===================================================
 
