@@ -25,7 +25,7 @@ Step                                    Wall time     Verdict
 ``--release``, ice and ice_grade32      1,817 s       SIGNOFF PASS ice: 32 passed; ice_grade32: 32 passed
 ``--release``, ice_eco1 and ice_spares  1,665 s       SIGNOFF PASS ice_eco1: 32 passed; ice_spares: 31
                                                       passed
-``--release``, ice_meco1                RELEASE_G3
+``--release``, ice_meco1                1,539 s       SIGNOFF PASS ice_meco1: 32 passed
 ======================================  ============  ===================================================
 
 The exit code of ``make signoff`` was read by attaching ``strace -e
@@ -97,5 +97,7 @@ Not run
 
 The density rules were not run. The Murphi models (``make model``) were not
 run again. ``make meco-bench-unpatched`` and ``make bench-checks`` are not
-part of ``make signoff``; ``make bench-checks`` ran in CI's rehearsal of
-commit 9d14c4f, which passed in 8 minutes 47 seconds.
+part of ``make signoff``; ``make bench-checks`` ran in CI's rehearsals of
+commits 9d14c4f and 2902c16, which passed in 8 minutes 47 seconds and 7
+minutes 51 seconds. The kit's extra DRC rules ran apart from the release run
+(Runs, The kit's whole DRC deck).
