@@ -14,7 +14,8 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 The placed design: banks 0, 2 and 4 along the north edge, 1, 3 and 5 along
 the south edge, 6 and 7 in the middle of the band, the decision memory and
 the user table at the west end. A map of the spare groups is in
-`runs/spares_status_codes.rst`.
+`runs/spares_status_codes.rst`, and one of the speed grade in
+`runs/speed_grade.rst`.
 
 This is release 1.2. Three revisions and one speed grade are delivered: the
 base revision at 99.84 MHz, the final revision of release 1.0 at 103.68 MHz
@@ -72,10 +73,10 @@ Open, and known weaknesses:
 - The kit's density rules have not been run; the block is handed over
   without metal fill, and density belongs to the chip after its fill. The
   kit's extra DRC rules are outside the configured runs (as at a release
-  over 10,000 cells) and were run once on each GDS (`runs/extra_drc.rst`).
-  On the three layouts of releases 1.1 and 1.2 they ran in release 1.2:
-  clean on the spare-cell layout and on the grade, and not finished on
-  the status change's layout when this was written.
+  over 10,000 cells) and were run once on each GDS of release 1.0, then in
+  release 1.2 on the spare-cell layout and on the grade, all without a
+  marker (`runs/extra_drc.rst`). The run on the status change's layout had
+  not finished when this was written, and stands open.
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, which lie 7.6 to 8.5% below sign-off's port paths at the slow
   corner; the chip derates the block as a cell (`runs/handoff_views.rst`).
