@@ -39,8 +39,8 @@ release 1.2            1b7b2ed    clean clone       +0.433 g  0        +0.064   
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
 grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
-``d`` the design area with the macros, and ``x`` a count over the layouts
-whose run finished (the grade's GDS came from commit 5459daa). The release
+``d`` the design area with the macros, and ``x`` a count over three layouts
+(the grade's GDS came from commit 5459daa). The release
 1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
 the first shaper (80 general multipliers, five taps).

@@ -42,14 +42,13 @@ GDS (SHA-256, first bytes)   ``edd14175b46f``          ``9425c22a14e4``         
 DEF held to the GDS          ``2a44ce07ff78``          ``10fc7462d072``          ``f884541fff6f``
 rule groups                  front end, back end,      the same                  the same
                              wells, extra
-markers                      0                         not finished              0
-wall time                    7,303 s                   started 01:44 UTC         7,789 s
+markers                      0                         0                         0
+wall time                    7,303 s                   6,441 s                   7,789 s
 ===========================  ========================  ========================  ========================
 
-The spare-cell and grade runs each gave ``PASS drc 3 of 3 items passed``
-(``ran 862 KLayout rules``), and the DEFs of the spare-cell and changed
-layouts equal those of the release run. The run on the changed layout had
-not finished when this record was written, and its result stands open.
+Each of the three runs gave ``PASS drc 3 of 3 items passed`` (``ran 862
+KLayout rules``), and the DEFs of the spare-cell and changed layouts equal
+those of the release run.
 
 The first runs on the spare-cell and changed layouts were stopped
 after about 100 minutes, unfinished, because three deck runs of 5.5 to 6 GB

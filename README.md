@@ -47,7 +47,7 @@ a copy, and the grade uses the same patched copy.
 | port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns | met | job, stat 4.050 ns; ant 3.628 ns; fb 3.291 ns: met; port skew 0.142 ns |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same | the same | the same |
 | static IR drop | 3% per rail, base held to 2.888% | 0.089% | 0.094% | 0.094% | 0.133% |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules clean on the spare-cell layout (one run), not finished on the changed one | clean; extra rules also clean (one run) |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules also clean on both layouts (one run each) | clean; extra rules also clean (one run) |
 | scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains | the same; spare flip-flops off the chains |
 | power | | 34.6 mW, sustained workload, typical corner | 36.5 mW | 36.5 mW | 43.2 mW |
 | bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; coverage the same | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.2%, branches 98.7% | 29 of 30 and 17 of 20 caught with the patched bench at 32 clocks a chip |
@@ -73,10 +73,8 @@ Open, and known weaknesses:
 - The kit's density rules have not been run; the block is handed over
   without metal fill, and density belongs to the chip after its fill. The
   kit's extra DRC rules are outside the configured runs (as at a release
-  over 10,000 cells) and were run once on each GDS of release 1.0, then in
-  release 1.2 on the spare-cell layout and on the grade, all without a
-  marker (`runs/extra_drc.rst`). The run on the status change's layout had
-  not finished when this was written, and stands open.
+  over 10,000 cells) and were run once on each GDS, with no marker
+  (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, which lie 7.6 to 8.5% below sign-off's port paths at the slow
   corner; the chip derates the block as a cell (`runs/handoff_views.rst`).
