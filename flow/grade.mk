@@ -110,6 +110,17 @@ grade-signoff: grade-equiv views-grade32 $(ICE_FINAL_DIR)/$(ICE_TOP).def
 bench-grade32: grade-src
 	signoff run signoff/ice_grade32.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-grade32
 
+# the open extractor's split of a net at a point where five of its wire ends and vias meet: the same
+# wiring in two orders of its paths, of which only the first splits (tests/cases/five_way_*.def)
+.PHONY: open-split-case
+open-split-case:
+	@mkdir -p build/open_split
+	$(call GRADE_OPEN_NETS,$(ICE_ROOT)/tests/cases/five_way_split.def,build/open_split/split.txt)
+	$(call GRADE_OPEN_NETS,$(ICE_ROOT)/tests/cases/five_way_whole.def,build/open_split/whole.txt)
+	@if grep -qx spare_117_hi build/open_split/split.txt && [ ! -s build/open_split/whole.txt ]; then \
+	  echo "open-split-case: the first order splits spare_117_hi and the second extracts it whole"; \
+	else echo "open-split-case: the extractor no longer splits the case as recorded"; exit 1; fi
+
 # map of the grade's spare groups over its macros and logic, committed as doc/images/ice_grade32.png
 .PHONY: grade-picture
 grade-picture: $(GRADE_CLOSE_DIR)/$(ICE_TOP).gds
