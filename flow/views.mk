@@ -11,7 +11,7 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
-.PHONY: views views-final views-meco1 views-grade32 gating views-commit
+.PHONY: views views-final views-meco1 views-grade32 gating views-commit port-arcs-grade32
 
 # the first line of each LEF and Liberty view names the program that wrote it; it is replaced by
 # the target that writes the view, so that the committed copies name no tool
@@ -69,3 +69,42 @@ views-commit: views views-final views-meco1 views-grade32
 	cp build/views/final/$(ICE_TOP).lef build/views/final/$(ICE_TOP)_*_103p68MHz.lib views/final/
 	cp build/views/meco1/$(ICE_TOP).lef build/views/meco1/$(ICE_TOP)_*_103p68MHz.lib views/meco1/
 	cp build/views/grade32/$(ICE_TOP).lef build/views/grade32/$(ICE_TOP)_*_122p88MHz.lib views/grade32/
+
+# the grade's port arcs against its sign-off run, at every port with a budget. A timer session on the
+# run's files finds the worst path through each port, since sign-off's table lists an input only where
+# it starts the worst path to an endpoint; each corner runs in a session of its own
+PORT_ARCS_SIGNOFF ?= $(GRADE_SIGNOFF_OUT)
+PORT_ARCS_VIEWS ?= $(ICE_ROOT)/views/grade32
+PORT_ARCS_PERIOD ?= $(GRADE_PERIOD)
+PORT_ARCS_PERIOD_NAME ?= 122p88MHz
+PORT_ARCS_DIR ?= build/views/port_arcs
+PORT_ARCS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PORT_ARCS_FILES := layout/final.def $(foreach corner,$(PORT_ARCS_CORNERS),parasitics/$(corner).spef \
+  timing/func/$(corner)/effective.sdc timing/func/$(corner)/sta.tsv)
+
+# ports of each clock, quoted for the shell
+port_bus = $(foreach bit,$(shell seq 0 $(2)),'$(1)[$(bit)]')
+PORT_ARCS_CLK_INPUTS = job_valid $(call port_bus,job_data,63) stat_ready ant_valid ant_frame $(call port_bus,ant_data,63) \
+  fb_req $(call port_bus,fb_addr,12) $(call port_bus,scan_in,15)
+PORT_ARCS_CLK_OUTPUTS = job_ready stat_valid $(call port_bus,stat_data,15) fb_ready fb_rvalid $(call port_bus,fb_rdata,63) \
+  $(call port_bus,scan_out,15)
+PORT_ARCS_RING_INPUTS := ring_si ring_shift ring_update 'scan_in[16]'
+PORT_ARCS_RING_OUTPUTS := ring_so 'scan_out[16]'
+
+port-arcs-grade32: $(addprefix $(PORT_ARCS_SIGNOFF)/,$(PORT_ARCS_FILES)) \
+  $(foreach corner,slow fast,$(PORT_ARCS_VIEWS)/$(ICE_TOP)_$(corner)_$(PORT_ARCS_PERIOD_NAME).lib)
+	@mkdir -p $(PORT_ARCS_DIR)
+	set -e; for corner in slow fast; do \
+	  case $$corner in slow) name=slow_1p08V_125C; libs="$(ICE_SLOW_LIBS)"; check=setup;; \
+	    fast) name=fast_1p32V_m40C; libs="$(ICE_FAST_LIBS)"; check=hold;; esac; \
+	  ICE_SIGNOFF=$(PORT_ARCS_SIGNOFF) ICE_CORNER=$$name ICE_LIBS="$$libs" ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" \
+	    ICE_PORTS=$(PORT_ARCS_DIR)/ports_$$corner.tsv $(ICE_PNR) $(ICE_ROOT)/flow/port_session.tcl \
+	    > $(PORT_ARCS_DIR)/$$corner.log 2>&1 || { tail -20 $(PORT_ARCS_DIR)/$$corner.log; exit 1; }; \
+	  arcs="$(PYTHON) $(ICE_ROOT)/flow/port_arcs.py --groups --check $$check --session $(PORT_ARCS_DIR)/ports_$$corner.tsv \
+	    --lib $(PORT_ARCS_VIEWS)/$(ICE_TOP)_$${corner}_$(PORT_ARCS_PERIOD_NAME).lib --timing $(PORT_ARCS_SIGNOFF)/timing/func/$$name/sta.tsv"; \
+	  $$arcs --period $(PORT_ARCS_PERIOD) --inputs $(PORT_ARCS_CLK_INPUTS) --outputs $(PORT_ARCS_CLK_OUTPUTS) \
+	    > $(PORT_ARCS_DIR)/$${check}_clk.txt; \
+	  $$arcs --period 40 --clock ring_clk --inputs $(PORT_ARCS_RING_INPUTS) --outputs $(PORT_ARCS_RING_OUTPUTS) \
+	    > $(PORT_ARCS_DIR)/$${check}_ring_clk.txt; \
+	  sed -s -n '/^group /,$$p' $(PORT_ARCS_DIR)/$${check}_clk.txt $(PORT_ARCS_DIR)/$${check}_ring_clk.txt; \
+	done

@@ -156,3 +156,203 @@ corner was read at one transition and load. The timer session was run on
 the base revision only. The typical models are written from nominal
 parasitics, for which sign-off has no slack table of its own at the port
 budgets.
+
+Speed grade
+-----------
+
+The grade's models in ``views/grade32`` were compared with the grade's
+sign-off run (``ice_grade32`` at 8.138 ns, setup +0.433 ns and hold
++0.096 ns), both made in the release run of release 1.2 at commit 1b7b2ed,
+the models by ``make handoff`` and the sign-off run by ``make signoff``. The
+three committed models are equal to the run's ``build/views/grade32`` by
+``cmp``. The script reads the grade's budgets from the run's timing tables
+(4.050 ns for ``job_`` and ``stat_``, 3.628 ns for ``ant_``, 3.291 ns for
+``fb_`` and 3.255 ns for ``scan_``), so it needs only the period. Its
+``--clock`` option compares the ports of ``ring_clk`` at 40 ns: the ``ring_``
+ports and ``scan_in[16]`` and ``scan_out[16]``, with 16 ns budgets.
+
+Every port with a budget was compared, not a sample.
+Sign-off's table at the slow corner lists no setup slack for 61 of the 65
+``job_`` inputs, 13 of the 14 ``fb_`` inputs, ``ring_si`` and
+``ring_update``, and it lists ``ant_valid`` and ``ant_frame`` 0.71 and
+0.96 ns above their worst paths. At the fast corner it lists no ``ring_``
+input, and ``fb_req`` and ``stat_ready`` 0.071 and 0.050 ns above their
+worst paths. A timer session in the router's binary therefore read the run's
+DEF, the corner's libraries and SPEF and the run's ``effective.sdc``, with
+the reference pins of the budgets that sign-off chose and its loads in fF,
+and found the worst path from each input and to each output
+(``find_timing_paths``). With ``--session`` the script takes the inputs'
+slacks from that session, so no input figure below is a bound. The session's
+worst slacks lie within 1.7 ps of sign-off's, and where the table lists the
+same path from an input the slacks agree within 2.5 ps. Its output slacks on
+``clk`` are 0.12 to 0.15 ns lower at the slow corner and 0.05 to 0.06 ns
+lower at the fast one, those on ``ring_clk`` up to 0.011 ns. The router's
+timer ends an output path at the reference pin's early arrival plus the
+credit of the clock path that it shares with the launching register, while
+sign-off's slacks match an end at the late arrival. The gap therefore
+shrinks where that credit is larger. At ``scan_out[8]``, ``scan_out[12]``
+and ``scan_out[13]``, with 0.16 to 0.20 ns of credit at the slow corner
+against 0.11 to 0.14 ns at the other outputs of ``clk``, the session is
+0.06 to 0.10 ns lower at the slow corner and 0.03 to 0.04 ns lower at the
+fast one. The outputs therefore keep sign-off's slacks, and the session's
+data arrival at every output lies within 2.5 ps of the figure that the
+script derives from them.
+
+Sign-off drives every input, ``clk`` included, with ``sg13g2_buf_4``, and
+the delay of that cell into the pin's net is part of each path. A chip that
+times the block with its model adds the delay of its own driver into the
+model's pin capacitance, which holds the block's wire. Some of the grade's
+pins carry long nets (290 fF at ``scan_in[15]``, 187 fF at ``fb_addr[9]``
+in the slow model), into which the cell takes up to 0.250 ns at the slow
+corner. The session reads that delay from each worst path and from the clock
+paths (at ``clk`` 0.048 ns late and 0.043 ns early at the slow corner, 0.022
+and 0.020 ns at the fast one), and the script takes it out of sign-off's
+figure to give the figure at the pins. The model is read at each input's
+transition in the session (33 to 471 ps at the slow corner, 11 to 95 ps at
+the fast one), at 79 and 36 ps at ``clk``, at 108 and 48 ps at
+``ring_clk``, and at 10 fF of external load. Without ``--clock`` and
+``--session`` the script works as before. On the base revision's case above,
+with the base revision's sign-off run of the same release run, it gives the
+two port tables above digit for digit.
+
+``make port-arcs-grade32`` runs the session (``flow/port_session.tcl``) at
+the slow and the fast corner, each in a session of its own, and then the
+script with ``--session`` on every port with a budget of ``clk`` and of
+``ring_clk``. The script's ``--groups`` option adds the worst port, the
+spread and the margin of each group below its port lines. The target reads
+the sign-off run in ``PORT_ARCS_SIGNOFF`` (by default
+``build/signoff/ice_grade32``, which ``make signoff`` writes) and the models
+in ``PORT_ARCS_VIEWS`` whose names end in ``PORT_ARCS_PERIOD_NAME`` (by
+default ``views/grade32`` and ``122p88MHz``), at ``PORT_ARCS_PERIOD`` (by
+default 8.138 ns). It writes the session's tables
+(``ports_slow.tsv``, ``ports_fast.tsv``), their logs and the script's output
+(``setup_clk.txt``, ``setup_ring_clk.txt``, ``hold_clk.txt``,
+``hold_ring_clk.txt``) to ``PORT_ARCS_DIR``, by default
+``build/views/port_arcs``. It stops if a file of the run or a model is
+missing, or if a session or the script fails. The figures of this section
+were made by the target on the grade's sign-off run of the release run,
+whose checkout is ``<release run>``::
+
+    make port-arcs-grade32 PORT_ARCS_SIGNOFF=<release run>/build/signoff/ice_grade32
+
+The target took about 5 seconds. The comparisons of the session with
+sign-off's tables above were read from the session's tables and the run's
+``sta.tsv`` files, outside the target.
+
+Setup and clock-to-output arcs of the slow model, at the worst port of each
+group:
+
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+Group       Arc         Ports  Worst port        Sign-off  Drivers  At pins  Model    Difference  All ports
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+``job_``    setup       65     ``job_data[12]``  -0.566    +0.036   -0.530   -0.563   -0.033      -0.033 to +0.020
+``stat_``   setup       1      ``stat_ready``    0.321     +0.024   0.345    0.367    +0.022      +0.022
+``ant_``    setup       66     ``ant_data[27]``  -1.162    -0.079   -1.241   -1.266   -0.025      -0.025 to +0.019
+``fb_``     setup       14     ``fb_addr[9]``    -1.197    -0.153   -1.351   -1.367   -0.016      -0.016 to +0.023
+``scan_``   setup       16     ``scan_in[15]``   -0.990    -0.207   -1.196   -1.244   -0.048      -0.048 to +0.014
+``ring_``   setup       3      ``ring_si``       0.750     -0.130   0.621    0.590    -0.030      -0.030 to +0.041
+chain 16    setup       1      ``scan_in[16]``   -0.024    +0.052   0.029    0.029    +0.000      +0.000
+``job_``    output      1      ``job_ready``     3.613     -0.048   3.565    3.407    -0.158      -0.158
+``stat_``   output      17     ``stat_valid``    3.800     -0.048   3.752    3.592    -0.161      -0.161 to -0.142
+``fb_``     output      66     ``fb_rdata[15]``  4.746     -0.048   4.698    4.484    -0.214      -0.214 to -0.150
+``scan_``   output      16     ``scan_out[3]``   6.036     -0.048   5.988    5.677    -0.311      -0.311 to -0.161
+``ring_``   output      1      ``ring_so``       2.745     -0.068   2.677    2.529    -0.148      -0.148
+chain 16    output      1      ``scan_out[16]``  2.215     -0.068   2.148    2.035    -0.112      -0.112
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+
+Hold and minimum clock-to-output arcs of the fast model:
+
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+Group       Arc         Ports  Worst port        Sign-off  Drivers  At pins  Model    Difference  All ports
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+``job_``    hold        65     ``job_data[44]``  0.783     -0.020   0.763    0.762    -0.001      -0.001 to +0.012
+``stat_``   hold        1      ``stat_ready``    0.705     -0.016   0.690    0.688    -0.001      -0.001
+``ant_``    hold        66     ``ant_data[55]``  0.743     -0.012   0.731    0.730    -0.002      -0.002 to +0.012
+``fb_``     hold        14     ``fb_addr[10]``   0.801     +0.009   0.810    0.813    +0.002      +0.002 to +0.024
+``scan_``   hold        16     ``scan_in[4]``    0.715     -0.007   0.708    0.708    0.000       0.000 to +0.041
+``ring_``   hold        3      ``ring_shift``    -0.093    +0.020   -0.074   -0.055   +0.018      +0.018 to +0.022
+chain 16    hold        1      ``scan_in[16]``   0.153     -0.022   0.130    0.132    +0.002      +0.002
+``job_``    min output  1      ``job_ready``     1.375     -0.020   1.355    1.431    +0.075      +0.075
+``stat_``   min output  17     ``stat_valid``    1.426     -0.020   1.406    1.485    +0.078      +0.072 to +0.078
+``fb_``     min output  66     ``fb_rdata[1]``   1.554     -0.020   1.535    1.626    +0.091      +0.077 to +0.091
+``scan_``   min output  16     ``scan_out[9]``   1.732     -0.020   1.712    1.808    +0.096      +0.073 to +0.096
+``ring_``   min output  1      ``ring_so``       0.930     -0.023   0.906    0.947    +0.040      +0.040
+chain 16    min output  1      ``scan_out[16]``  0.788     -0.023   0.765    0.800    +0.035      +0.035
+==========  ==========  =====  ================  ========  =======  =======  =======  ==========  ================
+
+Times in ns. The drivers' column is what the chip adds itself, the
+difference is the model less the figure at the pins, and the last column
+gives the difference over every port of the group. ``scan_`` holds chains 0
+to 15, on ``clk`` in ``func``, and chain 16 runs on ``ring_clk``.
+
+At the pins, the setup arcs lie within -0.048 and +0.041 ns of sign-off's
+worst paths and the hold arcs within -0.002 and +0.041 ns, so the model's
+constraint arcs follow sign-off closely. The clock-to-output arcs are 0.11
+to 0.31 ns below sign-off's paths and the minimum clock-to-output arcs 0.035
+to 0.096 ns above them. Both fit the finding above that the model writer
+leaves the SDC's derates out of the output arcs: with the chip's derate of
+the block by 5% (Integration, Views), the clock-to-output arcs lie between
+-0.032 and +0.038 ns of sign-off's paths at the pins, and the minimum ones
+between -0.012 and +0.011 ns.
+
+When the chip times the grade from these models, with that derate and with
+its own drivers into the models' pin capacitances, it must add the margins
+below to its checks at the block's pins: the setup margin to the model's
+setup arc, the hold margin to its hold arc, the clock-to-output margin to its
+late delay, and the minimum clock-to-output margin taken off its early
+delay. Each is the worst shortfall of the group after the derate, rounded up
+to the next 0.01 ns. A group that falls within 3 ps of sign-off on the safe
+side, the agreement of the session with sign-off, gets 0.01 ns. Without the
+derate the clock-to-output margins would be 0.12 to 0.32 ns and the minimum
+ones 0.04 to 0.10 ns.
+
+===========================  =======  ===============  =======  ===============
+Group                        Setup    Clock-to-output  Hold     Minimum
+                                                                clock-to-output
+===========================  =======  ===============  =======  ===============
+``job_``                     0.04     0                0.01     0.01
+``stat_``                    0        0                0.01     0.01
+``ant_``                     0.03     no outputs       0.01     no outputs
+``fb_``                      0.02     0                0.01     0.02
+``scan_``, chains 0 to 15    0.05     0.04             0.01     0.01
+``ring_``                    0.03     0.03             0        0
+``scan_``, chain 16          0.01     0.02             0.01     0
+===========================  =======  ===============  =======  ===============
+
+Margins in ns, from the two tables above and the derate, as the margin
+column of the target's group lines gives them.
+
+By the revisions' method (the table's slacks, with 40 ps at the slow
+corner and 20 and 36 ps at the fast one) the grade's ports of the revisions'
+tables give setup arcs +0.039 to +0.079 ns from sign-off (``job_data[60]``
+has no slack in the table), clock-to-output arcs -0.221 to -0.266 ns, hold
+arcs -0.019 to +0.059 ns and minimum clock-to-output arcs +0.055 to
++0.069 ns, against -0.021 to +0.118, -0.282 to -0.346, -0.098 to +0.060
+and -0.013 to -0.026 ns for the base revision. These figures of the grade
+come from the script alone, without ``--session``. For the base revision the
+target was run on its sign-off run of the same release run::
+
+    make port-arcs-grade32 PORT_ARCS_SIGNOFF=<release run>/build/signoff/ice \
+      PORT_ARCS_VIEWS=views/base PORT_ARCS_PERIOD=10.016 PORT_ARCS_PERIOD_NAME=99p84MHz \
+      PORT_ARCS_DIR=build/views/port_arcs_base
+
+Its port lines give for those ports at the pins setup arcs +0.049 to
++0.095 ns, clock-to-output arcs -0.044 to -0.074 ns after the derate, hold
+arcs -0.081 to +0.046 ns, with five of the seven inputs 0.061 to 0.081 ns
+short, and minimum clock-to-output arcs -0.006 to +0.007 ns. The drivers
+thus account for part of the revisions' differences, but not for their short
+hold arcs. The grade's models follow sign-off more closely than the base
+revision's at every check but the minimum clock-to-output arcs, which need
+the derate to stay on the safe side.
+
+The setup arcs of ``rst_n`` and ``ring_rst_n`` were not compared, because
+sign-off bounds these pins by a maximum delay of one ``clk`` period without
+clock latency, not by a budget. Neither were the pulse width and period arcs
+of the clocks, the setup arcs of the fast model, the hold arcs of the slow
+model and the typical model, although the run has a typical timing table.
+The ``shift`` mode is not in the models, which are written with the
+functional constraints. Each port was read at one transition and each output
+at 10 fF. The chip's timer lumps the model's pin capacitance, which gives its
+driver more delay than sign-off's cell has into the wired net. That is on
+the safe side for setup and not for hold, and it was not measured. The
+session was run on the grade's and the base revision's sign-off runs only.
