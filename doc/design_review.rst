@@ -306,7 +306,7 @@ group.
      - Each changed bit keeps its load enable and its selection of
        ``status_second`` (Plan, Metal-only change of the status word), and
        the script builds both from spares.
-     - eqcheck of the changed netlist with the patched RTL; sign-off's rtl
+     - The equivalence check of the changed netlist with the patched RTL; sign-off's rtl
        and equiv checks; the patched bench's directed cases with the queue
        full and two rejections of different codes waiting.
    * - L2
@@ -331,7 +331,7 @@ group.
      - None needed: synthesis keeps every register under its RTL name
        (tools, Synthesis). The script stops if a register or the expected
        cells of its input logic are missing.
-     - The change stage itself; eqcheck.
+     - The change stage itself; the equivalence check.
    * - L4
      - medium
      - The plan named "the type check of a header word", while the RTL
@@ -340,7 +340,7 @@ group.
        proof fails.
      - ``other`` is the existing net that selects the rejected word's
        fields, which carries the acceptance.
-     - eqcheck with the patched RTL; a rejected job whose word 8 has 0 in
+     - The equivalence check with the patched RTL; a rejected job whose word 8 has 0 in
        its type bits, in the patched bench.
    * - L5
      - medium

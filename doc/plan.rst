@@ -619,7 +619,7 @@ slack.
 
 The RTL change is a patch in ``eco/`` that make applies to a copy of the
 frozen RTL and bench. The routed netlist is proved equal to the patched RTL
-(sign-off's rtl check and eqcheck), and to a synthesis of it (sign-off's
+(sign-off's rtl check and the equivalence check), and to a synthesis of it (sign-off's
 equiv check). The spare-cell netlist is proved equal to the frozen RTL.
 
 Speed grade at 122.88 MHz

@@ -41,7 +41,7 @@ Step                                    Wall time     Verdict
 ======================================  ============  ===================================================
 ``make signoff``, aa42238               2,657 s       SIGNOFF PASS ice: 32 passed; ice_eco1: 32 passed;
                                                       ice_spares: 31 passed; ice_meco1: 32 passed;
-                                                      eqcheck equal on all four; four-state and shift
+                                                      equivalence checks equal on all four; four-state and shift
                                                       checks pass on the base and round 1 netlists;
                                                       make exits 2 on the two failures above
 four-state and shift checks of the      about 240 s   pass on the spare-cell and changed netlists

@@ -19,7 +19,7 @@ Step                                    Wall time     Verdict
 ======================================  ============  ===================================================
 ``make signoff``, 1b7b2ed               4,305 s       exit 0; SIGNOFF PASS ice: 32 passed; ice_eco1: 32;
                                                       ice_spares: 31; ice_meco1: 32; ice_grade32: 32;
-                                                      eqcheck equal on all five; four-state and shift
+                                                      equivalence checks equal on all five; four-state and shift
                                                       checks pass on all five netlists
 ``make handoff``                        63 s          views of the three revisions and the grade written
 ``--release``, ice and ice_grade32      1,817 s       SIGNOFF PASS ice: 32 passed; ice_grade32: 32 passed

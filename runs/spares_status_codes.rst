@@ -122,7 +122,7 @@ Register, data input        Setup slow (start)       Setup fast           Hold f
 ``status_second[12]``       +1.535 (``job_data[63]``)  +3.402             +0.364
 ==========================  =======================  ===================  ===================
 
-eqcheck proves the changed netlist equal to the patched RTL, and the
+The equivalence check proves the changed netlist equal to the patched RTL, and the
 spare-cell netlist equal to the frozen RTL (``make eco-equiv-status`` and
 ``make eco-equiv-spares``, exit 0).
 
