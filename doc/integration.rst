@@ -248,6 +248,35 @@ To use the grade the chip must:
   grade's, and give chip verification the grade as a final revision (status
   codes 9, 10 and 11).
 
+The grade's models were compared with its sign-off run at every port with a
+budget (Runs, Hand-off views at the sign-off corners, Speed grade). At the
+pins, with the chip's own drivers into the models' pin capacitances, the
+setup arcs of the slow model lie within 0.05 ns of sign-off's worst paths
+and the hold arcs of the fast model within 0.01 ns. The clock-to-output arcs
+leave the derates out, as in the released revisions, and with the chip's
+derate of the block by 5% they lie within 0.04 ns of sign-off's paths. When
+the chip times the grade from its models with that derate, it adds the
+margins below at the block's pins: the setup margin to the model's setup arc,
+the hold margin to its hold arc, the clock-to-output margin to the late delay,
+and the minimum clock-to-output margin taken off the early delay. Unlike the
+released revisions, the grade's inputs need no hold margin of 0.10 ns.
+
+===========================  =======  ===============  =======  ===============
+Pins                         Setup    Clock-to-output  Hold     Minimum
+                                                                clock-to-output
+===========================  =======  ===============  =======  ===============
+``job_*``                    0.04     0                0.01     0.01
+``stat_*``                   0        0                0.01     0.01
+``ant_*``                    0.03     -                0.01     -
+``fb_*``                     0.02     0                0.01     0.02
+``scan_*``, chains 0 to 15   0.05     0.04             0.01     0.01
+``ring_*``                   0.03     0.03             0        0
+``scan_*``, chain 16         0.01     0.02             0.01     0
+===========================  =======  ===============  =======  ===============
+
+Margins in ns. Without the derate the clock-to-output margins would be 0.12
+to 0.32 ns and the minimum ones 0.04 to 0.10 ns.
+
 The grade's own static IR drop is 0.133% at most, against the block's 3% per
 rail at 122.88 MHz, and it takes 43.2 mW in the sustained workload at the
 typical corner (36.5 mW for the final revision), so the chip's grid must
