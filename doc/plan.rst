@@ -185,6 +185,66 @@ end advances at most 28 chips while a pass runs. The margin is 1,664 cycles at
 26 clocks a chip and 1,728 at 27, 2.3 times the 720-cycle average, so a pass
 that starts clear of the front end stays clear until it ends.
 
+Status of expired jobs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler finds finished and expired jobs in the same scan of its table
+that picks the next pass. Interface (Status port, Report of an expired job)
+gives the bound that follows from that scan. It replaces the 40 cycles that
+the first specification gave, which the scheduler keeps only for low table
+entries. The figures count ``clk`` cycles from the cycle ``E`` of the antenna
+word after which the job is expired.
+
+=======================================  ===================================
+Step                                     Cycle
+=======================================  ===================================
+word in the ``ant_`` port register       ``E + 1``
+new ``T`` in the scheduler               ``E + 2``
+round start, which takes ``T``           ``R``, from ``E + 2`` to ``E + 33``
+entry ``e`` read                         ``R + e``
+deadline and overwrite compared          ``R + e + 1``
+decision, status register loaded         ``R + e + 2``
+word handed to the queue                 ``R + e + 3``
+``stat_valid`` with the word             ``R + e + 4``
+=======================================  ===================================
+
+A round starts every 32 cycles from the release of ``rst_n``, so a word
+that arrives just after a round has taken ``T`` waits 31 cycles for the
+next. Entry 31 is then reported at ``E + 33 + 31 + 4 = E + 68``. The status
+register is loaded in one cycle and hands its word over in the next, so it
+is busy in the cycle that follows every load, and the entry judged in that
+cycle is passed over. In the next round the entry before it is free, so it
+is reported then: two or more jobs with the same ``E`` end at most one round
+later, at ``E + 100`` (entries 30 and 31). With every entry expiring
+together, the first round reports the even entries and the second the odd
+ones, and the queue, which sends a word in every cycle, never holds more than
+one of them.
+
+While ``stat_ready`` is low, the queue fills to 8 words and the status
+register holds a ninth. After the last low cycle ``X``, the queue frees one
+word in ``X + 1``. That word goes to the job intake or to the scheduler in
+turn, so the register's word enters the queue by ``X + 3`` and the register
+is free from ``X + 4``. The jobs still waiting are reported within one round
+of that when alone (``X + 4 + 31 + 2 = X + 37``) and within two in a group
+(``X + 69``). Every other status word that the register loads in the cycle
+before the scan reaches a job costs that job one round, which is the 32
+cycles that Interface adds for each word outside the group. A rejected
+message does not load the register, but its word in the queue can hold the
+register's word back by a cycle, with the same effect at most.
+
+The bound was widened rather than the scheduler changed, for three reasons.
+The demodulator uses a status word to free its own count of table entries
+and to close the job in its records. The engine frees the entry in the
+cycle after the word enters the queue, so that count is never ahead of the
+engine, and ``job_ready`` shows a full table in any case. 100 cycles are
+under four chips at 26 clocks a chip, against deadlines that the
+demodulator sets in whole slots of 2,560 chips, so nothing in its timing
+depends on the difference between 40 and 100 cycles. Last, the base
+revision keeps its silicon and its scheduler, so a demodulator that serves
+both revisions must allow the longer bound in any case, and a change to the
+final revision would have bought it nothing while costing a functional
+change on two released layouts.
+
 Memories
 --------
 
