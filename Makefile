@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/ice.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench bench-meco1 mutants coverage signoff handoff
+.PHONY: all ci function function-meco1 function-checks bench bench-meco1 mutants coverage signoff handoff
 all: place
 
 include flow/flow.mk
@@ -29,13 +29,22 @@ coverage:
 
 # what CI runs on every landing: the function checks with mutants and, from RTL freeze on, coverage
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # the patched bench of the changed final revision, so that the patch is seen to apply on every landing
 bench-meco1: meco-src
 	signoff run signoff/ice_meco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-meco1
 
-ci: function bench-meco1 bench-grade32 bench-checks place-check early
+function-meco1: meco-src
+	signoff run signoff/ice_meco1.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/function-meco1
+
+# the function checks of the three benches side by side, four workers each, with the bound assertions
+FUNCTION_JOBS ?= -j 4
+function-checks:
+	$(MAKE) --no-print-directory -j 4 function function-meco1 function-grade32 bench-checks
+
+ci: function-checks bench-expiry-tight place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views

@@ -24,7 +24,7 @@ GRADE_VARS = BUILD_DIR=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) CLK_PERIOD=$(G
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(GRADE_VARS)
 
 .PHONY: grade-src grade-synth grade-place grade-place-report grade-cts grade-global-route grade-route grade-final \
-  grade-spares grade-close grade-equiv grade-signoff bench-grade32
+  grade-spares grade-close grade-equiv grade-signoff bench-grade32 function-grade32
 
 grade-src: $(GRADE_SRC_DIR)/patched
 $(GRADE_SRC_DIR)/patched: $(ICE_STAMPS)/grade_src.sha
@@ -120,6 +120,10 @@ open-split-case:
 	@if grep -qx spare_117_hi build/open_split/split.txt && [ ! -s build/open_split/whole.txt ]; then \
 	  echo "open-split-case: the first order splits spare_117_hi and the second extracts it whole"; \
 	else echo "open-split-case: the extractor no longer splits the case as recorded"; exit 1; fi
+
+function-grade32: grade-src
+	signoff run signoff/ice_grade32.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/function-grade32
 
 # map of the grade's spare groups over its macros and logic, committed as doc/images/ice_grade32.png
 .PHONY: grade-picture
