@@ -379,3 +379,108 @@ group.
        RTL itself, and the spare-cell netlist with the frozen RTL.
      - rtl and equiv checks of ``signoff/ice_meco1.toml`` and
        ``signoff/ice_spares.toml``.
+
+Review of the status bound
+--------------------------
+
+The change of Interface that states the status bound of expired jobs
+(Status port, Report of an expired job, and Plan, Status of expired jobs)
+was read with only the requirements, Interface, the change itself and the
+RTL of the scheduler, the status queue, the front end and the job intake,
+and its cases were worked through the RTL, most of them in a small
+simulation of those modules with a model of the pass engine. Rows X1 to X8
+are the faults shown, with what was done. Cases worked without a fault: a
+single job in every entry at random phases (the latest came at ``E + 68``,
+in entry 31), groups of 2 to 32 in adjacent, random and paired entries (the
+latest at ``E + 100``), the whole table at one word, the step table of the
+plan, a full queue with back-pressure that comes and goes (``X + 69``
+reached and never exceeded), random ``stat_ready`` with rejections, passes
+and finished jobs mixed, the intake and the scheduler sharing the last free
+queue word, a job finishing and another expiring in one round, a job posted
+up to 50 chips past its deadline, a demodulator that posts a job in the
+cycle after a status word reaches it with the table full (the entry was
+always free), and the arithmetic of every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - high
+     - The engine's ``T`` takes an antenna word two cycles after the port,
+       so a pass of a job can start in ``E + 1`` or ``E + 2``. The text left
+       out only a job whose pass was running at ``E``, so the bound of 68
+       covered this job, whose word came at ``E + 650`` after a 640-cycle
+       pass, and as done when that pass was its last.
+     - Interface leaves out a job whose pass is running in ``E + 2``,
+       including one that starts in ``E`` to ``E + 2``, says that it can end
+       as done, and says in Windows and deadlines that the engine's ``T``
+       counts the words presented at least two cycles before. The plan
+       derives it.
+     - The bench judges only jobs that report 0 passes, so it never held
+       such a job to the bound (tb/README.rst, Expiry bound).
+   * - X2
+     - medium
+     - A job with a pass in flight at expiry has no bound at all, and the
+       ports do not show which jobs those are. About a fifth of the expired
+       jobs of random runs were such jobs.
+     - No bound is given, because the end of a pass is not seen at the
+       ports and no worst pass length is stated. Interface says so, and the
+       integration notes tell the demodulator to allow one pass more. It
+       stays listed as open.
+     - Not covered: the bench cannot judge these jobs.
+   * - X3
+     - medium
+     - The integration notes restated the figures and changed them: "at
+       least 37 or 69 cycles" read as a minimum, and the pass exclusion, the
+       group and the posted job were dropped.
+     - The notes give no figure and refer to Interface, with what the
+       demodulator does with the bound.
+     - Integration notes, Status timing for the demodulator.
+   * - X4
+     - medium
+     - ``rst_n`` during an expiry clears the table and the queue, so the
+       word never comes, and a demodulator that counts entries from status
+       words loses them.
+     - Interface says that no word is sent for a job accepted before
+       ``rst_n`` and every entry is free after it; the integration notes
+       tell the demodulator to count every entry free.
+     - The bench fails a job that is still unreported when ``rst_n``
+       asserts only once its bound has passed (tb/README.rst, Expiry bound).
+   * - X5
+     - low
+     - The back-pressure terms are safe but loose: a job alone never came
+       later than the later of ``E + 68`` and ``X + 1`` without other words,
+       and the 32 cycles a word also count words queued before ``E``.
+     - None. A tighter rule counts words by their entry to the queue, which
+       the ports do not show. Interface says that these terms are safe
+       rather than exact.
+     - ``deadlines`` run, case c (568 of 569 cycles at 26 clocks a chip).
+   * - X6
+     - low
+     - A job posted with its deadline 32,766 or more chips in the past can
+       read as ahead again after the next antenna word, wait, run and end as
+       done some 400,000 cycles later.
+     - Interface gives ``E`` of a posted job only for a deadline less than
+       32,765 chips behind ``T``, and says that a larger lag can read as
+       ahead.
+     - Reasoning and the review's simulation; the bench posts no such job.
+   * - X7
+     - low
+     - The new subsection stood before the status word's field table, so
+       both tables fell under it.
+     - The subsection follows the result table.
+     - Interface.
+   * - X8
+     - low
+     - The plan said that a round starts from the release of ``rst_n`` and
+       that the last free queue word goes to the intake or the scheduler in
+       turn. The phase comes from the reset synchroniser, and the turn
+       alternates whether or not the intake has a word.
+     - Both sentences were reworded; the figures stand.
+     - Plan, Status of expired jobs.

@@ -190,22 +190,19 @@ message on 9 must not do so on 10 or 11.
 Status timing for the demodulator
 ---------------------------------
 
-An expired job is reported at the latest 68 cycles after the antenna word
-that expired it when it expires alone, and 100 cycles after it when two or
-more jobs expire after the same word. After the status port has been held,
-the bound is at least 37 or 69 cycles after the last cycle of
-``stat_ready`` low, and each status word of another job or of a rejected
-message sent in the meantime can add 32 cycles (Interface, Status port,
-Report of an expired job). These hold for every revision and for the speed
-grade. Release 1.2 and earlier stated 40 cycles, which held only for low
-table entries. At 26 clocks a chip, 100 cycles are under four chips.
+Interface (Status port, Report of an expired job) gives the latest cycle in
+which the status of an expired job is sent, for every revision and for the
+speed grade. Release 1.2 and earlier stated 40 cycles, which held only for
+low table entries. A demodulator that waits for the status of an expired job
+must allow that bound, plus one pass for a job whose pass was still running
+when it expired, and must not take a late expiry report for a lost job.
 
 A job's table entry is free again before its status word can be
 transferred, so a demodulator that counts free entries from the status words
-it has received is never ahead of the engine. Chip verification should model
-the status port with these bounds and, where it judges the time of an
-expiry report, count from the antenna word and not from the deadline in
-clock cycles.
+it has received is never ahead of the engine. After ``rst_n`` no word comes
+for the jobs accepted before it, and the demodulator must count every entry
+free again. Chip verification should model the status port with the bound
+of Interface, counted from the antenna word that expires the job.
 
 Spare cells and later changes
 -----------------------------

@@ -303,8 +303,9 @@ The next pass belongs to the eligible job with the smallest ``D - T``, the
 lowest table entry among equals. The choice is made from a scan of the table
 that ends at most 36 cycles before the boundary, so a job that became eligible
 after the scan can be passed over once. The chosen job is checked against
-``T`` again in the cycle before the boundary. A pass that has started always
-completes. A job that expires keeps the passes that it ran, and is reported
+``T`` again in the cycle before the boundary, where the engine's ``T``
+counts the antenna words presented at least two cycles before. A pass that
+has started always completes. A job that expires keeps the passes that it ran, and is reported
 without waiting for a boundary (Status port, Report of an expired job).
 
 The engine enable bit of the ring stops passes from starting. Jobs are still
@@ -319,45 +320,6 @@ reached a bank write register, so a finger read accepted after the status
 transfer sees the whole job. The status queue holds 8 words. While it is
 full, a finished or expired job keeps its table entry until its word can be
 queued. The order of status words between jobs is free.
-
-Report of an expired job
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The engine scans its job table one entry a cycle, in rounds of 32 cycles,
-and judges every entry of a round against the value of ``T`` taken in the
-round's first cycle. It hands at most one status word to the queue in two
-cycles, so a round passes over an entry whose word would follow the one just
-handed over, and that entry is reported one round later.
-
-The bound counts from the expiry cycle ``E`` of the job. For a job in the
-table, ``E`` is the cycle in which ``ant_valid`` presents the antenna word
-after which the job is expired. For a job that is already expired when the
-last word of its message is accepted, ``E`` is the cycle of that word. A job
-whose pass is still running at ``E`` is reported after that pass, as a
-finished job is, and has no bound here.
-
-With ``stat_ready`` high from ``E`` on, and no other status word sent in the
-meantime, the job's status word is transferred at the latest in the cycle
-below. A group is the set of jobs with the same ``E``.
-
-==========================  ================
-Jobs in the group           Latest transfer
-==========================  ================
-1                           ``E + 68``
-2 to 32                     ``E + 100``
-==========================  ================
-
-Back-pressure extends the bound. If ``stat_ready`` is low in some cycle from
-``E`` on, and ``X`` is the last such cycle before the transfer, the transfer
-comes at the latest in the later of the cycle above and ``X + 37`` for a job
-alone, or ``X + 69`` for a job of a group of two or more. Each status word of
-another job outside the group, or of a rejected message, that is transferred
-after ``E`` and before the job's word can add 32 cycles to that bound.
-
-The figures are ``clk`` cycles and hold for every revision and for the speed
-grade, which share the scheduler. The table entry of a job is free from the
-cycle after its word enters the queue, which is before the word can be
-transferred.
 
 =============  ===============================================================
 Bits           Field
@@ -392,6 +354,58 @@ A job whose SF code is 6 or 7 reports 10 even when its user has no setup
 either, so a demodulator that corrects the SF code can still receive 9 for
 the same user afterwards. The code of a word is fixed when the word is
 queued and does not change while it waits.
+
+Report of an expired job
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine scans its job table one entry a cycle, in rounds of 32 cycles, and
+judges every entry of a round against the value of ``T`` taken in the
+round's first cycle. The phase of the rounds is set by the release of
+``rst_n`` and is not seen at the ports. The engine hands at most one status
+word to the queue in two cycles, so a round passes over an entry whose word
+would follow the one just handed over, and that entry is reported one round
+later.
+
+The bound counts from the expiry cycle ``E`` of the job. For a job in the
+table, ``E`` is the cycle in which ``ant_valid`` presents the antenna word
+after which the job is expired. For a job that is already expired when the
+last word of its message is accepted, by less than 32,765 chips, ``E`` is
+the cycle of that word. A deadline further behind ``T`` can read as ahead
+again (Windows and deadlines).
+
+The engine's own ``T`` takes a word into account two cycles after
+``ant_valid`` presents it, so a pass of the job can still start in ``E + 1``
+or ``E + 2``. A job whose pass is running in ``E + 2``, including one that
+starts in ``E``, ``E + 1`` or ``E + 2``, is reported after that pass, as a
+finished job is, and can then be reported as done. The end of a pass is not
+seen at the ports and its length depends on the finger reads, so no bound
+from ``E`` is given for such a job.
+
+For every other expired job, with ``stat_ready`` high from ``E`` on and no
+other status word sent in the meantime, the status word is transferred at the
+latest in the cycle below. A group is the set of jobs with the same ``E``.
+
+==========================  ================
+Jobs in the group           Latest transfer
+==========================  ================
+1                           ``E + 68``
+2 to 32                     ``E + 100``
+==========================  ================
+
+Back-pressure extends the bound. If ``stat_ready`` is low in some cycle from
+``E`` on, and ``X`` is the last such cycle before the transfer, the transfer
+comes at the latest in the later of the cycle above and ``X + 37`` for a job
+alone, or ``X + 69`` for a job of a group of two or more. Each status word of
+another job outside the group, or of a rejected message, that is transferred
+after ``E`` and before the job's word can add 32 cycles to that bound. These
+terms are safe rather than exact, because the ports do not show when a word
+entered the queue, so every word transferred in the meantime is counted.
+
+The figures are ``clk`` cycles and hold for every revision and for the speed
+grade, which share the scheduler. The table entry of a job is free from the
+cycle after its word enters the queue, which is before the word can be
+transferred. ``rst_n`` clears the table and the queue, so no word is sent for
+a job accepted before it, and every entry is free after it.
 
 Configuration ring
 ------------------

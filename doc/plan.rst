@@ -208,9 +208,9 @@ word handed to the queue                 ``R + e + 3``
 ``stat_valid`` with the word             ``R + e + 4``
 =======================================  ===================================
 
-A round starts every 32 cycles from the release of ``rst_n``, so a word
-that arrives just after a round has taken ``T`` waits 31 cycles for the
-next. Entry 31 is then reported at ``E + 33 + 31 + 4 = E + 68``. The status
+A round starts every 32 cycles, at a phase set by the release of the reset
+synchroniser, so a word that arrives just after a round has taken ``T``
+waits 31 cycles for the next. Entry 31 is then reported at ``E + 33 + 31 + 4 = E + 68``. The status
 register is loaded in one cycle and hands its word over in the next, so it
 is busy in the cycle that follows every load, and the entry judged in that
 cycle is passed over. In the next round the entry before it is free, so it
@@ -222,15 +222,22 @@ one of them.
 
 While ``stat_ready`` is low, the queue fills to 8 words and the status
 register holds a ninth. After the last low cycle ``X``, the queue frees one
-word in ``X + 1``. That word goes to the job intake or to the scheduler in
-turn, so the register's word enters the queue by ``X + 3`` and the register
-is free from ``X + 4``. The jobs still waiting are reported within one round
+word in ``X + 1``. The last free word goes to the job intake and to the
+scheduler in alternate cycles, whether or not the intake has a word, so the
+scheduler can lose one cycle, its word enters the queue by ``X + 3`` and the
+register is free from ``X + 4``. The jobs still waiting are reported within one round
 of that when alone (``X + 4 + 31 + 2 = X + 37``) and within two in a group
 (``X + 69``). Every other status word that the register loads in the cycle
 before the scan reaches a job costs that job one round, which is the 32
 cycles that Interface adds for each word outside the group. A rejected
 message does not load the register, but its word in the queue can hold the
 register's word back by a cycle, with the same effect at most.
+
+The new ``T`` reaches the pass check in ``E + 2``, so a pass of the job can
+still start in ``E + 1`` or ``E + 2``. The scan then finds the job expired
+but waits for the pass to end, because an entry with a pass in flight is not
+reported, and the pass can end the job as done. Interface leaves such jobs out
+of the bound, since the end of a pass is not seen at the ports.
 
 The bound was widened rather than the scheduler changed, for three reasons.
 The demodulator uses a status word to free its own count of table entries
