@@ -35,6 +35,10 @@ grade, first sign-off  e17da5b    sign-off          +0.083 g  0        +0.271 c 
 grade, closed          5459daa    sign-off          +0.433 g  0        +0.096     -           0      46,682 cells
 extra DRC rules, 1.2   c3e0bc6    DRC, three GDS    -         -        -          -           0 x    -
 release 1.2            1b7b2ed    clean clone       +0.433 g  0        +0.064     -           0      46,682 cells
+status bound, 40       77d88d9    bench             -         -        -          -           -      -
+status bound, new      bd4fe3e    bench             -         -        -          -           -      -
+grade's split net      1b7b2ed    extraction        -         -        -          -           -      -
+grade's models         1b7b2ed    views             see text  -        -          -           -      -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -58,3 +62,5 @@ Records:
 - Spare cells and the status codes (``spares_status_codes.rst``)
 - Release 1.1 (``release_1_1.rst``)
 - Speed grade at 122.88 MHz (``speed_grade.rst``)
+- The status bound of expired jobs (``status_bound.rst``)
+- The split tie net of the speed grade (``split_net.rst``)
