@@ -39,6 +39,7 @@ status bound, 40       77d88d9    bench             -         -        -        
 status bound, new      bd4fe3e    bench             -         -        -          -           -      -
 grade's split net      1b7b2ed    extraction        -         -        -          -           -      -
 grade's models         1b7b2ed    views             see text  -        -          -           -      -
+release 1.3            bd7ddd5    clean clone, CI   -         -        -          -           -      -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -64,3 +65,4 @@ Records:
 - Speed grade at 122.88 MHz (``speed_grade.rst``)
 - The status bound of expired jobs (``status_bound.rst``)
 - The split tie net of the speed grade (``split_net.rst``)
+- Release 1.3 (``release_1_3.rst``)

@@ -17,7 +17,7 @@ the user table at the west end. A map of the spare groups is in
 `runs/spares_status_codes.rst`, and one of the speed grade in
 `runs/speed_grade.rst`.
 
-This is release 1.2. Three revisions and one speed grade are delivered: the
+This is release 1.3. Three revisions and one speed grade are delivered: the
 base revision at 99.84 MHz, the final revision of release 1.0 at 103.68 MHz
 after one timing ECO round, the final revision from release 1.1 with 129
 groups of spare cells and a metal-only change that makes the status word
@@ -25,11 +25,21 @@ report the cause of a rejection (9, 10 or 11; Interface, Status port), and,
 from release 1.2, a speed grade at 122.88 MHz (32 clocks a chip): a new
 layout of the final revision's function in the released outline and pins,
 signed off at 8.138 ns. All five layouts (base, round 1, spare cells, status
-change, grade) give SIGNOFF PASS. The figures below
-come from the release run of commit 1b7b2ed, rebuilt from a clean clone
-(`runs/release_1_2.rst`). The RTL is frozen at commit
-0c779eb; the status change is the patch `eco/status_codes.patch`, applied to
-a copy, and the grade uses the same patched copy.
+change, grade) give SIGNOFF PASS in the release run of 1.2 at commit 1b7b2ed
+(`runs/release_1_2.rst`), and no layout has changed since.
+
+Release 1.3 changes no design and no layout. Interface (Status port, Report
+of an expired job) now gives the bound that the scheduler keeps for the
+status of an expired job: 68 cycles from the antenna word that expires it
+when alone, 100 when two or more expire after one word, with terms for
+back-pressure and other status words. It replaces the 40 cycles that earlier
+releases stated, which held only for low table entries. The bound is the
+same in every revision and in the grade, and the bench judges it on every
+expired job (`runs/status_bound.rst`). The bench-part figures of release 1.3
+come from a clean clone at commit bd7ddd5 (`runs/release_1_3.rst`).
+The RTL is frozen at commit 0c779eb; the status change is the patch
+`eco/status_codes.patch`, applied to a copy, and the grade uses the same
+patched copy.
 
 ## Targets and results
 
@@ -40,6 +50,7 @@ a copy, and the grade uses the same patched copy.
 | ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal | round 1, then 903 spare instances added in free sites, then a change of metal only: 0 cells added, removed, moved or resized, 44 nets rerouted; proved equal to the patched RTL | new layout; spare stage, then a closing stage: 2 cells resized, 5 nets rerouted; proved equal to the patched RTL |
 | uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 | 641 and 642 | 641 and 642 at 32 clocks a chip |
 | sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists | 669 and 668, on the patched RTL and its netlists | 668 and 669 at 32 clocks a chip, on the patched RTL and the routed netlist |
+| status of an expired job | Interface: at most 68 cycles after the expiring word alone, 100 in a group (40 until release 1.2) | 68 of 68 and 100 of 100 reached, never exceeded (bench, 26 and 27 clocks a chip) | the same RTL and bench | the same on the patched RTL | the same at 32 clocks a chip |
 | utilization | 56% | 56.1% | 56.1% | 56.4% (spares 0.25 points) | 56.5% (spares included) |
 | outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same | the same | the released outline, pins and pin order (frozen against the base DEF) |
 | cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed | 45,666 placed, 903 of them spares (1.98%) | 36,005 synthesized, 46,682 placed, 931 of them spares |
@@ -50,7 +61,7 @@ a copy, and the grade uses the same patched copy.
 | DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules also clean on both layouts (one run each) | clean; extra rules also clean (one run) |
 | scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains | the same; spare flip-flops off the chains |
 | power | | 34.6 mW, sustained workload, typical corner | 36.5 mW | 36.5 mW | 43.2 mW |
-| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.2%, branches 98.7%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; coverage the same | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.2%, branches 98.7% | 29 of 30 and 17 of 20 caught with the patched bench at 32 clocks a chip |
+| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.4%, branches 98.9%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; lines 99.4%, branches 98.9% | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.4%, branches 99.0% | 29 of 30 and 17 of 20 caught with the patched bench at 32 clocks a chip; lines 99.4%, branches 99.0% |
 
 ## Status
 
@@ -66,7 +77,13 @@ fast corners are committed in `views/` (`make views-commit`), and `make
 handoff` writes the GDS, SPEF at each corner, netlists and SDC.
 The release run of 1.2 (`make signoff`, which exited 0, `make handoff` and
 `--release` on all five configurations) is recorded in
-`runs/release_1_2.rst`.
+`runs/release_1_2.rst`. Release 1.3 adds the status bound of expired jobs,
+judged by the bench in every run and reached exactly by its single-job and
+group cases (`runs/status_bound.rst`), with its review (rows X1 to X8 of
+`doc/design_review.rst`), mutants and coverage in CI for the benches of all
+three configurations that CI runs, the comparison of the grade's timing
+models with its sign-off paths (`runs/handoff_views.rst`, Speed grade), and
+the cause of the split net of the grade (`runs/split_net.rst`).
 
 Open, and known weaknesses:
 
@@ -78,24 +95,29 @@ Open, and known weaknesses:
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, which lie 7.6 to 8.5% below sign-off's port paths at the slow
   corner; the chip derates the block as a cell (`runs/handoff_views.rst`).
-  The fast models' hold arcs fall up to 0.10 ns short of sign-off at five
-  of seven inputs (`runs/handoff_views.rst`). The grade's models were not
-  compared with its sign-off paths.
+  The fast models' hold arcs of the revisions fall up to 0.10 ns short of
+  sign-off at five of seven inputs (`runs/handoff_views.rst`). The grade's
+  models lie within 0.05 ns of its sign-off paths at the pins once the chip
+  derates them; integration adds the margins of its notes.
 - Four mutants survive: two reasoned to change no output, not proved, one
   whose state is reasoned unreachable by one cycle and guarded by a bound
   assertion (`make bench-checks`), and one more reasoned not visible at the
   ports (`tb/README.rst`). The bench's bounds on `fb_ready`, the edge rounds
   of the `hazards` run and the entry-20 case of the `deadlines` run rest on
   readings of the specification, listed there.
-- When many jobs expire at one deadline, the last status was seen 55 cycles
-  after expiry, against the 40 of Interface, Windows and deadlines. The
-  bench does not judge that case (`tb/README.rst`, Limits).
+- Interface gives no status bound for a job whose pass is still running two
+  cycles after the word that expires it, because the end of a pass is not
+  seen at the ports. The bench judges the bound only for jobs that ran no
+  pass, and its back-pressure terms are judged but not reached
+  (`runs/status_bound.rst`).
 - The rtl check rests on random cycles for 30 or 31 of its compare points,
   by configuration.
-- The open extractor of sign-off split one routed net of the grade that the
-  router's extractor joins; the grade's closing stage routes such nets again
-  and checks the result with the open extractor (`runs/speed_grade.rst`).
-  The cause inside the extractor was not traced.
+- The open extractor of sign-off loses a junction where five wire ends and
+  vias of one net meet, depending on the order of the net's paths in the
+  DEF, and so split one net of the grade that is connected in the layout.
+  The grade's closing stage routes such nets again and checks the result
+  with the open extractor. The smallest case is kept (`make
+  open-split-case`, `runs/split_net.rst`).
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
 
@@ -108,13 +130,14 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command on the lock, the design description, every
-bench run, the mutants and coverage, then the patched bench of the status
-change (`--only lock,design,bench` on `signoff/ice_meco1.toml`) and of the
-speed grade at 32 clocks a chip (the same on `signoff/ice_grade32.toml`), the bench
-runs with the assertions bound into the design, then synthesis, floorplan
-and placement with the checks of constraints, macros, supplies, equivalence
-and floorplan (each also on a bad input), then the early sign-off run on the
-placed design.
+bench run, the mutants and coverage, for the design and for the patched
+benches of the status change (`signoff/ice_meco1.toml`) and of the speed
+grade at 32 clocks a chip (`signoff/ice_grade32.toml`), side by side with
+the bench runs that carry the assertions bound into the design. It then runs
+the bench with the expiry bound one cycle tighter, which must fail
+(`make bench-expiry-tight`), then synthesis, floorplan and placement with
+the checks of constraints, macros, supplies, equivalence and floorplan (each
+also on a bad input), then the early sign-off run on the placed design.
 
 `make signoff` rebuilds the layout from the committed files to GDS, proves
 the final netlist equal to the RTL, writes the views, runs the whole
@@ -132,7 +155,9 @@ synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
 eco-spares`, `make eco-status`, `make spares-picture`, `make meco-src`,
 `make meco-bench-netlist`, `make meco-bench-unpatched`, `make grade-place`,
 `make grade-global-route`, `make grade-final`, `make grade-spares`, `make
-grade-close`, `make bench-grade32`, `make outline`, `make model`
+grade-close`, `make bench-grade32`, `make function-meco1`, `make
+function-grade32`, `make port-arcs-grade32` (the grade's models against a
+sign-off run), `make open-split-case`, `make outline`, `make model`
 (Murphi models; needs the Debian package `rumur`), `make xcheck`, `make
 scan-sim`, `make mutants` and `make coverage`.
 
