@@ -35,7 +35,7 @@ when alone, 100 when two or more expire after one word, with terms for
 back-pressure and other status words. It replaces the 40 cycles that earlier
 releases stated, which held only for low table entries. The bound is the
 same in every revision and in the grade, and the bench judges it on every
-expired job (`runs/status_bound.rst`). The bench-part figures of release 1.3
+expired job that ran no pass (`runs/status_bound.rst`). The bench-part figures of release 1.3
 come from a clean clone at commit bd7ddd5 (`runs/release_1_3.rst`).
 The RTL is frozen at commit 0c779eb; the status change is the patch
 `eco/status_codes.patch`, applied to a copy, and the grade uses the same
