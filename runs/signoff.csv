@@ -28,7 +28,7 @@ ice_eco1,exceptions,16
 ice_eco1,hold_slack_ns,0.075698
 ice_eco1,max_delays_ns,49.645
 ice_eco1,period_ns,9.645
-ice_eco1,power_mw,36.4969
+ice_eco1,power_mw,36.7228
 ice_eco1,setup_slack_ns,1.12042
 ice_eco1,synth_cells,35818
 ice_eco1,timed_endpoints,35134
@@ -62,7 +62,7 @@ ice_meco1,exceptions,16
 ice_meco1,hold_slack_ns,0.075896
 ice_meco1,max_delays_ns,49.645
 ice_meco1,period_ns,9.645
-ice_meco1,power_mw,36.5013
+ice_meco1,power_mw,36.7272
 ice_meco1,setup_slack_ns,1.12025
 ice_meco1,synth_cells,35957
 ice_meco1,timed_endpoints,35134
@@ -79,7 +79,7 @@ ice_spares,exceptions,16
 ice_spares,hold_slack_ns,0.075748
 ice_spares,max_delays_ns,49.645
 ice_spares,period_ns,9.645
-ice_spares,power_mw,36.4993
+ice_spares,power_mw,36.7252
 ice_spares,setup_slack_ns,1.12025
 ice_spares,synth_cells,35818
 ice_spares,timed_endpoints,35134

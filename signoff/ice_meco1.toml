@@ -54,9 +54,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# the final revision runs at the chip rate of 27 clocks a chip
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=2,clocks_per_chip=27"
 
 # scan ports also carry delays in func, where they are idle; the share matches the finger port's
 [[timing.port]]
