@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/route.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/lowpower.mk
 include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
