@@ -40,28 +40,32 @@ function-meco1: meco-src
 	signoff run signoff/ice_meco1.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function-meco1
 
-# the function checks of the three benches side by side, four workers each, with the bound assertions
+# the function checks of the four benches side by side, four workers each, with the bound assertions
 FUNCTION_JOBS ?= -j 4
 function-checks:
-	$(MAKE) --no-print-directory -j 4 function function-meco1 function-grade32 bench-checks
+	$(MAKE) --no-print-directory -j 5 function function-meco1 function-grade32 function-lowpower bench-checks
 
 ci: function-checks bench-expiry-tight place-check early
 	@echo "ci: all checks passed"
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
-# netlist, then the clock raise's round, the spare cells, the status change and the 122.88 MHz
-# speed grade, each signed off. Two sign-off runs go side by side: each holds up to 7 GB, and four at
-# once ran out of memory on 47 GB beside other work
+# netlist; likewise the clock raise's round, the spare cells, the status change, the 122.88 MHz
+# speed grade and the low-power stepping. Two sign-off runs go side by side: each holds up to 12 GB,
+# and four at once ran out of memory on 47 GB beside other work
 FINAL_NETLIST := build/ice/final/ice_top.v
-signoff: final equiv-final views grade-close
+.PHONY: ice-signoff
+ice-signoff: final equiv-final views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status grade-signoff
 
-# hand-off views of the three revisions and of the speed grade
-handoff: views views-final views-meco1 views-grade32 gating
+signoff: final grade-close lowpower-close
+	$(MAKE) --no-print-directory -j 2 ice-signoff eco-signoff eco-signoff-spares eco-signoff-status grade-signoff \
+	  lowpower-signoff
+
+# hand-off views of the three revisions, the speed grade and the low-power stepping
+handoff: views views-final views-meco1 views-grade32 views-lowpower gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on

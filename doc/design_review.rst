@@ -484,3 +484,89 @@ always free), and the arithmetic of every figure.
        alternates whether or not the intake has a word.
      - Both sentences were reworded; the figures stand.
      - Plan, Status of expired jobs.
+
+Review of the low-power stepping
+--------------------------------
+
+The clock gates of the stepping (``eco/lowpower.patch``, Plan, Low-power
+stepping) were read with the plan, Interface, the power breakdown and the
+change, and their faults were hunted through the RTL cycle by cycle. The
+review ran the locked bench's 12 runs on the patched RTL and the final
+revision's RTL side by side, from X and from 0, comparing every output and
+about 230 internal registers on every cycle: no mismatch in 24 runs, and
+61,883 mismatches when one enable term was removed. It proved the closed
+netlist equal to the final revision's RTL and to the patched RTL, and saw
+the first proof fail on a patched RTL with one term dropped from the
+decision-write enable. It timed the closed database at both corners in both
+modes, and ran the four-state reset check on the patched RTL and the
+netlist and the scan shift simulation on the netlist. Cases worked without
+a fault: every gated block term by term against its enable (default
+strobes, counters held at their limit, blocks split from their neighbours),
+every macro pin (all come from registers that matched on every cycle),
+asynchronous reset with the gate closed at its entry and the first cycle
+after it, the 17 chains shifting through every gate (449, 448 and 206
+flops), and the enables from ports (worst ``job_valid`` to the header gate,
++1.302 ns at the slow corner; ``stat_ready`` +2.039 ns, ``fb_req``
++3.122 ns; the longest internal enable, the lane's pop, +3.186 ns). Scan
+capture, power-up with clocks and no reset, and setup at the fast corner in
+``shift`` were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The flow proved the stepping's netlist equal to its own patched RTL
+       only. A gate enable that misses a load condition is in the patched
+       RTL too, so that proof cannot find it.
+     - ``make lowpower-equiv`` also proves the netlist equal to the final
+       revision's RTL, without the gates.
+     - ``lowpower-equiv``; the review's run of the same proof on a
+       patched RTL with one enable term dropped (not equal).
+   * - P2
+     - low
+     - The locked bench does not see a gate enable that keeps a write
+       strobe high: with ``decision_write_enable`` or
+       ``user_write_enable`` dropped from its gate's enable, all 12 runs
+       pass, while the last decision word or user row is written again in
+       every cycle.
+     - The bench is locked for this release. The proof of P1 finds both,
+       and the stepping's bench quality lists them (runs of the stepping).
+     - P1's proof; the review's side-by-side runs (2,065 to 430,568
+       mismatches for these two).
+   * - P3
+     - low
+     - The four-state reset check in ``lowpower-signoff`` took its RTL
+       from the frozen sources, so the patched RTL was never checked.
+     - The check takes the patched sources; its own fault still runs on
+       the frozen RTL, where the fault patch applies.
+     - ``lowpower-signoff`` (``xcheck-rtl``, ``xcheck-netlist``).
+   * - P4
+     - low
+     - 25 of the 38 gates hold ``~rst_n`` in their enable. Behind each,
+       every flop either resets asynchronously or is loaded before it is
+       used, so the term changes nothing, and an enable that changes with
+       the asserting reset near a clock edge can give a short clock pulse
+       to flops without a reset, whose values are loaded again before use.
+     - None needed. The term keeps each gate open whenever the final
+       revision's code could load its registers, which is the rule of the
+       change; the side-by-side runs without every such term gave no
+       mismatch.
+     - The review's side-by-side runs.
+   * - P5
+     - low
+     - The plan's spare-flop rule joins a flip-flop used by a later change
+       to the nearest leaf net of ``clk``. In the stepping 917 of the 1,059
+       clock nets at flops are behind gates, and for 111 of the 127 spare
+       flops the nearest is gated, so such a flop would be clocked only
+       when an unrelated gate opens.
+     - Plan, Spare cells: in the stepping a spare flop takes the nearest
+       ungated leaf net, or the gated net of registers that share its load
+       condition.
+     - None; no change uses a spare flop.

@@ -647,7 +647,10 @@ reset net of the registers around it, its scan enable to the nearest
 the scan input of that flip-flop's successor to the spare's output. The
 chain then grows by one, and the scan shift check takes the new length.
 Until then the scan checks run unchanged, and full scan still covers every
-flip-flop that has a function.
+flip-flop that has a function. In the low-power stepping most leaf nets of
+``clk`` are behind clock gates, so there the spare takes the nearest leaf net
+that no gate drives, or the gated net of registers that load under the same
+condition as the spare.
 
 Metal-only change of the status word
 ------------------------------------

@@ -107,15 +107,18 @@ $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/lowpower_close.sha $(LOWPOWE
 	$(call eco_gds,$(LOWPOWER_CLOSE_DIR))
 
 # the stepping's netlist against its own patched RTL, and against the final revision's RTL without the
-# clock gates, with scan held off
-lowpower-equiv: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
+# clock gates, with scan held off. Only the second can find a gate enable that misses a load
+# condition, since the patched RTL would carry the same fault
+lowpower-equiv: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds meco-src
 	$(ICE_PIN) $(EQUIV_RUN) $(LOWPOWER_DIR)/equiv $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v "$(LOWPOWER_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
 	  $(LOWPOWER_BUILD)/synth/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+	$(ICE_PIN) $(EQUIV_RUN) $(LOWPOWER_DIR)/equiv_final $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v "$(MECO_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
+	  $(LOWPOWER_BUILD)/synth/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
 
-# sign-off of the stepping, then the project's own checks on its netlist; the base revision's DEF is
-# the start of its frozen table
+# sign-off of the stepping, then the project's own checks on its patched RTL and netlist (the check's
+# own fault runs on the frozen RTL); the base revision's DEF is the start of its frozen table
 lowpower-signoff: lowpower-equiv views-lowpower $(ICE_FINAL_DIR)/$(ICE_TOP).def
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_lowpower.toml --out $(LOWPOWER_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(LOWPOWER_DIR)/xcheck XCHECK_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v \
-	  XCHECK_BENCH=$(LOWPOWER_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(LOWPOWER_DIR)/xcheck XCHECK_RTL="$(LOWPOWER_SOURCES)" \
+	  XCHECK_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(LOWPOWER_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(LOWPOWER_DIR)/scan SCAN_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v
