@@ -108,13 +108,24 @@ foreach step {1 2 3} {
 if {[llength [overloaded_pins]]} { error "close: drivers over their limits remain: [overloaded_pins]" }
 
 # setup on the extracted wires with a margin, by sizes and buffers only; registers keep their cells, so
-# that the tree's sinks stay as they are
+# that the tree's sinks stay as they are, and the tree keeps its buffers
 set sinks [all_registers]
 set_dont_touch $sinks
+set tree [get_cells -quiet {clkbuf_* clk_sram* clk_tree_wait*}]
+set_dont_touch $tree
+
+# the slack that setup leaves above the margin at the slow corner goes to smaller cells: the placed
+# repair sized for estimated wires and a margin for the raise, so many cells are larger than the
+# extracted wires need
+if {$::env(ICE_RECOVER_POWER) > 0} {
+  repair_timing -recover_power $::env(ICE_RECOVER_POWER) -setup_margin $::env(ICE_SETUP_MARGIN)
+  report_close recovered
+}
 repair_timing -setup -setup_margin $::env(ICE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -skip_size_down {*}$::env(ICE_REPAIR_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(ICE_HOLD_MARGIN) {*}$::env(ICE_REPAIR_HOLD_ARGS)
 unset_dont_touch $sinks
+unset_dont_touch $tree
 report_close repaired
 set input [open $::env(ICE_OPEN_NETS) r]
 set reroute [split [string trim [read $input]] "\n"]

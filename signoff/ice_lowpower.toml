@@ -86,3 +86,24 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in scan mode the resets bypass their synchronisers and are held inactive while shifting"
+
+# goals of the stepping against the final revision's power run at 27 clocks a chip (36.727 mW, macros
+# 6.4081 mW, standard cells 30.319 mW): standard cells at least 15% lower, at most 25.771 mW, and
+# macros not higher. Sign-off has no figure of the standard cells alone, so the total is held to
+# 25.771 + 6.408 and scripts/check_power_goal.py holds the difference (make lowpower-signoff)
+[[goal]]
+figure = "power_mw"
+max = 32.179
+
+[[goal]]
+figure = "macro_power_mw"
+max = 6.4081
+
+# pass figures not above the final revision's, 669 sustained and 642 uncontended over its runs
+[[goal]]
+figure = "bench_max_pass_cycles"
+max = 669
+
+[[goal]]
+figure = "bench_max_uncontended_pass_cycles"
+max = 642

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Standard-cell and macro power of a sign-off run against the stepping's goals."""
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('report')
+    parser.add_argument('--cells-max', type=float, required=True)
+    parser.add_argument('--macros-max', type=float, required=True)
+    args = parser.parse_args()
+
+    try:
+        figures = json.load(open(args.report))['figures']
+        total = float(figures['power_mw'])
+        macros = float(figures['macro_power_mw'])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f'check_power_goal: cannot read the power figures of {args.report}: {error!r}')
+
+    cells = total - macros
+    print(f'power {total:.3f} mW, macros {macros:.3f} mW (goal at most {args.macros_max:.3f}), '
+          f'standard cells {cells:.3f} mW (goal at most {args.cells_max:.3f})')
+    failed = []
+    if cells > args.cells_max:
+        failed.append('standard cells')
+    if macros > args.macros_max:
+        failed.append('macros')
+    if failed:
+        sys.exit(f'check_power_goal: over the goal: {", ".join(failed)}')
+    print('check_power_goal: both goals met')
+
+
+if __name__ == '__main__':
+    main()
