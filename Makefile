@@ -43,7 +43,7 @@ function-meco1: meco-src
 # the function checks of the four benches side by side, four workers each, with the bound assertions
 FUNCTION_JOBS ?= -j 4
 function-checks:
-	$(MAKE) --no-print-directory -j 6 function function-meco1 function-grade32 function-lowpower mutants-lowpower-draw \
+	$(MAKE) --no-print-directory -j 6 function function-meco1 function-grade32 bench-lowpower mutants-lowpower-draw \
 	  bench-checks
 
 ci: function-checks bench-expiry-tight place-check early

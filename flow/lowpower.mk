@@ -29,15 +29,16 @@ $(LOWPOWER_SRC_DIR)/patched: $(ICE_STAMPS)/lowpower_src.sha
 
 # the stepping's bench on its patched RTL, so that the patches are seen to apply on every landing
 bench-lowpower: lowpower-src
-	signoff run signoff/ice_lowpower.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-lowpower
+	signoff run signoff/ice_lowpower.toml $(FUNCTION_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-lowpower
 
 function-lowpower: lowpower-src
-	signoff run signoff/ice_lowpower.toml $(FUNCTION_JOBS) --only lock,design,bench,coverage \
+	signoff run signoff/ice_lowpower.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function-lowpower
 
-# the mutant check of the stepping with the powerup run's start state drawn from verilator seed 8: with
-# seed 7 the flattened model starts the ring's reset synchroniser at 0 and the run fails with no mutant
-# on (signoff/pending), so this copy gives the stepping's mutant figures. Only the seed differs
+# the mutant and coverage checks of the stepping with the powerup run's start state drawn from
+# verilator seed 8: with seed 7 the flattened model starts the ring's reset synchroniser at 0 and the
+# run fails with no mutant on (signoff/pending), so this copy gives the stepping's mutant figures. Only
+# the seed differs
 LOWPOWER_DRAW_DIR := $(SIGNOFF_OUT)/mutants-lowpower-draw
 mutants-lowpower-draw: lowpower-src
 	@mkdir -p $(LOWPOWER_DRAW_DIR)/config
@@ -46,19 +47,23 @@ mutants-lowpower-draw: lowpower-src
 	  signoff/ice_lowpower.toml > $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml
 	[ "$$(diff designs/ice_lowpower.json $(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json | grep -c '^[<>]')" -eq 2 ]
 	grep -q '^design = "$(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json"$$' $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml
-	signoff run $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants \
+	signoff run $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(LOWPOWER_DRAW_DIR)/run
 
 # settings of the stepping's layout, on top of the base revision's; the tree and the repair are set for
 # power (flow/config_lowpower.mk)
 LOWPOWER_SETUP_MARGIN ?= 0.2
 LOWPOWER_SRAM_CLOCK_EARLY ?= 1.2
+# a gate farther than this from the middle of its registers is moved there before the tree
+LOWPOWER_GATE_DISTANCE ?= 50
 LOWPOWER_VARS = BUILD_DIR=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN) CLK_PERIOD=$(LOWPOWER_PERIOD) \
   ICE_FLOW_CONFIG=$(ICE_ROOT)/flow/config_lowpower.mk \
   ICE_FLOW_CONFIGS="$(ICE_ROOT)/flow/config.mk $(ICE_ROOT)/flow/config_lowpower.mk" \
   ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan.tcl released_pins.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl) $(LOWPOWER_PIN_LEF)" \
   ICE_PIN_LEF=$(LOWPOWER_PIN_LEF) SETUP_MARGIN=$(LOWPOWER_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(LOWPOWER_SRAM_CLOCK_EARLY) \
-  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)'
+  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_PRE_CTS=$(ICE_ROOT)/flow/pre_cts_lowpower.tcl \
+  ICE_CTS_EXTRA_HOOKS="$(addprefix $(ICE_ROOT)/flow/,pre_cts_lowpower.tcl gate_place.tcl)" \
+  ICE_CTS_EXTRA_VARS="ICE_GATE_CELL=sg13g2_slgcp_1 ICE_GATE_DISTANCE=$(LOWPOWER_GATE_DISTANCE)"
 LOWPOWER_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(LOWPOWER_VARS)
 
 .PHONY: lowpower-synth lowpower-place lowpower-place-report lowpower-cts lowpower-global-route lowpower-route \
@@ -139,3 +144,13 @@ lowpower-signoff: lowpower-equiv views-lowpower $(ICE_FINAL_DIR)/$(ICE_TOP).def
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(LOWPOWER_DIR)/xcheck XCHECK_RTL="$(LOWPOWER_SOURCES)" \
 	  XCHECK_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(LOWPOWER_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(LOWPOWER_DIR)/scan SCAN_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v
+
+# clock gates against their registers in the closed layout: distance to the middle of the sinks and
+# their spread (flow/gate_report.tcl, open tools)
+.PHONY: lowpower-gates
+lowpower-gates: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
+	ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" ICE_DEF=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).def \
+	  ICE_REPORT=$(LOWPOWER_CLOSE_DIR)/reports/gates.txt ICE_GATE_CELL=sg13g2_slgcp_1 \
+	  $(ICE_PIN) openroad -no_splash -exit $(ICE_ROOT)/flow/gate_report.tcl > $(LOWPOWER_CLOSE_DIR)/gates.log 2>&1 \
+	  || { tail -20 $(LOWPOWER_CLOSE_DIR)/gates.log; exit 1; }
+	tail -3 $(LOWPOWER_CLOSE_DIR)/reports/gates.txt
