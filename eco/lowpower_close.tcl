@@ -113,14 +113,6 @@ set sinks [all_registers]
 set_dont_touch $sinks
 set tree [get_cells -quiet {clkbuf_* clk_sram* clk_tree_wait*}]
 set_dont_touch $tree
-
-# the slack that setup leaves above the margin at the slow corner goes to smaller cells: the placed
-# repair sized for estimated wires and a margin for the raise, so many cells are larger than the
-# extracted wires need
-if {$::env(ICE_RECOVER_POWER) > 0} {
-  repair_timing -recover_power $::env(ICE_RECOVER_POWER) -setup_margin $::env(ICE_SETUP_MARGIN)
-  report_close recovered
-}
 repair_timing -setup -setup_margin $::env(ICE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -skip_size_down {*}$::env(ICE_REPAIR_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(ICE_HOLD_MARGIN) {*}$::env(ICE_REPAIR_HOLD_ARGS)

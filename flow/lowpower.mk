@@ -54,16 +54,12 @@ mutants-lowpower-draw: lowpower-src
 # power (flow/config_lowpower.mk)
 LOWPOWER_SETUP_MARGIN ?= 0.2
 LOWPOWER_SRAM_CLOCK_EARLY ?= 1.2
-# a gate farther than this from the middle of its registers is moved there before the tree
-LOWPOWER_GATE_DISTANCE ?= 50
 LOWPOWER_VARS = BUILD_DIR=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN) CLK_PERIOD=$(LOWPOWER_PERIOD) \
   ICE_FLOW_CONFIG=$(ICE_ROOT)/flow/config_lowpower.mk \
   ICE_FLOW_CONFIGS="$(ICE_ROOT)/flow/config.mk $(ICE_ROOT)/flow/config_lowpower.mk" \
   ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan.tcl released_pins.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl) $(LOWPOWER_PIN_LEF)" \
   ICE_PIN_LEF=$(LOWPOWER_PIN_LEF) SETUP_MARGIN=$(LOWPOWER_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(LOWPOWER_SRAM_CLOCK_EARLY) \
-  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_PRE_CTS=$(ICE_ROOT)/flow/pre_cts_lowpower.tcl \
-  ICE_CTS_EXTRA_HOOKS="$(addprefix $(ICE_ROOT)/flow/,pre_cts_lowpower.tcl gate_place.tcl)" \
-  ICE_CTS_EXTRA_VARS="ICE_GATE_CELL=sg13g2_slgcp_1 ICE_GATE_DISTANCE=$(LOWPOWER_GATE_DISTANCE)"
+  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)'
 LOWPOWER_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(LOWPOWER_VARS)
 
 .PHONY: lowpower-synth lowpower-place lowpower-place-report lowpower-cts lowpower-global-route lowpower-route \
@@ -107,9 +103,7 @@ $(LOWPOWER_SPARES_DIR)/$(ICE_TOP).gds: $(LOWPOWER_RESULTS)/6_final.odb $(ICE_STA
 # on the extracted wires, setup with a margin, and nets that the open extractor does not join
 LOWPOWER_CLOSE_DIR := $(LOWPOWER_DIR)/close
 LOWPOWER_CLOSE_SETUP_MARGIN ?= 0.3
-LOWPOWER_RECOVER_POWER ?= 0
-LOWPOWER_CLOSE_ENV = $(LOWPOWER_ROUND_ENV) ICE_SETUP_MARGIN=$(LOWPOWER_CLOSE_SETUP_MARGIN) ICE_CLOSE_BUFFER=sg13g2_buf_4 \
-  ICE_RECOVER_POWER=$(LOWPOWER_RECOVER_POWER)
+LOWPOWER_CLOSE_ENV = $(LOWPOWER_ROUND_ENV) ICE_SETUP_MARGIN=$(LOWPOWER_CLOSE_SETUP_MARGIN) ICE_CLOSE_BUFFER=sg13g2_buf_4
 LOWPOWER_OPEN_NETS = $(ICE_PNR_ENV) $(LOWPOWER_ROUND_ENV) ICE_DEF=$(1) ICE_OPEN_NETS=$(2) $(ICE_PIN) openroad -no_splash -exit \
   $(ICE_ROOT)/eco/open_nets.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 $(eval $(call stamp,lowpower_close,$(LOWPOWER_SPARES_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/lowpower_close.tcl $(ICE_ROOT)/eco/open_nets.tcl $(ICE_SDC_FUNC),$(subst ',,$(LOWPOWER_CLOSE_ENV))))
