@@ -38,6 +38,8 @@ def main():
         elif re.match(r'sg13g2_(buf|inv|clkbuf|clkinv)_', cell):
             output = pins.get('X') or pins.get('Y')
             driver[output] = ('buffer', name, pins.get('A'))
+        elif cell == 'sg13g2_tielo':
+            driver[pins['L_LO']] = ('tie', name, None)
         elif re.match(r'sg13g2_(s?dfr|s?df|sdfr)', cell) and 'CLK' in pins:
             flops.append((name, pins['CLK']))
     if not flops or not gates:
@@ -55,10 +57,12 @@ def main():
             if source[0] == 'gate':
                 gated = True
                 break
+            if source[0] == 'tie':
+                break
             net = source[2]
         else:
             sys.exit(f'clock_gating: clock of {name} not traced within 64 buffers')
-        unit = unit_of(name)
+        unit = 'spare flip-flops' if source is not None and source[0] == 'tie' else unit_of(name)
         totals[unit][0] += 1
         totals[unit][1] += gated
 
@@ -66,10 +70,11 @@ def main():
     all_flops = all_gated = 0
     for unit in sorted(totals):
         count, gated = totals[unit]
-        all_flops += count
-        all_gated += gated
+        if unit != 'spare flip-flops':
+            all_flops += count
+            all_gated += gated
         print(f'{unit:<20} {count:>10} {gated:>8} {100.0 * gated / count:>6.1f}%')
-    print(f'{"all":<20} {all_flops:>10} {all_gated:>8} {100.0 * all_gated / all_flops:>6.1f}%')
+    print(f'{"all but spares":<20} {all_flops:>10} {all_gated:>8} {100.0 * all_gated / all_flops:>6.1f}%')
     print(f'clock gates: {gates}')
 
 
