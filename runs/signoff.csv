@@ -50,6 +50,23 @@ ice_grade32,setup_slack_ns,0.432526
 ice_grade32,synth_cells,36005
 ice_grade32,timed_endpoints,35134
 ice_grade32,wire_length_um,4.98326e+06
+ice_lowpower,bench_pass_cycles,668
+ice_lowpower,bench_uncontended_pass_cycles,641
+ice_lowpower,bench_workload_end_ns,821146
+ice_lowpower,bench_workload_start_ns,318468
+ice_lowpower,cell_area_um2,847807
+ice_lowpower,core_area_um2,5.67894e+06
+ice_lowpower,die_area_um2,5.78548e+06
+ice_lowpower,excepted_endpoints,4152
+ice_lowpower,exceptions,16
+ice_lowpower,hold_slack_ns,0.066506
+ice_lowpower,max_delays_ns,49.645
+ice_lowpower,period_ns,9.645
+ice_lowpower,power_mw,26.1922
+ice_lowpower,setup_slack_ns,0.93937
+ice_lowpower,synth_cells,36004
+ice_lowpower,timed_endpoints,35210
+ice_lowpower,wire_length_um,4.99815e+06
 ice_meco1,bench_pass_cycles,669
 ice_meco1,bench_uncontended_pass_cycles,641
 ice_meco1,bench_workload_end_ns,808502
