@@ -38,13 +38,17 @@ release 1.2            1b7b2ed    clean clone       +0.433 g  0        +0.064   
 status bound, 40       77d88d9    bench             -         -        -          -           -      -
 status bound, new      bd4fe3e    bench             -         -        -          -           -      -
 grade's split net      1b7b2ed    extraction        -         -        -          -           -      -
+power at 27 clocks     a596ca2    power, released   -         -        -          -           -      36.727 mW w
+stepping, gates        b17d62f    sign-off, GDS     +0.593 r  0        +0.088     -           0      26.826 mW w
+stepping, tree         dc2d441    sign-off, GDS     +0.939 r  0        +0.067     -           0      26.192 mW w
 grade's models         1b7b2ed    views             see text  -        -          -           -      -
 release 1.3            bd7ddd5    clean clone, CI   -         -        -          -           -      -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
 grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
-``d`` the design area with the macros, and ``x`` a count over three layouts
+``d`` the design area with the macros, ``w`` the power on the sustained
+workload at 27 clocks a chip in place of an area, and ``x`` a count over three layouts
 (the grade's GDS came from commit 5459daa). The release
 1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
@@ -65,4 +69,6 @@ Records:
 - Speed grade at 122.88 MHz (``speed_grade.rst``)
 - The status bound of expired jobs (``status_bound.rst``)
 - The split tie net of the speed grade (``split_net.rst``)
+- Power of the final revision at the chip rate (``power_baseline.rst``)
+- Low-power stepping (``lowpower.rst``)
 - Release 1.3 (``release_1_3.rst``)
