@@ -596,8 +596,10 @@ codes (Spare cells, and Metal-only change of the status word), configured by
 ``views/meco1``. Release 1.2 adds the speed grade at 8.138 ns (122.88 MHz,
 32 clocks a chip), a new layout of the final revision's function
 (Speed grade at 122.88 MHz), configured by ``signoff/ice_grade32.toml``,
-with its views in ``views/grade32``. The released revisions do not
-change. The limits
+with its views in ``views/grade32``. Release 1.4 adds the low-power stepping
+of the final revision at 9.645 ns (Low-power stepping), configured by
+``signoff/ice_lowpower.toml``, with its views in ``views/lowpower``. The
+released revisions do not change. The limits
 that the chip must keep (port budgets in ns at each clock, the share of the
 IR drop, the orientation and the fill keep-outs) and the known weaknesses of
 the views are in the integration notes.
@@ -804,6 +806,158 @@ routed again. The grade's netlist is proved equal to the patched RTL.
 
 The figures of the first placement, the tree and the routed grade are in the
 run record (Runs, Speed grade at 122.88 MHz).
+
+Low-power stepping
+------------------
+
+Release 1.4 adds a low-power stepping of the final revision. It has the
+final revision's function (the frozen RTL with ``eco/status_codes.patch``),
+its clock of 9.645 ns (103.68 MHz, 27 clocks a chip), every target of the
+final revision, and the released outline, pin shapes and pin order, so it
+takes the final revision's place on the chip. It is a new layout, made as
+the speed grade's is (Speed grade at 122.88 MHz), with one change of the RTL,
+``eco/lowpower.patch``, applied after the status codes to the same copy.
+The stepping is configured by ``signoff/ice_lowpower.toml``, with the frozen
+table of the grade.
+
+Power of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sustained workload at 27 clocks a chip, at the typical corner, the
+final revision takes 36.727 mW, of which 6.408 mW is the SRAMs' and 30.319
+mW the standard cells' (Runs, Power of the final revision at the chip rate).
+
+==========================  ==========  =================================================
+Group                       Power (mW)  Cause
+==========================  ==========  =================================================
+registers                   16.300      3,106 flip-flops clocked every cycle take 13.475
+clock tree and gates        7.991       1,464 buffers for 7,381 sinks at a fanout of 8
+combinational               6.027       the regeneration pipeline and the lanes
+SRAMs                       6.408       accesses of the passes, the front end and the
+                                        finger bank
+==========================  ==========  =================================================
+
+A flip-flop that is clocked every cycle costs about 4.3 uW on its clock pin
+and its share of the tree, whether its value moves or not. Of the 3,106 that
+the final revision clocks every cycle, the values stay the same in 95.1% of
+the cycles. Most of them already load only under a condition in the RTL:
+the bank write registers on a write, the lanes' operands on a pop, the
+finger port's pipeline on a valid read, the status queue on a push or a
+pop, the scheduler's pass counts on a take or a done pass, and the job
+intake's message fields on an accepted word.
+
+Minimum SRAM accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``PULSE_TAPS`` = 4 a pass covers 5,126 samples, 1,282 words, or 1,283
+when its first sample is the last of a word. The function needs each of them
+read once and written back once. The front end writes one word for each
+antenna word, and a finger read takes one access of its bank. The pass
+set-up reads six words of the decision memory, and the pass reads the
+remaining DPDCH words, 0 to 9 by spreading factor. A job reads the user
+table once, at its header.
+
+========================  ======================  =================================
+Memory, access            Minimum                 Final revision, workload
+========================  ======================  =================================
+banks, pass reads         1,282 to 1,283 a pass   1,282.23 a pass
+banks, pass writes        1,282 to 1,283 a pass   1,282.23 a pass
+banks, antenna writes     1 an antenna word       1 an antenna word
+banks, finger reads       1 a finger request      1 a finger request
+decision, reads           6 to 15 a pass          9.18 a pass
+decision, writes          7 to 16 a job           16 a job
+user table, reads         1 a job                 1 a job
+========================  ======================  =================================
+
+Every access of the banks and the user table, and every read of the decision
+memory, is at the minimum. The job intake writes all 16 decision words that
+the job message carries (Interface, Job port), while a job above SF 8 reads
+only 7 to 11 of them. These writes take under 1 uW, so they stay. An idle
+SRAM clock costs nothing in the macro models, so the macros' clocks are not
+gated.
+
+Clock gates of the stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/lowpower.patch`` puts 23 register groups (2,300 flip-flops) behind
+clock gates. Each gate's enable is the OR of every condition under which a
+register of its group can take a new value in the final revision's RTL, and
+the registers' own code is kept, so that every register keeps its
+next-state function. The stepping is therefore proved equal to the final
+revision's RTL with ``scan_en`` held at 0. A group whose registers reset
+synchronously, or hold a strobe that loads every cycle, has the reset and the
+strobe's own value in its enable, so the gate is open whenever the old code
+could change a register. Each gate is ``sg13g2_slgcp_1`` behind the wrapper,
+with its test enable on ``scan_en``, so every flip-flop shifts in
+``shift``.
+
+======================  ==============================================  =====  =======================================
+Unit                    Registers                                       Bits   Enable
+======================  ==============================================  =====  =======================================
+``u_residual`` banks    write row and data                              8x74   ``write_valid``
+``u_residual`` banks    wait counters                                   8x12   waiting or counting, reset
+``u_residual`` lanes    operands                                        2x140  the pop
+``u_residual``          finger port pipeline, read data, request        205    valid read, request taken
+``u_residual``          pass set-up                                     40     header, start or pop
+``u_status_queue``      the eight words                                 128    push, pop, reset
+``u_front_end``         time base and antenna word                      109    a taken word, reset
+``u_scheduler``         pass counts, busy, best and offered entries,    396    add, take, done pass, sweep end,
+                        sweep time, report                                     report, reset
+``u_regen``             pass fields taken at the set-up                 94     capture, reset
+``u_job_intake``        message fields, user and decision writes,       369    accepted word, pending writes, reset
+                        table sweep
+======================  ==============================================  =====  =======================================
+
+A gate's clock arrives before the clocks of its registers, because the gate
+sits above their leaf buffers, so its enable has about 0.5 ns less than a
+register's data input. Enables from ports (``job_valid``, ``stat_ready``,
+``fb_req``) or from shallow logic after registers are used as they are. Two
+kinds of register are left as they were: the banks' read-ahead rows (80
+bits, 0.30 mW), whose issue comes through 25 cells too late for a gate, and
+the registers that load every cycle (the job intake's pipeline of 183 bits, the
+scheduler's judged and read entries of 145 bits, the front end's port
+register, the user table's read data), because a gate on them would change
+what they hold in cycles where their value is not used, which needs a proof
+of its own. ``u_config_sync`` and ``u_config_ring`` keep their clocks, so
+the crossing of the configuration copy stays as the crossing check knows it.
+
+Layout of the stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stepping is laid out by the speed grade's stages (Speed grade at 122.88
+MHz) at 9.645 ns, with the setup margin of the grade's placement (0.2 ns),
+spare groups added by the final revision's stage, and a closing stage on the
+routed database with spares. The closing stage sizes up a driver over its
+limits on the extracted wires, or buffers its net where the cell has no
+stronger drive, repairs setup on those wires with a margin of 0.3 ns and hold
+without touching registers or the tree, and routes again the nets that the
+open extractor splits.
+
+After the gates, the tree is the largest group that the layout decides. The
+tree builder drove the clusters of at most 8 sinks with buffers of 8 and 16,
+where a buffer of 4 keeps the clock-pin slew within 150 ps at the typical
+corner. In the stepping the clusters are driven by buffers of 4, which saves
+about 0.6 mW (Runs, Low-power stepping, The tree). Three other settings were
+measured and not taken: a bound on the span of a cluster, moving each gate
+to the middle of its registers before the tree, and giving the slack above
+the margin to smaller cells after routing. The record gives each with its
+expected and measured saving.
+
+=========================  ====================  ============================
+Figure                     Final revision        Stepping
+=========================  ====================  ============================
+power, workload at 27      36.727 mW             26.192 mW
+standard cells             30.319 mW             19.803 mW (-34.7%)
+SRAMs                      6.408 mW              6.389 mW
+registers                  16.300 mW             8.746 mW
+clock tree and gates       7.991 mW              5.148 mW
+combinational              6.027 mW              5.908 mW
+flip-flops behind gates    4,069 of 7,381        6,378 of 7,381 with function
+=========================  ====================  ============================
+
+The figures of the released layout of the stepping are those of Runs,
+Low-power stepping. The spare flip-flops of the stepping take a clock as
+Spare cells says for it.
 
 RTL freeze
 ----------
