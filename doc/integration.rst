@@ -9,8 +9,10 @@ finger bank. Two revisions were delivered first, the base revision signed off at
 share the outline, the pins, the macros, the power grid and the clock tree
 above its leaf buffers (Plan, Clock raise), so a chip floorplan made for the
 base revision holds for the final one. Release 1.1 added spare cells and the
-status codes to the final revision, and release 1.2 adds a speed grade at
-122.88 MHz in the same outline and pins (Speed grade at 122.88 MHz).
+status codes to the final revision, release 1.2 a speed grade at 122.88 MHz
+in the same outline and pins (Speed grade at 122.88 MHz), and release 1.4 a
+low-power stepping of the final revision, also in the same outline and pins
+(Low-power stepping).
 
 Views
 -----
@@ -19,9 +21,10 @@ Every view is built by the Makefile from the routed database of its revision
 (``make handoff``). The LEF and the Liberty models are also kept in the
 repository, in ``views/base``, ``views/final`` (the final revision of release
 1.0), ``views/meco1`` (the final revision from release 1.1, with spare
-cells and the status codes) and ``views/grade32`` (the speed grade of
-release 1.2), and each sign-off configuration holds them equal to the ones
-that its build writes.
+cells and the status codes), ``views/grade32`` (the speed grade of
+release 1.2) and ``views/lowpower`` (the low-power stepping of release 1.4),
+and each sign-off configuration holds them equal to the ones that its build
+writes.
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
@@ -129,6 +132,27 @@ chip's limit is divided between the levels, and the chip's grid must hold
 its own drop at the pins of all six instances within the chip's limit less
 the block's share.
 
+The power of each revision is that of the sustained workload at its own chip
+rate, at the typical corner, with parasitics extracted from its layout. It
+is the current that the chip's grid must carry into each of the six
+instances.
+
+==========================  ========  =========  =========  ==========
+Revision                    Clocks a  Power      Of it,     Static
+                            chip                 SRAMs      IR drop
+==========================  ========  =========  =========  ==========
+base revision, 99.84 MHz    26        34.6 mW    5.8 mW     0.088%
+final revision, all three   27        36.7 mW    6.4 mW     0.093%
+layouts
+speed grade, 122.88 MHz     32        43.2 mW    7.4 mW     0.133%
+low-power stepping          27        26.2 mW    6.4 mW     0.068%
+==========================  ========  =========  =========  ==========
+
+Until release 1.3 the final revision's power was given at 26 clocks a chip,
+36.5 mW; at its own 27 clocks a chip it is 36.7 mW (Runs, Power of the final
+revision at the chip rate). The figures are of the release run of 1.4
+(Runs, Release 1.4).
+
 Metal fill and density
 ----------------------
 
@@ -150,28 +174,32 @@ Clock gating
 
 Registers with a common enable share a clock gate, ``sg13g2_slgcp_1`` with
 its test enable on ``scan_en``. ``make gating`` counts, in the final netlist
-of each revision, the flip-flops whose clock comes from a gate through the
-tree's buffers. The figures are equal in both revisions (final netlists of
-commit bebfad7).
+of each revision and of the low-power stepping, the flip-flops whose clock
+comes from a gate through the tree's buffers, with the spare flip-flops,
+whose clock is tied low, apart. The figures are equal in both revisions
+(final netlists of commit bebfad7); those of the stepping are from its final
+netlist of commit dc2d441.
 
-======================  ==========  =====================  =======
-Unit                    Flip-flops  Behind a clock gate    Share
-======================  ==========  =====================  =======
-``u_regen``             1,461       1,317                  90.1%
-``u_scheduler``         2,296       1,728                  75.3%
-``u_residual``          2,413       1,024                  42.4%
-``u_job_intake``        577         0                      0
-``u_front_end``         178         0                      0
-``u_config_sync``       141         0                      0
-``u_status_queue``      136         0                      0
-``u_config_ring``       134         0                      0
-``u_sram_user``         41          0                      0
-reset synchronisers     4           0                      0
-all                     7,381       4,069                  55.1%
-======================  ==========  =====================  =======
+======================  ==========  ===================  =======  ===================  =======
+Unit                    Flip-flops  Revisions, behind a  Share    Stepping, behind a   Share
+                                    clock gate                    clock gate
+======================  ==========  ===================  =======  ===================  =======
+``u_regen``             1,461       1,317                90.1%    1,411                96.6%
+``u_scheduler``         2,296       1,728                75.3%    2,124                92.5%
+``u_residual``          2,413       1,024                42.4%    2,237                92.7%
+``u_job_intake``        577         0                    0        369                  64.0%
+``u_front_end``         178         0                    0        109                  61.2%
+``u_config_sync``       141         0                    0        0                    0
+``u_status_queue``      136         0                    0        128                  94.1%
+``u_config_ring``       134         0                    0        0                    0
+``u_sram_user``         41          0                    0        0                    0
+reset synchronisers     4           0                    0        0                    0
+all                     7,381       4,069                55.1%    6,378                86.4%
+======================  ==========  ===================  =======  ===================  =======
 
-There are 59 gates: 11 in the regeneration pipeline, 16 in the residual
-controller and 32 in the scheduler. The other units have none.
+The revisions have 59 gates: 11 in the regeneration pipeline, 16 in the
+residual controller and 32 in the scheduler. The stepping has 97, the 38
+added by its patch among them.
 
 Status codes and chip verification
 ----------------------------------
@@ -296,13 +324,44 @@ to 0.32 ns and the minimum ones 0.04 to 0.10 ns.
 
 The grade's own static IR drop is 0.133% at most, against the block's 3% per
 rail at 122.88 MHz, and it takes 43.2 mW in the sustained workload at the
-typical corner (36.5 mW for the final revision), so the chip's grid must
-carry about 18% more current for each instance (Runs, Release 1.2).
+typical corner (36.7 mW for the final revision at 27 clocks a chip), so the
+chip's grid must carry about 18% more current for each instance.
 
 The grade carries 133 spare groups of the same cells and names as the final
 revision (Spare cells and later changes), with no logic cell more than
 130.2 um from one. A later functional fix of the grade is made in metal only,
 as for the final revision, on the grade's own routed database.
+
+Low-power stepping
+------------------
+
+Release 1.4 adds a low-power stepping of the final revision for the chip's
+next stepping: the same function (the final revision with the status codes of
+release 1.1), the same clock of 9.645 ns and every budget of the final
+revision, in a new layout with clock gates on the registers that the final
+revision clocked in every cycle (Plan, Low-power stepping). Its outline, pins
+(shapes, layers and order), supply pins and obstructions are those of the
+released LEF, and only the pins' antenna figures differ, so it drops into the
+final revision's place. Its views are in ``views/lowpower`` and
+``build/views/lowpower`` (``make views-lowpower``), with the Liberty models
+named ``ice_top_CORNER_103p68MHz.lib`` as the final revision's are.
+
+To use the stepping the chip must:
+
+- swap the GDS, the netlist, the SPEF and the Liberty models of the final
+  revision for the stepping's, and give chip verification the stepping as a
+  final revision (status codes 9, 10 and 11). Nothing at the ports changes,
+  and the chip's SDC and budgets stay those of the final revision.
+- size its grid for the stepping's power (Power), which is 10.5 mW (29%) below the
+  final revision's for each instance.
+- give the stepping's scan patterns the same chains: every flip-flop stays
+  on its chain, and every new clock gate opens while ``scan_en`` is high.
+
+The stepping carries 127 spare groups of the same cells and names as the
+final revision, with no logic cell more than 132.4 um from one. Most of
+its leaf nets of ``clk`` are behind clock gates, so a spare flip-flop used by
+a later change takes the nearest leaf net that no gate drives (Plan, Spare
+cells).
 
 Scan and test
 -------------
@@ -346,8 +405,8 @@ supply straps                            TopMetal1, 2.2 um, VDD and VSS pairs at
                                          clock pins 1.15 to 1.27 and 0.44 to 0.61 ns
                                          earlier
 ``ring_clk`` insertion delay             1.210 and 0.554 ns                             as the base
-power at the sustained workload          34.6 mW, typical corner                        36.5 mW
-static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    0.094% at most
+power at the sustained workload          34.6 mW, typical corner, 26 clocks a chip      36.7 mW at 27 clocks a chip
+static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    0.093% at most
 scan chain lengths                       16 of 448 or 449 flip-flops, 1 of 206          equal to the base revision
 =======================================  =============================================  =============================
 
@@ -361,8 +420,9 @@ two SDC files. ``make views-final`` writes the same views of the final
 revision of release 1.0 at 9.645 ns into ``build/views/final``, ``make
 views-meco1`` those of the final revision from release 1.1 into
 ``build/views/meco1``, ``make views-grade32`` those of the speed grade at
-8.138 ns into ``build/views/grade32``, and ``make handoff`` does all four and
-adds the clock gating report. Each corner is written in a session
+8.138 ns into ``build/views/grade32``, ``make views-lowpower`` those of the
+low-power stepping into ``build/views/lowpower``, and ``make handoff`` does
+all five and adds the clock gating report. Each corner is written in a session
 of its own, because with several corners loaded the fast model takes the
 slow delays, and the SDC's port drivers are left out while the views are
 written, because the timing model would count them into every arc. The

@@ -43,6 +43,7 @@ stepping, gates        b17d62f    sign-off, GDS     +0.593 r  0        +0.088   
 stepping, tree         dc2d441    sign-off, GDS     +0.939 r  0        +0.067     -           0      26.192 mW w
 grade's models         1b7b2ed    views             see text  -        -          -           -      -
 release 1.3            bd7ddd5    clean clone, CI   -         -        -          -           -      -
+release 1.4            62e33eb    clean clone       +0.433 g  0        +0.064     -           0      26.192 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -72,3 +73,4 @@ Records:
 - Power of the final revision at the chip rate (``power_baseline.rst``)
 - Low-power stepping (``lowpower.rst``)
 - Release 1.3 (``release_1_3.rst``)
+- Release 1.4 (``release_1_4.rst``)
