@@ -959,6 +959,169 @@ The figures of the released layout of the stepping are those of Runs,
 Low-power stepping. The spare flip-flops of the stepping take a clock as
 Spare cells says for it.
 
+Tall derivative
+---------------
+
+Release 1.5 adds a derivative for a second chip, which places its engines
+in a row, each tall and narrow, between the demodulator above and the antenna
+front end below, with each engine's finger bank abutting its east side. It
+has the function of the low-power stepping (the frozen RTL with
+``eco/status_codes.patch`` and ``eco/lowpower.patch``), its clock of 9.645 ns
+and every target of the final revision, in a new outline with new pin sides.
+It is configured by ``signoff/ice_tall.toml``, built in ``build/tall``, and its
+views are in ``views/tall``. This section derives its floorplan from the
+dataflow (Dataflow, Residual access, Finger read path).
+
+Outline
+~~~~~~~
+
+The derivative has the stepping's cells, so the released core area keeps its
+utilization. The released core is turned, not reshaped: 1885 by 3017 um,
+which the rows make 1884.96 by 3016.44 um (3,927 sites and 798 rows), a ratio
+of 1.6003, with the 10 um margin to the die. The die is 1905 by 3037 um,
+5,785,485 um2, within the specification's 5,785,500 um2. The core is 0.12%
+larger than the released one, so the stepping's 56.40% becomes about 56.33%.
+
+====================  ==========================================================
+Edge                  Ports (count)
+====================  ==========================================================
+north                 ``job_`` (66) and ``stat_`` (18), from the demodulator
+east                  ``fb_`` (80), abutting the finger bank
+south                 ``ant_`` (66), ``ring_`` (6), ``scan_`` (36), ``clk``,
+                      ``rst_n``
+west                  none
+====================  ==========================================================
+
+Arrangement
+~~~~~~~~~~~
+
+A bank is 784.5 um wide, so two fit side by side in the 1845 um between the
+edge gaps of 20 um, and four rows of two take 1,346 um of the height. The
+banks stay in R0 or MX, since their Metal4 supply pins must cross the
+horizontal Metal5 straps. Each half of the residual becomes one group of four
+banks, two rows that face each other across a horizontal channel: the even
+half in the upper group and the odd half in the lower one. A lane's four
+banks then share one channel, and its bank multiplexer, subtract lanes and
+write data lie in that channel, as each half of the band does in the
+released floorplan. The two bank columns stand apart by a vertical spine of
+276 um in the middle of the core, which joins the north zone, both channels,
+the middle zone and the south zone.
+
+===========  ======================  ==========  ===========  ==========================
+Macro        Place                   Pins face   Orientation  y of the macro (core, um)
+===========  ======================  ==========  ===========  ==========================
+decision     north edge, west        south       R0           2776.7 to 2996.4
+user table   north edge, east        south       R0           2877.7 to 2996.4
+bank 0, 2    upper group, top row    south       R0           2040.2 to 2376.7
+bank 4, 6    upper group, bottom     north       MX           1403.8 to 1740.2
+bank 1, 3    lower group, top row    south       R0           887.3 to 1223.8
+bank 5, 7    lower group, bottom     north       MX           250.8 to 587.3
+===========  ======================  ==========  ===========  ==========================
+
+The west column holds banks 0, 4, 1 and 5 from x = 20 um, the east column
+banks 2, 6, 3 and 7 up to 20 um from the east edge, and the spine lies from
+x = 804.5 to 1080.5 um. Each channel is 300 um between the pin edges, the
+middle zone between the groups 180 um, the north zone below the memories 400
+um and the south zone 231 um. The decision memory and the user table stand at
+the north edge with their pins facing south into the north zone, and the
+375 um between them, above the spine, holds the ``job_`` and ``stat_`` pins.
+The job intake, the scheduler, the code generator, the chip mapper and the
+pulse shaper lie in the north zone. The pulse shaper's eight samples split
+there: four go into the upper channel, which is next to it, and four down the
+spine to the lower channel, about 1.15 mm, in a cycle of their own. The
+residual controller's bank scheduler sits where the spine meets the middle
+zone, 0.5 to 0.7 mm from every bank pin, and the finger port lies at the east
+end of the middle zone with the ``fb_`` pins. The front end lies in the south
+zone with the ``ant_`` pins, about 0.7 mm from the lower channel and 1.8 mm
+from the upper one.
+
+Channels at 56%
+~~~~~~~~~~~~~~~
+
+The stepping has 0.847 mm2 of standard cells with its spares. The macros
+with their 10 um keep-outs cover 2.58 mm2 of the 5.686 mm2 core, which leaves
+3.11 mm2, so the cells fill 27% of the free area on average. The bank
+registers, about 210 flip-flops of 68.9 um2 a bank, lie in regions 60 um deep
+along each pin edge, 14,500 um2 in 47,100 um2 (31%). A channel of 300 um then
+keeps 160 um between its two regions for the lane, estimated at about 0.09
+mm2 (the multiplexers, the subtract lanes and the write data of one half),
+12% of that strip. The pins of a channel's four banks, about 150 signals
+each, enter 600 um of horizontal Metal3 and Metal5 tracks: at a pitch of
+0.42 um a 300 um channel has 714 horizontal tracks on each layer, so the
+bank pins take under half of one layer. The middle zone of 180 um carries
+the eight finger capture buses of 64 bits, joined two stages before the
+port, and the address fan-out to eight banks. The released half bands were
+417 um for four banks with the pins on one side; the channels here are
+narrower, so the trial placement's congestion map at the pin edges decides
+their width.
+
+Finger read path
+~~~~~~~~~~~~~~~~
+
+The ``fb_`` pins lie at the east edge of the middle zone, y = 1224 to 1404
+um. The farthest bank pin, at the west end of bank 0's pin edge (x = 20 um,
+y = 2040 um), is 1.85 mm across and 0.73 mm down to the port, 2.58 mm in
+all, against 3.6 mm in the released floorplan. The fixed five-cycle path
+keeps its stages: cycle 2 captures the SRAM data at the pins, cycle 3 carries
+it along the channel to a register at the channel's east end (up to 1.85 mm),
+and cycle 4 brings it through the spine's east column, 0.3 to 0.73 mm, with
+the half and bypass select, into the output register at the port. Each of
+these crossings is shorter than its released counterpart.
+
+Job and status paths
+~~~~~~~~~~~~~~~~~~~~
+
+``job_`` and ``stat_`` enter at the north edge, next to the job intake and
+the status queue, which are registered at the port as in the released
+floorplan. The input budget of 4.8 ns leaves 4.8 - 0.3 = 4.5 ns, plus the
+clock's latency at the capture register, for a path of under 0.3 mm from the
+pin to the first register. The status output leaves 4.5 ns for the clock's
+latency, the clock-to-output and the wire to the pin.
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the south edge, so the farthest flip-flop, at
+a north corner, lies 0.94 mm across and 3.0 mm up, 3.96 mm of wire, against
+4.47 mm from the released pin at x = 2567 um on the south edge. The
+tree is built as in the stepping (leaves of at most 8 sinks, buffers of 4),
+so its depth is unchanged, and its insertion delay should stay near the
+released 2.59 ns at the slow corner and 1.22 ns at the fast one. The 5% OCV
+derate applies to the part of the path that is not shared: with about half
+the latency below the point where the branches to the north edge and to the
+south ports split, the derate is about 0.06 ns a side at the slow corner,
+within the 0.3 ns of setup uncertainty. The port registers of ``job_`` and
+``stat_`` lie at the far end of the tree and those of ``ant_`` near its root,
+so their latencies differ by the tree's skew only, since the tree is
+balanced over all flip-flops. The SRAM clock pins leave the tree and get a
+buffered spine of their own from the ``clk`` pin, up the middle spine to the
+two channels and the north zone, timed to arrive 1.2 ns before the
+flip-flops' mean, as in the stepping (Clock tree). Its longest branch, to the
+north-edge memories, is 3.0 mm, about as long as the released one's 3.0 mm
+to the west end.
+
+Power grid
+~~~~~~~~~~
+
+The grid script is the released one. TopMetal1 carries vertical ``VDD`` and
+``VSS`` stripes of 2.2 um at a pitch of 75.6 um over the whole core, now 24
+pairs of 3,016 um, and the Metal5 straps over the SRAMs are unchanged. The
+chip joins them from TopMetal2 with horizontal straps, which cross every
+TopMetal1 stripe along the block's height (Integration notes). Each Metal1
+rail reaches a stripe of its net within 37.8 um, as in the released grid, so
+the rail drop per unit of current density is the same. With the chip's
+straps at a pitch of 100 um or less along the stripes, the longest run on
+TopMetal1 is 50 um, and the stepping's drop of 0.068% (sign-off feeds the
+grid over all its top stripes) is the estimate here too, against 3%.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are added by the released stage, by tiles of 175 um over
+the logic, with the bound of 150 um from every logic cell to its group. The
+chains are stitched by location after the first global placement, as in the
+released flow, 16 on ``clk`` and one on ``ring_clk``.
+
 RTL freeze
 ----------
 
