@@ -570,3 +570,115 @@ capture, power-up with clocks and no reset, and setup at the fast corner in
        ungated leaf net, or the gated net of registers that share its load
        condition.
      - None; no change uses a spare flop.
+
+Review of the tall derivative
+-----------------------------
+
+The plan's section on the tall derivative (Plan, Tall derivative) was read
+against the requirements alone, before its scripts were run, with concrete
+cases worked through it and its figures recomputed from the kit's LEF and
+Liberty files: the outline and die arithmetic, pin counts and pitches on each
+edge, the bank pins against the channel tracks, the finger read path and the
+port budgets at the slow corner with repeated-wire delays from the buffer
+tables (0.48 ns a mm with ``sg13g2_buf_8``), the clock's insertion delay and
+its derate, the SRAM clock branches, the grid's stripes against the edge
+gaps, and the load through the spine (about 510 signals at the cut between
+banks 4 and 6, against 1,150 vertical tracks, no fault). The section was
+then rewritten with the fixes below, and the first placements changed the
+zones (Runs, Tall derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - The section claimed every target of the final revision, while its
+       outline is taller than wide and ``job_`` and ``stat_`` leave the
+       west edge, against the requirements' outline and pin sides.
+     - The plan lists the two targets that the second chip replaces, and
+       holds every other. The floorplan check takes the outline of the
+       configuration and checks the tall ratio and the new pin sides.
+     - Floorplan check (outline, pin sides, and two faults of its own)
+       in CI; sign-off with the specification's limits.
+   * - D2
+     - medium
+     - The section counted about 150 signals a bank and put 600 of them in
+       under half of one layer. A bank has 350 signal pins, and 600 signals
+       fill 84% of one layer's 714 tracks.
+     - 142 pins a bank come from the logic and 208 are tied at the pin
+       edge, so a channel carries 568 signals from the logic, 40% of
+       Metal3 and Metal5 together at worst.
+     - The placement's and global route's congestion maps (Runs, Tall
+       derivative).
+   * - D3
+     - medium
+     - The register of cycle 3 was put at the channel's east end, from
+       where no wire can cross a bank to the port, and the 256 bits of a
+       half would have to return through the spine or squeeze through a
+       20 um edge gap. Cycle 1 was not described.
+     - Each half's capture registers are selected into its held register
+       between the channel's spine end and the port. Cycles 1 to 4 are
+       given with their distances.
+     - Sign-off setup on the finger path; ``test=fingers`` (latency from
+       every bank).
+   * - D4
+     - medium
+     - The bank scheduler was said to lie 0.5 to 0.7 mm from every bank
+       pin. It is 0.56 to 1.65 mm from the pin edges, and the stall loop
+       that the requirements name had no budget.
+     - Distances corrected, with the scheduler in the enlarged middle
+       zone, and the loop budgeted: about 2.4 mm of wire, 1.2 ns at the
+       slow corner.
+     - Sign-off setup at the slow corner.
+   * - D5
+     - medium
+     - Gaps of 20 um between the bank columns and the side edges hold rows
+       whose Metal1 rails reach a TopMetal1 stripe of one net only: with
+       the released offset and pitch, each of ``VDD`` and ``VSS`` has no
+       stripe over one of the two gaps, so a cell there has a floating
+       supply.
+     - The banks and the north memories stand flush with the side edges,
+       which also widens the spine to 315.5 um.
+     - Sign-off grid and ir checks.
+   * - D6
+     - low
+     - The longest SRAM clock branch, to the user table, is 3.40 mm, not
+       3.0 mm, about 0.19 ns more at the slow corner.
+     - Figure corrected. The spine's script delays the flip-flops' tree
+       where a pin cannot lead by 1.2 ns, so the lead holds.
+     - Runs, Tall derivative (clock tree); sign-off setup and hold at the
+       SRAM pins.
+   * - D7
+     - low
+     - The 5% OCV derate was said to lie within the 0.3 ns of
+       uncertainty. Sign-off adds it on top.
+     - Budgets restated with the derate added.
+     - Sign-off setup and port budgets.
+   * - D8
+     - low
+     - The lane's strip was said to be 12% full. 0.09 mm2 in a strip of
+       160 um by 1,885 um is 30%.
+     - Figure corrected.
+     - The placement's congestion map.
+   * - D9
+     - low
+     - The pulse shaper was said to sit next to the upper channel and to
+       reach the lower one in a cycle of its own, which the frozen RTL
+       does not have; a bank row lies between the north zone and the
+       upper channel, and the lower channel is up to 2.4 mm away.
+     - The pulse shaper lies in the middle zone, one bank row from each
+       channel, in the stepping's cycles.
+     - Sign-off setup; the placement (Runs, Tall derivative).
+   * - D10
+     - low
+     - The south zone was given as 231 um; the section's own figures give
+       250.8 um.
+     - The zones were set again by the first placements; the floorplan
+       script prints them (117 um south).
+     - The floorplan stage's log.

@@ -966,21 +966,24 @@ Release 1.5 adds a derivative for a second chip, which places its engines
 in a row, each tall and narrow, between the demodulator above and the antenna
 front end below, with each engine's finger bank abutting its east side. It
 has the function of the low-power stepping (the frozen RTL with
-``eco/status_codes.patch`` and ``eco/lowpower.patch``), its clock of 9.645 ns
-and every target of the final revision, in a new outline with new pin sides.
-It is configured by ``signoff/ice_tall.toml``, built in ``build/tall``, and its
-views are in ``views/tall``. This section derives its floorplan from the
-dataflow (Dataflow, Residual access, Finger read path).
+``eco/status_codes.patch`` and ``eco/lowpower.patch``) and its clock of 9.645
+ns, in a new outline with new pin sides. It is configured by
+``signoff/ice_tall.toml``, built in ``build/tall``, and its views are in
+``views/tall``. This section derives its floorplan from the dataflow
+(Dataflow, Residual access, Finger read path).
 
-Outline
+Targets
 ~~~~~~~
 
-The derivative has the stepping's cells, so the released core area keeps its
-utilization. The released core is turned, not reshaped: 1885 by 3017 um,
-which the rows make 1884.96 by 3016.44 um (3,927 sites and 798 rows), a ratio
-of 1.6003, with the 10 um margin to the die. The die is 1905 by 3037 um,
-5,785,485 um2, within the specification's 5,785,500 um2. The core is 0.12%
-larger than the released one, so the stepping's 56.40% becomes about 56.33%.
+Two targets of the released revisions are replaced by the second chip's: the
+outline is 1.6 times as tall as it is wide, and the pins take the sides
+below. Every other target stays: the specification's limits (clocks,
+uncertainties, OCV, corners, port budgets as fractions of the period, routing
+layers, static IR drop, die area at most 5,785,500 um2), utilization 56% with
+the spare cells, pass figures not above the stepping's 669 and 642 cycles,
+and the stepping's power goals (standard cells at most 25.771 mW, SRAMs at
+most 6.408 mW, on the workload at 27 clocks a chip). The floorplan check
+holds the tall outline and the new pin sides for this configuration.
 
 ====================  ==========================================================
 Edge                  Ports (count)
@@ -992,127 +995,164 @@ south                 ``ant_`` (66), ``ring_`` (6), ``scan_`` (36), ``clk``,
 west                  none
 ====================  ==========================================================
 
+Outline
+~~~~~~~
+
+The derivative has the stepping's cells, so the released core area keeps its
+utilization. The released core is turned, not reshaped: 1885 by 3017 um,
+which the rows make 1884.5 by 3012.7 um (3,926 sites and 797 rows), a ratio
+of 1.599, with the 10 um margin to the die. The die is 1905 by 3037 um,
+5,785,485 um2. The core is 0.03% smaller than the released one, so the
+stepping's 56.40% becomes about 56.42%.
+
 Arrangement
 ~~~~~~~~~~~
 
-A bank is 784.5 um wide, so two fit side by side in the 1845 um between the
-edge gaps of 20 um, and four rows of two take 1,346 um of the height. The
-banks stay in R0 or MX, since their Metal4 supply pins must cross the
-horizontal Metal5 straps. Each half of the residual becomes one group of four
-banks, two rows that face each other across a horizontal channel: the even
-half in the upper group and the odd half in the lower one. A lane's four
-banks then share one channel, and its bank multiplexer, subtract lanes and
-write data lie in that channel, as each half of the band does in the
-released floorplan. The two bank columns stand apart by a vertical spine of
-276 um in the middle of the core, which joins the north zone, both channels,
-the middle zone and the south zone.
+A bank is 784.5 um wide, so two fit side by side in the 1884.5 um core, and
+four rows of two take 1,346 um of the height. The banks stay in R0 or MX,
+since their Metal4 supply pins must cross the horizontal Metal5 straps. Each
+half of the residual becomes one group of four banks, two rows that face each
+other across a horizontal channel: the even half in the upper group and the
+odd half in the lower one. A lane's four banks then share one channel, and
+its bank multiplexer, subtract lanes and write data lie in that channel, as
+each half of the band does in the released floorplan.
+
+The two bank columns stand flush with the west and east edges of the core,
+with a vertical spine of 315.5 um between them. The banks cover Metal1 to
+Metal4 and carry the SRAM straps on Metal5, so the spine and the zones are
+the only way north and south, and the spine beside the bank rows is kept for
+wires: its cells are held to a partial density there. A gap between a bank
+and a side edge would hold short rows whose Metal1 rails reach a TopMetal1
+stripe of only one net, so there is none.
 
 ===========  ======================  ==========  ===========  ==========================
 Macro        Place                   Pins face   Orientation  y of the macro (core, um)
 ===========  ======================  ==========  ===========  ==========================
-decision     north edge, west        south       R0           2776.7 to 2996.4
-user table   north edge, east        south       R0           2877.7 to 2996.4
-bank 0, 2    upper group, top row    south       R0           2040.2 to 2376.7
-bank 4, 6    upper group, bottom     north       MX           1403.8 to 1740.2
-bank 1, 3    lower group, top row    south       R0           887.3 to 1223.8
-bank 5, 7    lower group, bottom     north       MX           250.8 to 587.3
+decision     north edge, west        south       R0           2772.9 to 2992.7
+user table   north edge, east        south       R0           2873.9 to 2992.7
+bank 0, 2    upper group, top row    south       R0           2136.4 to 2472.9
+bank 4, 6    upper group, bottom     north       MX           1500.0 to 1836.4
+bank 1, 3    lower group, top row    south       R0           773.5 to 1110.0
+bank 5, 7    lower group, bottom     north       MX           137.1 to 473.5
 ===========  ======================  ==========  ===========  ==========================
 
-The west column holds banks 0, 4, 1 and 5 from x = 20 um, the east column
-banks 2, 6, 3 and 7 up to 20 um from the east edge, and the spine lies from
-x = 804.5 to 1080.5 um. Each channel is 300 um between the pin edges, the
-middle zone between the groups 180 um, the north zone below the memories 400
-um and the south zone 231 um. The decision memory and the user table stand at
-the north edge with their pins facing south into the north zone, and the
-375 um between them, above the spine, holds the ``job_`` and ``stat_`` pins.
-The job intake, the scheduler, the code generator, the chip mapper and the
-pulse shaper lie in the north zone. The pulse shaper's eight samples split
-there: four go into the upper channel, which is next to it, and four down the
-spine to the lower channel, about 1.15 mm, in a cycle of their own. The
-residual controller's bank scheduler sits where the spine meets the middle
-zone, 0.5 to 0.7 mm from every bank pin, and the finger port lies at the east
-end of the middle zone with the ``fb_`` pins. The front end lies in the south
-zone with the ``ant_`` pins, about 0.7 mm from the lower channel and 1.8 mm
-from the upper one.
+The west column holds banks 0, 4, 1 and 5, the east column banks 2, 6, 3 and
+7, and the spine lies from x = 784.5 to 1100.0 um. Each channel is 300 um
+between the pin edges, the middle zone between the groups 390 um, the north
+zone below the decision memory 300 um, and the south zone 117 um. The
+decision memory and the user table stand at the north edge with their pins
+facing south into the north zone, and the 415 um between them, above the
+spine, hold the ``job_`` and ``stat_`` pins. The job intake, the scheduler,
+the code generator and the chip mapper lie in the north zone. The pulse
+shaper, the residual controller's bank scheduler and the finger port lie in
+the middle zone, which is one bank row from each channel, with the ``fb_``
+pins at its east end. The front end lies in the south zone with the ``ant_``
+pins.
 
-Channels at 56%
-~~~~~~~~~~~~~~~
+A first placement with a middle zone of 180 um put the pulse shaper in the
+north zone and down the spine, and its global route overflowed by 4,234
+tracks, most of them in the spine beside banks 1 and 3 (Runs, Tall
+derivative). The middle zone of 390 um, taken from the north and south zones,
+and the partial density in the spine brought the overflow at placement to
+31 tracks.
+
+Bank pins and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank has 350 signal pins on Metal2 along its pin edge. 142 come from the
+logic: the clock, the three enables, 10 address bits, 64 data in and 64 data
+out. The other 208, the bit mask (64, tied high) and the BIST inputs (144,
+tied low), take tie cells at the pin edge and leave the channel. A channel's
+four banks bring 568 signals from the logic. At a pitch of 0.42 um a 300 um
+channel has 714 horizontal tracks on Metal3 and 714 on Metal5, so the bank
+signals take 40% of the two layers where they all run along the channel,
+which is the worst case.
 
 The stepping has 0.847 mm2 of standard cells with its spares. The macros
-with their 10 um keep-outs cover 2.58 mm2 of the 5.686 mm2 core, which leaves
-3.11 mm2, so the cells fill 27% of the free area on average. The bank
-registers, about 210 flip-flops of 68.9 um2 a bank, lie in regions 60 um deep
-along each pin edge, 14,500 um2 in 47,100 um2 (31%). A channel of 300 um then
-keeps 160 um between its two regions for the lane, estimated at about 0.09
-mm2 (the multiplexers, the subtract lanes and the write data of one half),
-12% of that strip. The pins of a channel's four banks, about 150 signals
-each, enter 600 um of horizontal Metal3 and Metal5 tracks: at a pitch of
-0.42 um a 300 um channel has 714 horizontal tracks on each layer, so the
-bank pins take under half of one layer. The middle zone of 180 um carries
-the eight finger capture buses of 64 bits, joined two stages before the
-port, and the address fan-out to eight banks. The released half bands were
-417 um for four banks with the pins on one side; the channels here are
-narrower, so the trial placement's congestion map at the pin edges decides
-their width.
+with their 10 um keep-outs cover 2.58 mm2 of the 5.677 mm2 core, which
+leaves about 3.1 mm2, so the cells fill 27% of the free area on average. The
+bank registers, about 210 flip-flops of 68.9 um2 a bank, lie in regions 60
+um deep along each pin edge, 14,500 um2 in 47,100 um2 (31%). A channel of
+300 um then keeps 160 um between its two regions for the lane, an estimated
+0.09 mm2 of multiplexers, subtract lanes and write data, 30% of that strip.
 
 Finger read path
 ~~~~~~~~~~~~~~~~
 
-The ``fb_`` pins lie at the east edge of the middle zone, y = 1224 to 1404
-um. The farthest bank pin, at the west end of bank 0's pin edge (x = 20 um,
-y = 2040 um), is 1.85 mm across and 0.73 mm down to the port, 2.58 mm in
-all, against 3.6 mm in the released floorplan. The fixed five-cycle path
-keeps its stages: cycle 2 captures the SRAM data at the pins, cycle 3 carries
-it along the channel to a register at the channel's east end (up to 1.85 mm),
-and cycle 4 brings it through the spine's east column, 0.3 to 0.73 mm, with
-the half and bypass select, into the output register at the port. Each of
-these crossings is shorter than its released counterpart.
+The ``fb_`` pins lie at the east edge of the middle zone, y = 1140 to 1470
+um. In cycle 1 the registered request takes its bank: the address goes from
+the port across the middle zone and up or down the spine into the channel,
+up to 2.0 mm to the far end of a west bank. In cycle 2 the SRAM data is
+captured at the pins. In cycle 3 each half's four capture registers are
+selected into the half's held register, which lies between the channel's
+spine end and the port, so the 256 bits of a half cross only the channel
+(up to 0.8 mm from a west bank to the spine). In cycle 4 the half and bypass
+select takes the held data to the output register at the port, up to 0.34
+mm up or down the spine and 0.8 mm east. The farthest bank pin, at the west
+end of bank 0 or bank 5, is 2.72 mm from the port by Manhattan distance,
+against 3.6 mm in the released floorplan, and each cycle's crossing is
+shorter than its released counterpart.
+
+Stall loop and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank scheduler sits in the middle zone at the spine, 0.3 to 1.2 mm of
+wire from the address pins of the eight banks. The stall that the
+requirements name (Known risks) is a registered almost-full flag of the
+regeneration FIFO and a few clock-gate enables (Dataflow), so no stall is
+decided in the cycle in which requests arrive. The longest loop is the lane
+to the scheduler and back to a bank, about 2.4 mm at most. With repeated
+wire at about 0.5 ns a mm at the slow corner, that is about 1.2 ns of wire
+in a period of 9.645 ns.
 
 Job and status paths
 ~~~~~~~~~~~~~~~~~~~~
 
 ``job_`` and ``stat_`` enter at the north edge, next to the job intake and
 the status queue, which are registered at the port as in the released
-floorplan. The input budget of 4.8 ns leaves 4.8 - 0.3 = 4.5 ns, plus the
-clock's latency at the capture register, for a path of under 0.3 mm from the
-pin to the first register. The status output leaves 4.5 ns for the clock's
-latency, the clock-to-output and the wire to the pin.
+floorplan. The input budget of 4.8 ns leaves 4.845 ns less the 0.3 ns of
+uncertainty and the 5% derate, plus the clock's latency at the capture
+register, for a path of under 0.3 mm from the pin to the first register. The
+status output has the same 4.545 ns for the clock's latency with its derate,
+the clock-to-output and the wire to the pin: 2.6 + 0.13 + 0.45 + 0.15, about
+3.3 ns.
 
 Clock
 ~~~~~
 
 ``clk`` enters at the middle of the south edge, so the farthest flip-flop, at
-a north corner, lies 0.94 mm across and 3.0 mm up, 3.96 mm of wire, against
-4.47 mm from the released pin at x = 2567 um on the south edge. The
-tree is built as in the stepping (leaves of at most 8 sinks, buffers of 4),
-so its depth is unchanged, and its insertion delay should stay near the
-released 2.59 ns at the slow corner and 1.22 ns at the fast one. The 5% OCV
-derate applies to the part of the path that is not shared: with about half
-the latency below the point where the branches to the north edge and to the
-south ports split, the derate is about 0.06 ns a side at the slow corner,
-within the 0.3 ns of setup uncertainty. The port registers of ``job_`` and
-``stat_`` lie at the far end of the tree and those of ``ant_`` near its root,
-so their latencies differ by the tree's skew only, since the tree is
-balanced over all flip-flops. The SRAM clock pins leave the tree and get a
-buffered spine of their own from the ``clk`` pin, up the middle spine to the
-two channels and the north zone, timed to arrive 1.2 ns before the
-flip-flops' mean, as in the stepping (Clock tree). Its longest branch, to the
-north-edge memories, is 3.0 mm, about as long as the released one's 3.0 mm
-to the west end.
+a north corner, lies 0.94 mm across and 3.0 mm up, 3.94 mm of wire, against
+4.47 mm from the released pin at x = 2567 um on the south edge. The tree is
+built as in the stepping (leaves of at most 8 sinks, buffers of 4), so its
+depth is unchanged, and its insertion delay should stay near the released
+2.59 ns at the slow corner and 1.22 ns at the fast one. The 5% OCV derate
+comes on top of the 0.3 ns of uncertainty. The trunk from the pin to the
+middle of the core is shared by every path, and about 1.9 ns of the latency
+is not shared, so a register-to-register path carries about 0.1 ns of derate
+a side at the slow corner. The port registers of ``job_`` and ``stat_`` lie at
+the far end of the tree and those of ``ant_`` near its root, and their
+latencies differ by the tree's skew only, since the tree is balanced over all
+flip-flops. The SRAM clock pins leave the tree and get a buffered spine of
+their own from the ``clk`` pin, up the middle spine to the two channels and
+the north zone, timed to arrive 1.2 ns before the flip-flops' mean, as in the
+stepping (Clock tree). Its longest branch, to the user table's clock pin, is
+3.4 mm. Where a pin cannot be reached early enough, the spine's script delays
+the flip-flops' tree at its root until it can, so the lead stays 1.2 ns at
+the cost of a longer insertion delay.
 
 Power grid
 ~~~~~~~~~~
 
 The grid script is the released one. TopMetal1 carries vertical ``VDD`` and
-``VSS`` stripes of 2.2 um at a pitch of 75.6 um over the whole core, now 24
-pairs of 3,016 um, and the Metal5 straps over the SRAMs are unchanged. The
+``VSS`` stripes of 2.2 um at a pitch of 75.6 um over the whole core, about 25
+pairs of 3,013 um, and the Metal5 straps over the SRAMs are unchanged. The
 chip joins them from TopMetal2 with horizontal straps, which cross every
 TopMetal1 stripe along the block's height (Integration notes). Each Metal1
 rail reaches a stripe of its net within 37.8 um, as in the released grid, so
-the rail drop per unit of current density is the same. With the chip's
-straps at a pitch of 100 um or less along the stripes, the longest run on
-TopMetal1 is 50 um, and the stepping's drop of 0.068% (sign-off feeds the
-grid over all its top stripes) is the estimate here too, against 3%.
+the rail drop per unit of current density is the same. Sign-off feeds the
+grid over all its top stripes, so the stepping's drop of 0.068% is the
+estimate here too, against 3% per rail. In the chip the block's drop adds to
+that of the chip's grid (Integration notes, Power).
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
