@@ -12,6 +12,7 @@ include flow/route.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/lowpower.mk
+include flow/tall.mk
 include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk

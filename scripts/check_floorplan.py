@@ -11,11 +11,18 @@ ASPECT_TOLERANCE = 0.02
 ALLOWED_ORIENTATIONS = {'N', 'FS'}
 SIGNAL_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 GRID_LAYERS = {'Metal5', 'TopMetal1'}
-PIN_SIDES = [
-    (re.compile(r'^(job|stat)_'), 'west'),
-    (re.compile(r'^fb_'), 'east'),
-    (re.compile(r'^(ant_|ring_|scan_|clk$|rst_n$)'), 'south'),
-]
+PIN_SIDES = {
+    'wide': [
+        (re.compile(r'^(job|stat)_'), 'west'),
+        (re.compile(r'^fb_'), 'east'),
+        (re.compile(r'^(ant_|ring_|scan_|clk$|rst_n$)'), 'south'),
+    ],
+    'tall': [
+        (re.compile(r'^(job|stat)_'), 'north'),
+        (re.compile(r'^fb_'), 'east'),
+        (re.compile(r'^(ant_|ring_|scan_|clk$|rst_n$)'), 'south'),
+    ],
+}
 BANK_MASTER = 'RM_IHPSG13_1P_1024x64_c2_bm_bist'
 DECISION_MASTER = 'RM_IHPSG13_2P_512x32_c2_bm_bist'
 USER_MASTER = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
@@ -163,6 +170,33 @@ def pin_edge(component, box):
     return 'north', (x0, y1, x1, y1)
 
 
+def tall_arrangement(macros, boxes, banks, memories, core_x0, core_x1, core_y1):
+    """Banks in two groups of four, each group two rows facing one channel, in a west and an east column;
+    the decision memory and the user table on the north edge facing south."""
+    faults = []
+    near = 50.0
+    rows = {(0, 2): 'N', (4, 6): 'FS', (1, 3): 'N', (5, 7): 'FS'}
+    for pair, orient in rows.items():
+        west, east = (boxes[banks[index]] for index in pair)
+        if any(macros[banks[index]]['orient'] != orient for index in pair):
+            faults.append(f"banks {pair} are not {orient}")
+        if abs(west[1] - east[1]) > 1e-3:
+            faults.append(f"banks {pair} are not side by side")
+        if west[0] - core_x0 > near or core_x1 - east[2] > near:
+            faults.append(f"banks {pair} do not stand against the west and east edges")
+    order = [boxes[banks[index]][1] for index in (0, 4, 1, 5)]
+    if order != sorted(order, reverse=True):
+        faults.append('the rows are not in the order 0 and 2, 4 and 6, 1 and 3, 5 and 7 from the north')
+    for top, bottom in ((0, 4), (1, 5)):
+        if boxes[banks[top]][1] <= boxes[banks[bottom]][3]:
+            faults.append(f"no channel between banks {top} and {bottom}")
+    lowest_bank_top = max(box[3] for box in (boxes[banks[index]] for index in range(8)))
+    for name in memories:
+        if macros[name]['orient'] != 'N' or core_y1 - boxes[name][3] > near or boxes[name][1] < lowest_bank_top:
+            faults.append(f"{name} is not on the north edge facing south")
+    return faults
+
+
 def check(design, settings, lef_sizes, lef_pins, lef_classes):
     result = Checker()
     components = design['components']
@@ -183,11 +217,15 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
     unknown = sorted({c['master'] for c in components.values() if c['master'] not in lef_sizes})
     result.rule('views', not unknown, f"masters without LEF: {unknown[:5]}" if unknown else 'every master has a LEF view')
 
-    # outline and utilization
-    aspect = core_w / core_h
+    # outline and utilization; the tall derivative is 1.6 times as tall as wide
+    outline = settings.get('ICE_OUTLINE') or 'wide'
+    if outline not in PIN_SIDES:
+        raise SystemExit(f"check_floorplan: unknown outline {outline}")
+    tall = outline == 'tall'
+    aspect = core_h / core_w if tall else core_w / core_h
     target_aspect = float(settings['ICE_ASPECT'])
-    result.rule('outline', abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE and core_w > core_h,
-                f"core {core_w:.1f} x {core_h:.1f} um, {aspect:.3f}:1 against {target_aspect}:1")
+    result.rule('outline', abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE and (core_h > core_w if tall else core_w > core_h),
+                f"core {core_w:.1f} x {core_h:.1f} um, {aspect:.3f}:1 {'tall' if tall else 'wide'} against {target_aspect}:1")
     cell_area = 0.0
     macro_area = 0.0
     for component in components.values():
@@ -231,6 +269,8 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
     arrangement = []
     if sorted(banks) != list(range(8)) or len(decision) != 1 or len(user) != 1:
         arrangement.append(f"banks {sorted(banks)}, {len(decision)} decision memories, {len(user)} user tables")
+    elif tall:
+        arrangement += tall_arrangement(macros, boxes, banks, decision + user, core_x0, core_x1, core_y1)
     else:
         near = 50.0
         for index in (0, 2, 4):
@@ -295,7 +335,7 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
         if pin['special']:
             continue
         base = name.split('[')[0]
-        want = next((side for pattern, side in PIN_SIDES if pattern.search(base)), None)
+        want = next((side for pattern, side in PIN_SIDES[outline] if pattern.search(base)), None)
         if pin['x'] is None:
             wrong.append(f"{name} unplaced")
             continue

@@ -51,12 +51,25 @@ def grid_layer(text):
     return text[:special.start(1)] + body + text[special.end(1):], count == 1
 
 
+def face_decision_north(text):
+    """The decision memory mirrored to face north, away from the logic below it."""
+    pattern = re.compile(r'^(\s*- \S+ RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( -?\d+ -?\d+ \) )N( ;)', re.M)
+    text, count = pattern.subn(r'\1FS\2', text)
+    return text, count == 1
+
+
 FAULTS = [
     ('bank_turned_r90', turn_bank, None, 'orientation'),
     ('pin_on_wrong_edge', move_pin, None, 'pin_sides'),
     ('chain_cut', cut_chain, None, 'scan_chains'),
     ('grid_on_topmetal2', grid_layer, None, 'grid'),
     ('utilization_target', None, {'ICE_UTILIZATION': '0.70'}, 'utilization'),
+]
+
+# the tall derivative's own rules
+FAULTS_TALL = [
+    ('decision_facing_north', face_decision_north, None, 'arrangement'),
+    ('outline_taken_as_wide', None, {'ICE_OUTLINE': 'wide'}, 'outline'),
 ]
 
 
@@ -86,7 +99,8 @@ def main():
         print('FAIL clean layout does not pass:\n' + clean.stdout[-2000:])
         failed += 1
 
-    for name, edit, changes, rule in FAULTS:
+    faults = FAULTS + (FAULTS_TALL if settings.get('ICE_OUTLINE') == 'tall' else [])
+    for name, edit, changes, rule in faults:
         def_file, settings_file = args.def_file, args.settings
         if edit:
             faulty, applied = edit(text)
