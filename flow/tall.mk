@@ -90,7 +90,7 @@ $(TALL_SPARES_DIR)/$(ICE_TOP).gds: $(TALL_RESULTS)/6_final.odb $(ICE_STAMPS)/tal
 TALL_CLOSE_DIR := $(TALL_DIR)/close
 TALL_CLOSE_SETUP_MARGIN ?= 0.3
 TALL_CLOSE_ENV = $(TALL_ROUND_ENV) ICE_SETUP_MARGIN=$(TALL_CLOSE_SETUP_MARGIN) ICE_CLOSE_BUFFER=sg13g2_buf_4
-$(eval $(call stamp,tall_close,$(TALL_SPARES_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/lowpower_close.tcl $(ICE_ROOT)/eco/open_nets.tcl $(ICE_SDC_FUNC),$(subst ',,$(TALL_CLOSE_ENV))))
+$(eval $(call stamp,tall_close,$(TALL_SPARES_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/lowpower_close.tcl $(ICE_ROOT)/eco/open_nets.tcl $(ICE_ROOT)/eco/open_nudge.tcl $(ICE_SDC_FUNC),$(subst ',,$(TALL_CLOSE_ENV))))
 $(TALL_CLOSE_DIR)/$(ICE_TOP).def $(TALL_CLOSE_DIR)/$(ICE_TOP).odb $(TALL_CLOSE_DIR)/$(ICE_TOP).v: $(TALL_CLOSE_DIR)/$(ICE_TOP).gds ;
 tall-close: $(TALL_CLOSE_DIR)/$(ICE_TOP).gds
 $(TALL_CLOSE_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/tall_close.sha $(TALL_SPARES_DIR)/$(ICE_TOP).gds
@@ -102,7 +102,18 @@ $(TALL_CLOSE_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/tall_close.sha $(TALL_SPARES_DIR
 	$(call LOWPOWER_OPEN_NETS,$(TALL_CLOSE_DIR)/$(ICE_TOP).def,$(TALL_CLOSE_DIR)/open_after.txt)
 	cat $(TALL_CLOSE_DIR)/reports/before.txt $(TALL_CLOSE_DIR)/reports/after.txt $(TALL_CLOSE_DIR)/reports/touched.txt
 	@echo "open nets before: $$(wc -l < $(TALL_CLOSE_DIR)/open_before.txt), after: $$(wc -l < $(TALL_CLOSE_DIR)/open_after.txt)"
-	@[ ! -s $(TALL_CLOSE_DIR)/open_after.txt ] || { echo "tall-close: nets still open after the stage"; exit 1; }
+	rm -rf $(TALL_CLOSE_DIR)/nudge
+	if [ -s $(TALL_CLOSE_DIR)/open_after.txt ]; then \
+	  mkdir -p $(TALL_CLOSE_DIR)/nudge; \
+	  $(ICE_PNR_ENV) $(TALL_CLOSE_ENV) ICE_DB=$(TALL_CLOSE_DIR)/$(ICE_TOP).odb ICE_OUT=$(TALL_CLOSE_DIR)/nudge \
+	    ICE_OPEN_NETS=$(TALL_CLOSE_DIR)/open_after.txt \
+	    $(ICE_PNR) $(ICE_ROOT)/eco/open_nudge.tcl > $(TALL_CLOSE_DIR)/nudge/nudge.log 2>&1 || { tail -20 $(TALL_CLOSE_DIR)/nudge/nudge.log; exit 1; }; \
+	  grep '^nudge:' $(TALL_CLOSE_DIR)/nudge/nudge.log; \
+	  $(call LOWPOWER_OPEN_NETS,$(TALL_CLOSE_DIR)/nudge/$(ICE_TOP).def,$(TALL_CLOSE_DIR)/nudge/open_after.txt); \
+	  echo "open nets after the drivers moved: $$(wc -l < $(TALL_CLOSE_DIR)/nudge/open_after.txt)"; \
+	  [ ! -s $(TALL_CLOSE_DIR)/nudge/open_after.txt ] || { echo "tall-close: nets still open"; exit 1; }; \
+	  for kind in odb def v; do cp $(TALL_CLOSE_DIR)/nudge/$(ICE_TOP).$$kind $(TALL_CLOSE_DIR)/$(ICE_TOP).$$kind; done; \
+	fi
 	$(call eco_gds,$(TALL_CLOSE_DIR))
 
 # the derivative's netlist against the stepping's patched RTL, with scan held off
@@ -118,7 +129,7 @@ tall-signoff: tall-equiv views-tall $(ICE_FINAL_DIR)/$(ICE_TOP).def
 	  XCHECK_NETLIST=$(TALL_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(TALL_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(TALL_DIR)/scan SCAN_NETLIST=$(TALL_CLOSE_DIR)/$(ICE_TOP).v
 
-# picture of the closed layout
+# map of the derivative's spare groups over its macros and logic, committed as doc/images/ice_tall.png
 tall-picture: $(TALL_CLOSE_DIR)/$(ICE_TOP).gds
-	ICE_DEF=$(TALL_CLOSE_DIR)/$(ICE_TOP).def ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" ICE_IMAGE=$(TALL_CLOSE_DIR)/$(ICE_TOP).png \
-	  QT_QPA_PLATFORM=offscreen $(ICE_PIN) openroad -no_splash -exit $(ICE_ROOT)/flow/picture.tcl > $(TALL_CLOSE_DIR)/picture.log 2>&1
+	cd $(TALL_CLOSE_DIR) && klayout -zz -rd def=$(TALL_CLOSE_DIR)/$(ICE_TOP).def -rd image=$(TALL_CLOSE_DIR)/tall.png \
+	  -r $(ICE_ROOT)/flow/spares_picture.py

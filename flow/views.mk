@@ -11,7 +11,7 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
-.PHONY: views views-final views-meco1 views-grade32 views-lowpower gating views-commit port-arcs-grade32
+.PHONY: views views-final views-meco1 views-grade32 views-lowpower views-tall gating views-commit port-arcs-grade32
 
 # the first line of each LEF and Liberty view names the program that wrote it; it is replaced by
 # the target that writes the view, so that the committed copies name no tool
@@ -59,6 +59,10 @@ views-grade32: $(GRADE_CLOSE_DIR)/$(ICE_TOP).gds
 views-lowpower: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
 	$(call write_views,$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).odb,$(LOWPOWER_CLOSE_DIR),build/views/lowpower,$(LOWPOWER_PERIOD),103p68MHz,views-lowpower)
 
+# the tall derivative of the stepping at 103.68 MHz (flow/tall.mk)
+views-tall: $(TALL_CLOSE_DIR)/$(ICE_TOP).gds
+	$(call write_views,$(TALL_CLOSE_DIR)/$(ICE_TOP).odb,$(TALL_CLOSE_DIR),build/views/tall,$(TALL_PERIOD),103p68MHz,views-tall)
+
 # share of flip-flops behind a clock gate, by unit, in the final netlist of each revision and of the
 # low-power stepping
 gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
@@ -69,13 +73,14 @@ gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds $(LOWPO
 	cat build/views/final/clock_gating.txt build/views/lowpower/clock_gating.txt
 
 # the committed LEF and Liberty views, copied from the views just built; sign-off holds the two equal
-views-commit: views views-final views-meco1 views-grade32 views-lowpower
-	mkdir -p views/base views/final views/meco1 views/grade32 views/lowpower
+views-commit: views views-final views-meco1 views-grade32 views-lowpower views-tall
+	mkdir -p views/base views/final views/meco1 views/grade32 views/lowpower views/tall
 	cp build/views/base/$(ICE_TOP).lef build/views/base/$(ICE_TOP)_*_99p84MHz.lib views/base/
 	cp build/views/final/$(ICE_TOP).lef build/views/final/$(ICE_TOP)_*_103p68MHz.lib views/final/
 	cp build/views/meco1/$(ICE_TOP).lef build/views/meco1/$(ICE_TOP)_*_103p68MHz.lib views/meco1/
 	cp build/views/grade32/$(ICE_TOP).lef build/views/grade32/$(ICE_TOP)_*_122p88MHz.lib views/grade32/
 	cp build/views/lowpower/$(ICE_TOP).lef build/views/lowpower/$(ICE_TOP)_*_103p68MHz.lib views/lowpower/
+	cp build/views/tall/$(ICE_TOP).lef build/views/tall/$(ICE_TOP)_*_103p68MHz.lib views/tall/
 
 # the grade's port arcs against its sign-off run, at every port with a budget. A timer session on the
 # run's files finds the worst path through each port, since sign-off's table lists an input only where
