@@ -148,3 +148,24 @@ lowpower-gates: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
 	  $(ICE_PIN) openroad -no_splash -exit $(ICE_ROOT)/flow/gate_report.tcl > $(LOWPOWER_CLOSE_DIR)/gates.log 2>&1 \
 	  || { tail -20 $(LOWPOWER_CLOSE_DIR)/gates.log; exit 1; }
 	tail -3 $(LOWPOWER_CLOSE_DIR)/reports/gates.txt
+
+# the power goal's check on reports written for it (tests/cases/power_goal): the stepping's figures
+# pass, and a report over either goal or without the total fails
+.PHONY: power-goal-faults
+POWER_GOAL_CHECK = $(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py --cells-max 25.771 --macros-max 6.4081
+power-goal-faults:
+	$(POWER_GOAL_CHECK) $(ICE_ROOT)/tests/cases/power_goal/met.json
+	@for case in cells_over:'over the goal: standard cells' macros_over:'over the goal: macros' no_power:'cannot read'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if message=$$($(POWER_GOAL_CHECK) $(ICE_ROOT)/tests/cases/power_goal/$$name.json 2>&1); then \
+	    echo "power-goal-faults: $$name passed the check"; exit 1; \
+	  elif ! echo "$$message" | grep -q "$$expected"; then \
+	    echo "power-goal-faults: $$name refused for another reason: $$message"; exit 1; \
+	  else echo "power-goal-faults: $$name refused ($$expected)"; fi; \
+	done
+
+# map of the stepping's spare groups over its macros and logic, committed as doc/images/ice_lowpower.png
+.PHONY: lowpower-picture
+lowpower-picture: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds
+	cd $(LOWPOWER_CLOSE_DIR) && klayout -zz -rd def=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).def -rd image=$(LOWPOWER_CLOSE_DIR)/lowpower.png \
+	  -r $(ICE_ROOT)/flow/spares_picture.py
