@@ -47,8 +47,17 @@ function-checks:
 	$(MAKE) --no-print-directory -j 6 function function-meco1 function-grade32 bench-lowpower mutants-lowpower-draw \
 	  bench-checks
 
-ci: function-checks bench-expiry-tight place-check early
+ci: function-checks bench-expiry-tight power-goal-faults placements early
 	@echo "ci: all checks passed"
+
+# the design's placement and the tall derivative's side by side, each with its floorplan checks; the
+# derivative's early sign-off run follows its own
+.PHONY: placements tall-placement
+placements:
+	$(MAKE) --no-print-directory -j 2 place-check tall-placement
+
+tall-placement: tall-place-check
+	$(MAKE) --no-print-directory tall-early
 
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final

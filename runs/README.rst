@@ -44,6 +44,12 @@ stepping, tree         dc2d441    sign-off, GDS     +0.939 r  0        +0.067   
 grade's models         1b7b2ed    views             see text  -        -          -           -      -
 release 1.3            bd7ddd5    clean clone, CI   -         -        -          -           -      -
 release 1.4            62e33eb    clean clone       +0.433 g  0        +0.064     -           0      26.192 mW w
+tall, placement 1      f8a34f0 t  detailed place    +0.746 r  0        -0.638     4,234 t     -      -
+tall, placement 2      f8a34f0 t  detailed place    -1.310 r  -32.216  -0.658     1,912 t     -      -
+tall, placement 3      f8a34f0 t  detailed place    +0.663 r  0        -0.625     31 t        -      -
+tall, placement 4      f8a34f0 t  detailed place    +0.109 r  0        -0.634     194 t       -      -
+tall, global route     f8a34f0 t  global route      +0.82 r   0        +0.07      210 t       -      3.192 mm2 d
+tall, first sign-off   b385fdb    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -51,7 +57,9 @@ grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
 ``d`` the design area with the macros, ``w`` the power on the sustained
 workload at 27 clocks a chip in place of an area, and ``x`` a count over three layouts
 (the grade's GDS came from commit 5459daa). The release
-1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``s`` marks a
+1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
+commit marks the working tree before that commit, and after an overflow a
+count of tracks in place of gcell edges. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
 the first shaper (80 general multipliers, five taps).
 
@@ -74,3 +82,29 @@ Records:
 - Low-power stepping (``lowpower.rst``)
 - Release 1.3 (``release_1_3.rst``)
 - Release 1.4 (``release_1_4.rst``)
+- Tall derivative (``tall.rst``)
+
+Releases
+--------
+
+Each release has its own tag, and its release run is a clean clone with the
+specification's limits beside it: ``make signoff``, ``make handoff`` and
+``signoff run --release`` on every configuration. A released revision keeps
+its flow, configuration and figures.
+
+=======  ===========  ==============================================================  ======================
+Release  Release run  What it added                                                   Record
+=======  ===========  ==============================================================  ======================
+1.0      87049ea      the base revision at 99.84 MHz and the final revision at        ``release_1_0.rst``
+                      103.68 MHz after one timing ECO round, with their views
+1.1      aa42238      the final revision with 129 spare groups and the metal-only     ``release_1_1.rst``
+                      change that reports the cause of a rejection (9, 10 or 11)
+1.2      1b7b2ed      the speed grade at 122.88 MHz (32 clocks a chip), a new         ``release_1_2.rst``
+                      layout of the final revision's function
+1.3      bd7ddd5      the status bound of expired jobs in the bench, with its         ``release_1_3.rst``
+                      review; mutants and coverage of every bench in CI
+1.4      62e33eb      the power breakdown at 27 clocks a chip, and the low-power      ``release_1_4.rst``
+                      stepping: clock gates on 2,300 more flip-flops, 26.2 mW
+1.5      see record   the tall derivative of the stepping; the bench's checks from    ``release_1_5.rst``
+                      every start draw, and the stepping signed off
+=======  ===========  ==============================================================  ======================
