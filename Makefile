@@ -62,7 +62,7 @@ tall-placement: tall-place-check
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
 # netlist; likewise the clock raise's round, the spare cells, the status change, the 122.88 MHz
-# speed grade and the low-power stepping. The round starts from the base revision's sign-off
+# speed grade, the low-power stepping and its tall derivative. The round starts from the base revision's sign-off
 # parasitics, so the base goes first, beside the grade. Two sign-off runs go side by side: each holds
 # up to 12 GB, and four at once ran out of memory on 47 GB beside other work
 FINAL_NETLIST := build/ice/final/ice_top.v
@@ -72,12 +72,12 @@ ice-signoff: final equiv-final views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 
-signoff: final grade-close lowpower-close
+signoff: final grade-close lowpower-close tall-close
 	$(MAKE) --no-print-directory -j 2 ice-signoff grade-signoff
-	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status lowpower-signoff
+	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status lowpower-signoff tall-signoff
 
-# hand-off views of the three revisions, the speed grade and the low-power stepping
-handoff: views views-final views-meco1 views-grade32 views-lowpower gating
+# hand-off views of the three revisions, the speed grade, the low-power stepping and its tall derivative
+handoff: views views-final views-meco1 views-grade32 views-lowpower views-tall gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on

@@ -146,6 +146,7 @@ final revision, all three   27        36.7 mW    6.4 mW     0.093%
 layouts
 speed grade, 122.88 MHz     32        43.2 mW    7.4 mW     0.133%
 low-power stepping          27        26.2 mW    6.4 mW     0.068%
+tall derivative             27        26.2 mW    6.4 mW     0.088%
 ==========================  ========  =========  =========  ==========
 
 Until release 1.3 the final revision's power was given at 26 clocks a chip,
@@ -363,6 +364,68 @@ its leaf nets of ``clk`` are behind clock gates, so a spare flip-flop used by
 a later change takes the nearest leaf net that no gate drives (Plan, Spare
 cells).
 
+Tall derivative
+---------------
+
+Release 1.5 adds a derivative of the low-power stepping for a second chip,
+which places its engines in a row, each tall and narrow, between the
+demodulator above and the antenna front end below, with each engine's finger
+bank abutting its east side (Plan, Tall derivative). It has the stepping's
+function, clock of 9.645 ns and port budgets in ns, in an outline of 1905 by
+3037 um (the released die turned), with new pin sides and a new pin order.
+Its views are in ``views/tall`` and ``build/views/tall`` (``make
+views-tall``), with the Liberty models named ``ice_top_CORNER_103p68MHz.lib``.
+
+================================  ==========  =================================  =========
+Pins                              Edge        Position (um, die origin)          Layer
+================================  ==========  =================================  =========
+``stat_*``                        north       x 726.2 to 835.7                   Metal2
+``job_*``                         north       x 838.6 to 1079.5                  Metal2
+``fb_addr``, ``fb_rdata``,        east        y 1151.2 to 1282.3                 Metal3
+``fb_rvalid``
+``fb_req``, ``fb_ready``          east        y 1391.5 and 1393.1                Metal3
+``ant_*``                         south       x 936.5 to 1099.7                  Metal2
+``clk``                           south       x 953.8                            Metal2
+``rst_n``, ``ring_*``,            south       x 754.1 to 963.4                   Metal2
+``scan_mode``
+``scan_in``, ``scan_out``,        south       x 156.0 to 1546.1                  Metal2
+``scan_en``
+================================  ==========  =================================  =========
+
+The exact shapes are in the LEF. The west edge has no pin, so engines can
+stand side by side with the west edge of one against the finger bank of the
+next.
+
+The finger bank abuts the east edge. The ``fb_`` pins lie in the east end of
+the middle zone, between the two bank groups, and the block's wires reach
+them on Metal3 from the west, so the finger bank's wires should meet them on
+Metal3 from the east, within the budgets of Pins and budgets (3.9 ns in and
+out at 9.645 ns). Along the rest of the east edge the banks stand flush with
+the block's core, 10 um inside the die, and carry no pin.
+
+The block must not be turned by 90 degrees. A mirror about the y axis puts
+the finger bank on the west, and a mirror about the x axis swaps the
+demodulator's and the front end's edges, so the chip places the derivative
+in R0.
+
+The grid is the stepping's: vertical ``VDD`` and ``VSS`` stripes of 2.2 um on
+TopMetal1 at a pitch of 75.6 um over the whole core, 3,013 um long, which are
+the supply pins. The chip's horizontal TopMetal2 straps cross all of them
+over the block's height, and each crossing takes a TopVia2 array. With the
+chip's straps at a pitch of 100 um or less, no point of a stripe lies more
+than 50 um from a crossing. The block's own static drop is 0.088% on either
+rail, fed over all its supply pins, for 26.2 mW at the sustained workload at
+27 clocks a chip (6.39 mW of it the SRAMs'), and the chip's drop to the pins
+adds to it (Power).
+
+The clock's insertion delay is 2.565 ns at the slow corner and 1.088 ns at
+the fast one, and the port skew 0.364 ns, against 0.105 ns in the stepping,
+because the ``job_`` and ``stat_`` registers lie 3 mm from the clock pin and
+the ``ant_`` registers next to it. The Liberty models carry it in their arcs.
+The derivative has 143 spare groups, with no logic cell more than 120.3 um
+from one (Spare cells and later changes). Its scan chains are those of the
+stepping.
+
 Scan and test
 -------------
 
@@ -421,8 +484,9 @@ revision of release 1.0 at 9.645 ns into ``build/views/final``, ``make
 views-meco1`` those of the final revision from release 1.1 into
 ``build/views/meco1``, ``make views-grade32`` those of the speed grade at
 8.138 ns into ``build/views/grade32``, ``make views-lowpower`` those of the
-low-power stepping into ``build/views/lowpower``, and ``make handoff`` does
-all five and adds the clock gating report. Each corner is written in a session
+low-power stepping into ``build/views/lowpower``, ``make views-tall`` those
+of the tall derivative into ``build/views/tall``, and ``make handoff`` does
+all six and adds the clock gating report. Each corner is written in a session
 of its own, because with several corners loaded the fast model takes the
 slow delays, and the SDC's port drivers are left out while the views are
 written, because the timing model would count them into every arc. The
