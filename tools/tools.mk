@@ -20,3 +20,7 @@ EQUIV_VERSION = $(EQUIV_EXE) --version
 
 # log lines that the flow's checks refuse
 PNR_LOG_CHECK = $(PYTHON) $(TOOLS_DIR)/log_check.py
+
+# a bench built as a binary of its own through the simulator's Verilator interface, for runs that draw
+# their two-state start state from a seed of their own (tb/bench.mk, bench-powerup-seeds)
+VERILATE_RUN = poppy verilate
