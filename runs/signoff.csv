@@ -101,3 +101,20 @@ ice_spares,setup_slack_ns,1.12025
 ice_spares,synth_cells,35818
 ice_spares,timed_endpoints,35134
 ice_spares,wire_length_um,5.01096e+06
+ice_tall,bench_pass_cycles,668
+ice_tall,bench_uncontended_pass_cycles,641
+ice_tall,bench_workload_end_ns,821146
+ice_tall,bench_workload_start_ns,318468
+ice_tall,cell_area_um2,852726
+ice_tall,core_area_um2,5.6773e+06
+ice_tall,die_area_um2,5.78548e+06
+ice_tall,excepted_endpoints,4152
+ice_tall,exceptions,16
+ice_tall,hold_slack_ns,0.101787
+ice_tall,max_delays_ns,49.645
+ice_tall,period_ns,9.645
+ice_tall,power_mw,26.2091
+ice_tall,setup_slack_ns,0.864523
+ice_tall,synth_cells,36004
+ice_tall,timed_endpoints,35210
+ice_tall,wire_length_um,4.90692e+06
