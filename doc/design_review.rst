@@ -531,15 +531,20 @@ capture, power-up with clocks and no reset, and setup at the fast corner in
        patched RTL with one enable term dropped (not equal).
    * - P2
      - low
-     - The locked bench does not see a gate enable that keeps a write
-       strobe high: with ``decision_write_enable`` or
-       ``user_write_enable`` dropped from its gate's enable, all 12 runs
-       pass, while the last decision word or user row is written again in
-       every cycle.
-     - The bench is locked for this release. The proof of P1 finds both,
-       and the stepping's bench quality lists them (runs of the stepping).
-     - P1's proof; the review's side-by-side runs (2,065 to 430,568
-       mismatches for these two).
+     - The bench does not see a gate enable that keeps a write strobe
+       high: with ``decision_write_enable`` or ``user_write_enable``
+       dropped from its gate's enable, all 12 runs pass, while the last
+       decision word or user row is written again in every cycle.
+     - None in the bench: the effect cannot reach the ports. The strobe,
+       its address and its data load behind the same gate, so the repeated
+       write holds the row's own value, and any new write needs an
+       accepted word, which opens the gate. The one effect is a read of
+       the decision memory's other port meeting the repeated write of the
+       same word, which the kit's model answers with the stored word and
+       the macro leaves undefined. The proof of P1 finds both faults.
+     - P1's proof; side-by-side runs of both faults on copies of the RTL
+       with a probe, ports equal in every cycle (``tb/README.rst``,
+       Low-power stepping).
    * - P3
      - low
      - The four-state reset check in ``lowpower-signoff`` took its RTL
@@ -570,6 +575,37 @@ capture, power-up with clocks and no reset, and setup at the fast corner in
        ungated leaf net, or the gated net of registers that share its load
        condition.
      - None; no change uses a spare flop.
+   * - P6
+     - medium
+     - The bench's ``powerup`` run failed from some two-state start draws
+       on every revision (11 of 32 verilator seeds on the RTL, 4 of 32 on
+       the stepping as the mutant check flattens it, seed 7 among them): a
+       reset synchroniser that starts at 0 gives the flops that it resets
+       no edge when the reset falls, so they keep their start values until
+       their clock first rises, and the check of ``ring_so`` at the first
+       ``ring_clk`` edge fails. The stepping's mutant check could not
+       start.
+     - The first reset of each clock domain is judged from its second
+       edge, every later reset from its first. The state before the first
+       edge is left to the four-state check.
+     - ``make powerup-seeds`` in CI (32 of 32 on the RTL of every
+       configuration), the sign-off builds and the flattened model (32 of
+       32); a ring without its reset fails all 32; the stepping's mutant
+       check.
+   * - P7
+     - medium
+     - The model judged a finger read against the address's state when the
+       read data came out, five cycles after the acceptance. A front-end
+       word for the same address in between pushed out the word that the
+       row still held, where the word before it was lost with ``rst_n``:
+       the ``powerup`` run failed from one draw of 32 on the frozen RTL
+       (bank 2, row 341, cycle 157,873).
+     - Each word keeps the word that it replaced, and a read is judged
+       against the word that held the address at its acceptance and the
+       one before it, as the bench's rule says.
+     - ``make powerup-seeds``; the forced read data of ``tb/README.rst``
+       (Start draws), refused for a flipped bit, an older and a later
+       word.
 
 Review of the tall derivative
 -----------------------------
