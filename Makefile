@@ -42,13 +42,31 @@ function-meco1: meco-src
 	  --out $(SIGNOFF_OUT)/function-meco1
 
 # the function checks of the four benches side by side, four workers each, with the bound assertions
+# and the powerup run from 32 start draws on the RTL of each configuration
 FUNCTION_JOBS ?= -j 4
 function-checks:
-	$(MAKE) --no-print-directory -j 6 function function-meco1 function-grade32 bench-lowpower mutants-lowpower-draw \
-	  bench-checks
+	$(MAKE) --no-print-directory -j 7 function function-meco1 function-grade32 function-lowpower \
+	  bench-checks powerup-seeds
 
-ci: function-checks bench-expiry-tight power-goal-faults placements early
+# the powerup run from the start draws of verilator seeds 1 to 32, on the RTL of each configuration
+POWERUP_DESIGNS := design.json designs/ice_meco1.json designs/ice_grade32.json designs/ice_lowpower.json designs/ice_tall.json
+.PHONY: powerup-seeds
+powerup-seeds: meco-src lowpower-src tall-src
+	set -e; for design in $(POWERUP_DESIGNS); do \
+	  $(MAKE) --no-print-directory bench-powerup-seeds POWERUP_DESIGN=$$design \
+	    POWERUP_BUILD=build/powerup-seeds/$$(basename $$design .json); \
+	done
+
+# the function checks beside the checks of the layout flow, which run in their own order
+.PHONY: layout-checks
+ci:
+	$(MAKE) --no-print-directory -j 2 function-checks layout-checks
 	@echo "ci: all checks passed"
+
+layout-checks:
+	$(MAKE) --no-print-directory -j 1 bench-expiry-tight power-goal-faults
+	$(MAKE) --no-print-directory placements
+	$(MAKE) --no-print-directory -j 1 early
 
 # the design's placement and the tall derivative's side by side, each with its floorplan checks; the
 # derivative's early sign-off run follows its own

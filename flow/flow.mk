@@ -46,7 +46,8 @@ ORFS_RESULTS := $(ICE_ORFS_WORK)/results/ihp-sg13g2/ice/base
 ICE_PLACE_DIR := $(BUILD_DIR)/place
 ICE_CHECK_DIR := $(BUILD_DIR)/check
 
-ICE_ORFS = $(ICE_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ICE_FLOW_CONFIG) \
+# the flow's stages follow one another, whatever the calling make's jobs
+ICE_ORFS = $(ICE_PIN) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ICE_FLOW_CONFIG) \
   WORK_HOME=$(ICE_ORFS_WORK) NUM_CORES=$(NUM_CORES) ICE_SYNTH_NETLIST=$(ICE_NETLIST) ICE_SDC_FUNC=$(ICE_SDC_FUNC) \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT)) \
   $(if $(GPL_TIMING_DRIVEN),GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN))

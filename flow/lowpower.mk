@@ -14,7 +14,7 @@ LOWPOWER_PATCHES := $(ICE_ROOT)/eco/status_codes.patch $(ICE_ROOT)/eco/lowpower.
 LOWPOWER_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv) $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv
 $(eval $(call stamp,lowpower_src,$(LOWPOWER_COPIED) $(LOWPOWER_PATCHES),$(notdir $(LOWPOWER_PATCHES))))
 
-.PHONY: lowpower-src bench-lowpower function-lowpower mutants-lowpower-draw
+.PHONY: lowpower-src bench-lowpower function-lowpower
 
 lowpower-src: $(LOWPOWER_SRC_DIR)/patched
 $(LOWPOWER_SRC_DIR)/patched: $(ICE_STAMPS)/lowpower_src.sha
@@ -34,21 +34,6 @@ bench-lowpower: lowpower-src
 function-lowpower: lowpower-src
 	signoff run signoff/ice_lowpower.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function-lowpower
-
-# the mutant and coverage checks of the stepping with the powerup run's start state drawn from
-# verilator seed 8: with seed 7 the flattened model starts the ring's reset synchroniser at 0 and the
-# run fails with no mutant on (signoff/pending), so this copy gives the stepping's mutant figures. Only
-# the seed differs
-LOWPOWER_DRAW_DIR := $(SIGNOFF_OUT)/mutants-lowpower-draw
-mutants-lowpower-draw: lowpower-src
-	@mkdir -p $(LOWPOWER_DRAW_DIR)/config
-	sed 's/+verilator+seed+7"/+verilator+seed+8"/' designs/ice_lowpower.json > $(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json
-	sed 's#^design = "designs/ice_lowpower.json"$$#design = "$(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json"#' \
-	  signoff/ice_lowpower.toml > $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml
-	[ "$$(diff designs/ice_lowpower.json $(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json | grep -c '^[<>]')" -eq 2 ]
-	grep -q '^design = "$(LOWPOWER_DRAW_DIR)/config/ice_lowpower.json"$$' $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml
-	signoff run $(LOWPOWER_DRAW_DIR)/config/ice_lowpower_draw.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
-	  --out $(LOWPOWER_DRAW_DIR)/run
 
 # settings of the stepping's layout, on top of the base revision's; the tree and the repair are set for
 # power (flow/config_lowpower.mk)

@@ -173,6 +173,22 @@ review's two enable faults that the bench misses (row P2) are found by the
 proof against the final revision's RTL. Coverage on the stepping's RTL in
 its sign-off run: lines 99.37%, branches 96.72%.
 
+In release 1.5 the bench judges the first reset of each clock domain from
+its second edge (``tb/README.rst``, Start draws), and the configured seed 7
+runs on the flattened model. ``signoff run signoff/ice_lowpower.toml --only
+lock,design,bench,mutants,coverage -j 4`` caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic, with the same survivors 16, 90 and
+105, and covered 99.369% of the lines and 96.717% of the branches. The row of
+``signoff/pending`` was removed, and ``make mutants-lowpower-draw`` with it.
+
+Picture
+-------
+
+The closed layout of the stepping (``make lowpower-picture``): the released
+floorplan, with the 127 spare groups in red.
+
+.. image:: ../doc/images/ice_lowpower.png
+
 Not run
 -------
 
