@@ -598,7 +598,9 @@ codes (Spare cells, and Metal-only change of the status word), configured by
 (Speed grade at 122.88 MHz), configured by ``signoff/ice_grade32.toml``,
 with its views in ``views/grade32``. Release 1.4 adds the low-power stepping
 of the final revision at 9.645 ns (Low-power stepping), configured by
-``signoff/ice_lowpower.toml``, with its views in ``views/lowpower``. The
+``signoff/ice_lowpower.toml``, with its views in ``views/lowpower``, and
+release 1.5 its tall derivative for a second chip (Tall derivative),
+configured by ``signoff/ice_tall.toml``, with its views in ``views/tall``. The
 released revisions do not change. The limits
 that the chip must keep (port budgets in ns at each clock, the share of the
 IR drop, the orientation and the fill keep-outs) and the known weaknesses of
