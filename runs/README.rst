@@ -50,6 +50,8 @@ tall, placement 3      f8a34f0 t  detailed place    +0.663 r  0        -0.625   
 tall, placement 4      f8a34f0 t  detailed place    +0.109 r  0        -0.634     194 t       -      -
 tall, global route     f8a34f0 t  global route      +0.82 r   0        +0.07      210 t       -      3.192 mm2 d
 tall, first sign-off   b385fdb    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
+tall, recorded         ebc399b    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
+extra DRC rules, 1.5   b385fdb    DRC, two GDS      -         -        -          -           0 x    -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed

@@ -56,3 +56,27 @@ each beside the release run's sign-off left too little memory, and the
 release run's ``make signoff`` had lost a sign-off run to the kernel's
 out-of-memory stop (Runs, Release 1.2). They were started again one at a
 time.
+
+Release 1.5
+-----------
+
+The extra rules were run once on the stepping's GDS and once on the tall
+derivative's, with ``make drc-extra-ice_lowpower`` and ``make
+drc-extra-ice_tall``, on one core each, side by side. The stepping's layout
+was the closed layout of the working tree at commit ae241a6, and the
+derivative's that of commit b385fdb. Both DEFs equal byte for byte those
+that the release run of 1.5 rebuilt in its clean clone.
+
+===========================  ========================  ========================
+Figure                       Low-power stepping        Tall derivative
+===========================  ========================  ========================
+GDS (SHA-256, first bytes)   ``03dff22d8332``          ``d60a6ddb65a9``
+DEF held to the GDS          ``a89ed322bf7a``          ``12ba5b400371``
+rule groups                  front end, back end,      the same
+                             wells, extra
+markers                      0                         0
+wall time                    7,940 s                   7,150 s
+===========================  ========================  ========================
+
+Both runs gave ``PASS drc 3 of 3 items passed`` (``ran 862 KLayout
+rules``). The density rules were not run.

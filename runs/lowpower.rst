@@ -192,8 +192,8 @@ floorplan, with the 127 spare groups in red.
 Not run
 -------
 
-The density rules and the kit's extra DRC rules were not run on the
-stepping. Glitch power is left out of every figure, since the workload runs
+The density rules were not run on the stepping. Its extra DRC rules ran once
+in release 1.5, with no marker (Runs, The kit's whole DRC deck). Glitch power is left out of every figure, since the workload runs
 without cell delays. The registers that the final revision loads in every
 cycle (797 flip-flops, 3.37 mW) were left ungated, because gating them
 changes what they hold in cycles where they are unused and needs a proof of

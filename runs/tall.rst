@@ -144,5 +144,6 @@ skew has no limit of its own, and the port budgets passed at both corners.
 The static drop rose from 0.068% to 0.088% against the plan's estimate of
 0.068%, far under 3%.
 
-Not run here: the kit's density rules, as on every layout. The extra DRC
-rules are in Runs, The kit's whole DRC deck.
+The kit's extra DRC rules ran once on the closed layout, with no marker
+(Runs, The kit's whole DRC deck). Not run: the kit's density rules, as on
+every layout.
