@@ -57,7 +57,7 @@ extra DRC rules, 1.5   b385fdb    DRC, two GDS      -         -        -        
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
 grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
 ``d`` the design area with the macros, ``w`` the power on the sustained
-workload at 27 clocks a chip in place of an area, and ``x`` a count over three layouts
+workload at 27 clocks a chip in place of an area, and ``x`` a count over several layouts (three in 1.2, two in 1.5)
 (the grade's GDS came from commit 5459daa). The release
 1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
 commit marks the working tree before that commit, and after an overflow a
