@@ -151,8 +151,8 @@ tall derivative             27        26.2 mW    6.4 mW     0.088%
 
 Until release 1.3 the final revision's power was given at 26 clocks a chip,
 36.5 mW; at its own 27 clocks a chip it is 36.7 mW (Runs, Power of the final
-revision at the chip rate). The figures are of the release run of 1.4
-(Runs, Release 1.4).
+revision at the chip rate). The figures are of the release run of 1.5
+(Runs, Release 1.5).
 
 Metal fill and density
 ----------------------

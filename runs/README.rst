@@ -52,6 +52,7 @@ tall, global route     f8a34f0 t  global route      +0.82 r   0        +0.07    
 tall, first sign-off   b385fdb    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
 tall, recorded         ebc399b    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
 extra DRC rules, 1.5   b385fdb    DRC, two GDS      -         -        -          -           0 x    -
+release 1.5            5f41a19    clean clone       +0.433 g  0        +0.064     -           0      26.209 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -85,6 +86,7 @@ Records:
 - Release 1.3 (``release_1_3.rst``)
 - Release 1.4 (``release_1_4.rst``)
 - Tall derivative (``tall.rst``)
+- Release 1.5 (``release_1_5.rst``)
 
 Releases
 --------
@@ -107,6 +109,6 @@ Release  Release run  What it added                                             
                       review; mutants and coverage of every bench in CI
 1.4      62e33eb      the power breakdown at 27 clocks a chip, and the low-power      ``release_1_4.rst``
                       stepping: clock gates on 2,300 more flip-flops, 26.2 mW
-1.5      see record   the tall derivative of the stepping; the bench's checks from    ``release_1_5.rst``
+1.5      5f41a19      the tall derivative of the stepping; the bench's checks from    ``release_1_5.rst``
                       every start draw, and the stepping signed off
 =======  ===========  ==============================================================  ======================

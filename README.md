@@ -57,12 +57,15 @@ releases is in `runs/README.rst` (Releases).
 
 ## Status
 
-The figures of the derivative come from its first sign-off at commit b385fdb
-(`runs/tall.rst`); the others from the release runs of their releases.
+The figures come from the release run of 1.5 in a clean clone at commit
+5f41a19 (`runs/release_1_5.rst`), where `make signoff` and `make handoff`
+passed and `signoff run --release` gave SIGNOFF PASS on all seven
+configurations. Each equals that of its own release and, for the derivative,
+of its first sign-off (`runs/tall.rst`). Later commits add only records.
 
 ## Status
 
-This is release 1.5.
+This is release 1.5, tagged `v1.5`.
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
