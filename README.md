@@ -50,7 +50,7 @@ releases is in `runs/README.rst` (Releases).
 | port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns | met | job, stat 4.050 ns; ant 3.628 ns; fb 3.291 ns: met; port skew 0.142 ns | the final revision's budgets: met | the final revision's budgets with job_ and stat_ north: met; port skew 0.364 ns |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same | the same | the same | the same | the same |
 | static IR drop | 3% per rail, base held to 2.888% | 0.088% | 0.093% at 27 clocks a chip | 0.093% | 0.133% | 0.068% | 0.088% |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules also clean on both layouts (one run each) | clean; extra rules also clean (one run) | clean; extra rules also clean (one run, 1.5) | clean; extra rules: see Status |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules also clean on both layouts (one run each) | clean; extra rules also clean (one run) | clean; extra rules also clean (one run, 1.5) | clean; extra rules also clean (one run) |
 | scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains | the same; spare flip-flops off the chains | the same; every new gate opens on `scan_en`; spare flip-flops off the chains | the same as the stepping |
 | power | | 34.6 mW, sustained workload at 26 clocks a chip, typical corner | 36.7 mW at 27 clocks a chip (36.5 at 26 until 1.3) | 36.7 mW at 27 clocks a chip | 43.2 mW at 32 | 26.2 mW at 27 clocks a chip; standard cells 19.8 mW, 34.7% under the final revision's 30.3 mW (goal 15%), SRAMs 6.39 mW (6.41) | 26.2 mW at 27 clocks a chip; standard cells 19.8 mW, SRAMs 6.39 mW |
 | bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.4%, branches 98.9%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; lines 99.4%, branches 98.9% | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.4%, branches 99.0% | 29 of 30 and 17 of 20 caught with the patched bench at 32 clocks a chip; lines 99.4%, branches 99.0% | 29 of 30 and 18 of 20 caught with the bench of 1.5; lines 99.4%, branches 96.7% | 29 of 30 and 18 of 20 caught; lines 99.4%, branches 96.7% |
