@@ -42,6 +42,8 @@ Port               Dir    Width   Clock       Function
 A transfer takes place on a rising edge of ``clk`` at which both valid (or
 ``fb_req``) and ready are high. ``job_ready``, ``stat_valid``, ``stat_data``,
 ``fb_ready``, ``fb_rdata`` and ``fb_rvalid`` come straight from registers.
+``fb_addr`` has 14 bits in the deep-residual derivative (Deep-residual
+derivative).
 ``job_ready`` and ``fb_ready`` never depend on the valid input in the same
 cycle. In functional operation ``scan_en`` and ``scan_mode`` are 0, and
 ``scan_out`` carries the last flip-flop of each chain, which can be unknown
@@ -442,6 +444,50 @@ The ``clk`` domain keeps its own copy of ``U``. Each update is carried across in
 (8 ``ring_clk`` plus 8 ``clk`` periods at 99.84 MHz), counted from the update
 or from the release of ``ring_rst_n``, and the copy is taken into the
 shaper only at the start of a pass, so a pass never mixes two settings.
+
+Deep-residual derivative
+------------------------
+
+The deep-residual derivative (release 1.6) has the function of the low-power
+stepping, and so of the final revision from release 1.1, with a residual of
+16,384 words in eight banks of 2,048 words. Everything in this document holds
+for it, except the rules below, which depend on the residual's depth ``N``.
+
+====================================  ==========================  ==========================
+Rule                                  Every other revision        Deep-residual derivative
+====================================  ==========================  ==========================
+``fb_addr``                           13 bits                     14 bits
+words of the residual ``N``           8,192 (4,096 chip pairs)    16,384 (8,192 chip pairs)
+bits of ``c`` that address it         ``c[12:0]``                 ``c[13:0]``
+row                                   ``{p[11:3], a}``, that is   ``{p[12:3], a}``, that is
+                                      ``{c[12:4], c[0]}``, 1,024  ``{c[13:4], c[0]}``, 2,048
+                                      rows                        rows
+finger address                        ``fb_addr[11:0]`` is ``p``  ``fb_addr[12:0]`` is ``p``
+                                      and ``fb_addr[12]`` the     and ``fb_addr[13]`` the
+                                      antenna                     antenna
+deadline lead at acceptance           at most 5,632 chips         at most 13,824 chips
+                                      (``N`` - 2,560)             (``N`` - 2,560)
+eligible and expired                  ``WS + 8192 - M - T``       ``WS + 16384 - M - T``
+chips after alignment in which        8,192                       16,384
+``WS`` must not be below 0
+====================================  ==========================  ==========================
+
+The bank is still ``p[2:0]``, so consecutive chip pairs of one antenna rotate
+through all eight banks, and every value of ``fb_addr`` names a word. The
+following do not depend on ``N`` and are the same in the derivative: the
+16-bit counts and their signed comparison, the job window ``WS`` to ``WE``,
+the overwrite margin ``M`` of 64 chips, the read latency of exactly five
+cycles and the rules of ``fb_ready``, the 16 cycles after which a front-end
+word is returned, the bounds of Report of an expired job (``E + 68`` and
+``E + 100``, with their back-pressure terms), the 32,765 chips by which an
+expired message may be behind, and the resets with their minimum lengths.
+
+With ``N`` = 16,384 the differences that the scheduler forms stay within
+about 16,384 + 13,824 = 30,208 chips of zero, under the 32,767 that a signed
+16-bit difference holds, so the 16-bit counts still give every comparison
+exactly. A deadline that leads ``T`` by more than 13,824 chips at acceptance
+is accepted and expires at the overwrite limit, as one over 5,632 does in
+the other revisions.
 
 Resets
 ------
