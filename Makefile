@@ -13,6 +13,7 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/lowpower.mk
 include flow/tall.mk
+include flow/deep.mk
 include flow/views.mk
 include model/model.mk
 -include tests/xcheck/xcheck.mk
