@@ -1164,6 +1164,215 @@ the logic, with the bound of 150 um from every logic cell to its group. The
 chains are stitched by location after the first global placement, as in the
 released flow, 16 on ``clk`` and one on ``ring_clk``.
 
+Deep-residual derivative
+------------------------
+
+Release 1.6 adds a derivative whose residual holds 16,384 chips in eight
+single-port 2048x64 banks, so that a job's deadline may lead the front end by
+up to 13,824 chips (Interface, Deep-residual derivative). It has the function
+of the low-power stepping and its clock of 9.645 ns. Its RTL is the frozen
+RTL with ``eco/status_codes.patch``, ``eco/lowpower.patch`` and
+``eco/deep.patch``, which widens the rows, the finger address and the
+residual count and changes no pipeline stage. It is configured by
+``signoff/ice_deep.toml``, built in ``build/deep``, and its views are in
+``views/deep``. Every other target of the specification stays: the outline
+1.6:1 wider than tall at 56% utilization with the spare cells, the released
+pin sides and port budgets, the routing layers and grid, 3% of static drop,
+a sustained pass of at most 720 cycles, and the finger read exactly five
+cycles after the request. The specification's limits for the derivative put
+the die at most at 9,250,000 um2.
+
+Read budget of the 2048x64
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank is 784.48 by 626.7 um, with 352 pins on its lower edge. Read data
+follows the clock by 8.994 to 9.134 ns at the slow corner (clock slews up to
+0.2 ns, the whole load axis), against 7.27 to 7.41 ns for the 1024x64, and
+its input setup and hold tables equal those of the 1024x64. The read data is
+still first captured by the bank's read-ahead and finger capture registers
+at its pins, with no logic between, and the RMW pipeline keeps its stages.
+The period is taken by the SRAM clock's advance ``L`` alone (Clock tree).
+
+The SRAM clock spine and the flip-flops' tree part at the ``clk`` pin, so no
+clock path is shared and the 5% derate acts on the whole of both latencies.
+With ``Lf`` the flip-flops' mean latency at the slow corner, the SRAM
+clock's latency ``Lf - L``, a capture setup of at most 0.375 ns
+(``sg13g2_sdfrbpq_1``) and 0.05 ns of wire from the pin to the register:
+
+::
+
+    read          9.645 + 0.95 Lf - 1.05 (Lf - L) - 1.05 x 9.134 - 0.375 - 0.3 - 0.05
+                  = 1.05 L - 0.1 Lf - 0.671
+    input setup   9.645 + 0.95 (Lf - L) - 1.05 Lf - 1.05 (tcq + path) - tsetup(SRAM) - 0.3
+    hold, slow    0.95 (tcq + path) + 0.95 Lf - 1.05 (Lf - L) - thold(SRAM) - 0.05
+
+With ``Lf`` near 2.7 ns, the read needs ``L`` of at least 0.90 ns. The
+released advance of 1.2 ns would leave 0.32 ns, and a spread of 0.2 ns
+between the banks' clock pins would take most of it, so the derivative's
+advance is 1.5 ns, which leaves 0.63 ns.
+
+=======================  ==========================================  ================================
+Check                    Bound                                       With ``L`` = 1.5 ns
+=======================  ==========================================  ================================
+read                     ``L`` >= 0.90 ns                            +0.63 ns
+input setup, enables     ``tcq + path`` <= 6.70 ns (``MEN`` 0.58 ns  6.70 ns from the launching
+                         of setup at slews to 0.2 ns)                register to the pin
+input setup, address     ``tcq + path`` <= 7.95 ns (setup at most    7.95 ns
+and data                 -0.20 ns)
+hold, slow               met with no delay cell (``DIN`` 1.11 ns)    +0.43 ns with 0.3 ns of
+                                                                     ``tcq + path``
+hold, fast               ``Lf`` about 0.75 ns (``DIN`` 0.48 ns)      +0.34 ns
+read into the capture    SRAM 3.33 ns at the fast corner             +2.2 ns
+register, hold, fast
+=======================  ==========================================  ================================
+
+The advance costs the enables and the address 0.3 ns more than the released
+1.2 ns, and they keep 6.7 and 7.95 ns, against about 2.3 ns of wire from the
+bank scheduler to the farthest bank (Stall loop below). A larger advance is
+limited by the spine itself: its branch to the farthest bank's clock pin is
+about 3.2 mm long and must arrive by ``Lf - L``, about 1.2 ns. Where it cannot,
+the spine's script delays the flip-flops' tree at its root until the lead is
+reached, at the cost of insertion delay and 0.1 ns of derate a nanosecond.
+No multicycle path is set on the read.
+
+Outline
+~~~~~~~
+
+The eight banks take 3.933 mm2 and the decision memory and the user table
+0.244 mm2, 4.177 mm2 in all. The stepping had 0.853 mm2 of standard cells
+with its spares, and the wider rows and addresses add under 0.01 mm2, so
+with 0.86 mm2 of cells the core at 56% is 8.99 mm2, 3794 by 2371 um at
+1.6:1. With the 10 um margin the die is about 3814 by 2391 um, 9.12 mm2,
+under the limit of 9.25 mm2. The outline is derived again from the
+derivative's synthesized netlist (``make outline``) before its floorplan.
+
+Arrangement
+~~~~~~~~~~~
+
+Four banks of 784.5 um fit in a row of the 3794 um core with 616 um to
+spare, and two rows of 626.7 um leave a band of 1,078 um between them. The
+even banks (0, 2, 4, 6) stand along the north edge in R0 with their pins
+facing south, the odd banks (1, 3, 5, 7) along the south edge in MX with
+their pins facing north, so each half of the residual faces the band from
+one side and carries one read-modify-write lane, as in the released
+floorplan. No bank stands in the band, unlike banks 6 and 7 of the released
+floorplan.
+
+Two columns of banks stand flush with the west edge and two with the east
+edge, with 20 um between the banks of a pair, since a gap at a side edge
+would hold short rows whose Metal1 rails reach a TopMetal1 stripe of only one
+net (Tall derivative). The 616 um left between the pairs is a middle column
+from the south edge to the north edge. It takes the south pins with ``clk``
+at its centre, the front end, and the wires between the band and the south
+edge.
+
+===========  =======================  ==========  ===========  ================================
+Macro        Place                    Pins face   Orientation  Place (core, um)
+===========  =======================  ==========  ===========  ================================
+bank 0, 2    north edge, west pair    south       R0           x 0 and 804.5, y 1724.3 to 2351
+bank 4, 6    north edge, east pair    south       R0           x 2205.0 and 3009.5
+bank 1, 3    south edge, west pair    north       MX           x 0 and 804.5, y 20 to 646.7
+bank 5, 7    south edge, east pair    north       MX           x 2205.0 and 3009.5
+decision     west end of the band     south       R0           x 60, y 1225.5 to 1445.3
+user table   west end of the band     north       MX           x 60, y 1026.7 to 1145.5
+===========  =======================  ==========  ===========  ================================
+
+The job intake, the scheduler, the code generator and the chip mapper lie at
+the west end of the band beside the decision memory and the user table, with
+the ``job_`` and ``stat_`` pins on the west edge along the band. The pulse
+shaper's eight samples split there between the halves. The finger port lies
+at the east end of the band, with the ``fb_`` pins on the east edge along
+it, where the two halves' finger data join.
+
+Bank pins and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank has 352 pins, of which 143 come from the logic: the clock, the three
+enables, 11 address bits, 64 data in and 64 data out. The bit mask and the
+BIST inputs take tie cells at the pin edge. Each row's four banks bring 572
+signals from the logic along 3.2 mm of pin edge, 0.18 a micrometre, which is
+less than a 1024x64 row brought in the released band, since the released
+band served three banks a row and two in its middle. At a pitch of 0.42 um
+the band has about 2,560 horizontal tracks a layer, and the bank signals take
+under a quarter of Metal3 where they all run along the band. The congestion
+that the requirements name is therefore expected at the band's west end,
+where the memories, the pulse shaper and the lanes meet, and at the mouth of
+the middle column, not at the bank pins.
+
+The macros with their 10 um keep-outs cover about 4.44 mm2 of the 8.99 mm2
+core, which leaves 4.55 mm2 for 0.86 mm2 of cells, 19% on average, against
+27% in the released floorplan. The bank registers, about 210 flip-flops a
+bank, lie in regions 60 um deep along each pin edge. The placement's density
+is kept at the released 60%, so the cells gather near their pins and do not
+spread over the band.
+
+Finger read path
+~~~~~~~~~~~~~~~~
+
+The ``fb_`` pins lie on the east edge along the band. In cycle 1 the
+registered request takes its bank, and the address goes up to 3.8 mm across
+the band to the west end of bank 0 or bank 1, within the 7.95 ns that the
+advance leaves. In cycle 2 the SRAM data is captured at the pins. In cycle 3
+the capture registers of each half are selected into the half's held
+register at the east end of the band, up to 3.8 mm, about 1.9 ns of repeated
+wire at 0.5 ns a mm at the slow corner. In cycle 4 the half and bypass select
+takes the held data into the east output register at the port, under 0.6 mm.
+The farthest bank pin is 3.8 mm along and 0.5 mm across from the port, 4.3 mm
+by Manhattan distance against 3.6 mm in the released floorplan, and the two
+register stages of the released path carry it (design review R10).
+
+Stall loop and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall that the requirements name is a registered almost-full flag of the
+regeneration FIFO and a few clock-gate enables (Dataflow), so no stall is
+decided in the cycle in which requests arrive, and its fan-out is the
+released one. The bank scheduler and the lanes lie in the band. The longest
+loop is a lane's write data to the write register of a bank at the far end of
+its row, about 3.8 mm, 1.9 ns of repeated wire in a period of 9.645 ns, and
+the scheduler's grant to a bank's enables, up to 2.3 mm from the middle of
+the band, within the 6.7 ns of the enables.
+
+Clock
+~~~~~
+
+``clk`` enters at the centre of the south edge, at x = 1897 um. The farthest
+flip-flop, at a north corner, lies 1.9 mm across and 2.37 mm up, 4.27 mm of
+wire, against 4.47 mm in the released floorplan, so the tree (leaves of at
+most 8 sinks, buffers of 4, as in the stepping) keeps its depth and its
+insertion delay should stay near the stepping's 2.69 ns at the slow corner
+and 1.19 ns at the fast one. The SRAM clock pins leave the tree and get the
+released spine from the ``clk`` pin, with the advance of 1.5 ns at the slow
+corner; the longest branch, to bank 0 or bank 6, is about 3.2 mm. At the fast
+corner the branch delays are about half, so the advance is about 0.75 ns.
+The port registers of ``job_`` and ``stat_`` lie 1.9 mm west and those of
+``fb_`` 1.9 mm east of the clock pin, so the two port groups see latencies
+that differ by the tree's skew only.
+
+Power grid
+~~~~~~~~~~
+
+The grid script is the released one, with the macro list taken from the
+flow's settings. TopMetal1 carries vertical ``VDD`` and ``VSS`` stripes of
+2.2 um at a pitch of 75.6 um over the whole core, about 50 pairs of 2,371
+um, and Metal5 straps at a pitch of 20 um cross the banks' Metal4 supply
+pins. Each Metal1 rail reaches a stripe of its net within 37.8 um, as in the
+released grid, and the cells are spread thinner, so the rail drop per unit of
+current density is no worse. The 2048x64 takes 122.4 pJ a read and 155.4 pJ
+a write at the typical corner against 91.8 and 110.9 pJ for the 1024x64, 33
+to 40% more for the same accesses, so the macros' power rises from the
+stepping's 6.389 mW to an estimated 8.3 mW, and their share of the drop
+rises with it. Sign-off feeds the grid over all its top stripes, so the
+stepping's 0.068% to 0.088% is the estimate here, against 3% per rail.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are added by the released stage, by tiles of 175 um over
+the logic, with the bound of 150 um from every logic cell to its group. The
+chains are stitched by location after the first global placement, 16 on
+``clk`` and one on ``ring_clk``, as in the released flow.
+
 RTL freeze
 ----------
 

@@ -7,6 +7,31 @@ DEEP_DESIGN := $(ICE_ROOT)/designs/ice_deep.json
 DEEP_PERIOD := 9.645
 DEEP_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_deep
 
+# the stepping's settings with the 2048x64 banks in the derivative's outline (flow/config_deep.mk)
+DEEP_SETUP_MARGIN ?= 0.2
+DEEP_SRAM_CLOCK_EARLY ?= 1.5
+DEEP_CORE_WIDTH ?= 3794
+DEEP_CORE_HEIGHT ?= 2371
+DEEP_SRAM_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP_PERIOD) CORE_WIDTH=$(DEEP_CORE_WIDTH) CORE_HEIGHT=$(DEEP_CORE_HEIGHT) \
+  ICE_SRAM_MACROS="$(DEEP_SRAM_MACROS)" \
+  ICE_FLOW_CONFIG=$(ICE_ROOT)/flow/config_deep.mk \
+  ICE_FLOW_CONFIGS="$(ICE_ROOT)/flow/config.mk $(ICE_ROOT)/flow/config_deep.mk" \
+  ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan_deep.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl)" \
+  SETUP_MARGIN=$(DEEP_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(DEEP_SRAM_CLOCK_EARLY) \
+  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_DEEP_INNER=1
+DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
+
+.PHONY: deep-synth deep-floorplan deep-place-gp deep-place deep-place-report deep-place-check deep-early deep-cts \
+  deep-global-route deep-route-picture deep-route deep-final deep-spares deep-close deep-equiv deep-signoff deep-picture
+
+# the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
+# stamps are those of the derivative
+DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-picture views-deep
+.PHONY: $(DEEP_INNER_TARGETS)
+
+ifeq ($(ICE_DEEP_INNER),)
+
 # the stepping's patches, then the residual's depth, on a copy of the frozen sources
 DEEP_PATCHES := $(LOWPOWER_PATCHES) $(ICE_ROOT)/eco/deep.patch
 $(eval $(call stamp,deep_src,$(LOWPOWER_COPIED) $(DEEP_PATCHES),$(notdir $(DEEP_PATCHES))))
@@ -29,3 +54,110 @@ bench-deep: deep-src
 function-deep: deep-src
 	signoff run signoff/ice_deep.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function-deep
+
+# the flow's stages, in a build folder of the derivative's own
+deep-synth: deep-src
+	$(DEEP_MAKE) synth
+deep-floorplan: deep-src
+	$(DEEP_MAKE) floorplan
+deep-place-gp: deep-src
+	$(DEEP_MAKE) place-gp
+deep-place: deep-src
+	$(DEEP_MAKE) place
+deep-place-report: deep-src
+	$(DEEP_MAKE) place-report
+deep-cts: deep-src
+	$(DEEP_MAKE) cts
+deep-global-route: deep-src
+	$(DEEP_MAKE) global-route
+deep-route-picture: deep-src
+	$(DEEP_MAKE) route-picture
+deep-route: deep-src
+	$(DEEP_MAKE) route
+deep-final: deep-src
+	$(DEEP_MAKE) final
+
+# the checks of CI on the placed derivative: floorplan and scan targets, then the early sign-off run
+deep-place-check: deep-src
+	$(DEEP_MAKE) check-floorplan check-floorplan-faults
+deep-early: deep-src
+	$(DEEP_MAKE) place
+	cd $(ICE_ROOT) && signoff run signoff/ice_deep.toml --early $(DEEP_BUILD)/place/$(ICE_TOP).def --out $(DEEP_BUILD)/early
+
+$(DEEP_INNER_TARGETS): deep-src
+	$(DEEP_MAKE) $@
+
+else
+
+$(DEEP_SRC_DIR)/patched: ;
+
+DEEP_RESULTS := $(DEEP_BUILD)/orfs/results/ihp-sg13g2/ice/base
+DEEP_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(DEEP_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+$(DEEP_RESULTS)/6_final.odb: $(ICE_FINAL_DIR)/$(ICE_TOP).def ;
+
+# spare groups on the routed database, as in the final revision
+DEEP_SPARES_DIR := $(DEEP_DIR)/spares
+DEEP_ROUND_ENV = $(ECO_ROUND_ENV) ICE_CLK_PERIOD=$(DEEP_PERIOD)
+$(eval $(call stamp,deep_spares,$(DEEP_RESULTS)/6_final.odb $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(DEEP_ROUND_ENV) $(ECO_SPARES_ENV))))
+$(DEEP_SPARES_DIR)/$(ICE_TOP).def $(DEEP_SPARES_DIR)/$(ICE_TOP).odb $(DEEP_SPARES_DIR)/$(ICE_TOP).v: $(DEEP_SPARES_DIR)/$(ICE_TOP).gds ;
+deep-spares: $(DEEP_SPARES_DIR)/$(ICE_TOP).gds
+$(DEEP_SPARES_DIR)/$(ICE_TOP).gds: $(DEEP_RESULTS)/6_final.odb $(ICE_STAMPS)/deep_spares.sha
+	@mkdir -p $(DEEP_SPARES_DIR)
+	$(ICE_PNR_ENV) $(DEEP_ROUND_ENV) $(ECO_SPARES_ENV) ICE_DB=$(DEEP_RESULTS)/6_final.odb ICE_OUT=$(DEEP_SPARES_DIR) \
+	  $(ICE_PNR) $(ICE_ROOT)/eco/spares.tcl > $(DEEP_SPARES_DIR)/spares.log 2>&1 || { tail -20 $(DEEP_SPARES_DIR)/spares.log; exit 1; }
+	cat $(DEEP_SPARES_DIR)/reports/spares.txt $(DEEP_SPARES_DIR)/reports/timing.txt
+	$(call eco_gds,$(DEEP_SPARES_DIR))
+
+# closing stage on the routed database with spares, as in the stepping
+DEEP_CLOSE_DIR := $(DEEP_DIR)/close
+DEEP_CLOSE_SETUP_MARGIN ?= 0.3
+DEEP_CLOSE_ENV = $(DEEP_ROUND_ENV) ICE_SETUP_MARGIN=$(DEEP_CLOSE_SETUP_MARGIN) ICE_CLOSE_BUFFER=sg13g2_buf_4
+$(eval $(call stamp,deep_close,$(DEEP_SPARES_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/lowpower_close.tcl $(ICE_ROOT)/eco/open_nets.tcl $(ICE_ROOT)/eco/open_nudge.tcl $(ICE_SDC_FUNC),$(subst ',,$(DEEP_CLOSE_ENV))))
+$(DEEP_CLOSE_DIR)/$(ICE_TOP).def $(DEEP_CLOSE_DIR)/$(ICE_TOP).odb $(DEEP_CLOSE_DIR)/$(ICE_TOP).v: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds ;
+deep-close: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
+$(DEEP_CLOSE_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/deep_close.sha $(DEEP_SPARES_DIR)/$(ICE_TOP).gds
+	@mkdir -p $(DEEP_CLOSE_DIR)
+	$(call LOWPOWER_OPEN_NETS,$(DEEP_SPARES_DIR)/$(ICE_TOP).def,$(DEEP_CLOSE_DIR)/open_before.txt)
+	$(ICE_PNR_ENV) $(DEEP_CLOSE_ENV) ICE_DB=$(DEEP_SPARES_DIR)/$(ICE_TOP).odb ICE_OUT=$(DEEP_CLOSE_DIR) \
+	  ICE_OPEN_NETS=$(DEEP_CLOSE_DIR)/open_before.txt \
+	  $(ICE_PNR) $(ICE_ROOT)/eco/lowpower_close.tcl > $(DEEP_CLOSE_DIR)/close.log 2>&1 || { tail -20 $(DEEP_CLOSE_DIR)/close.log; exit 1; }
+	$(call LOWPOWER_OPEN_NETS,$(DEEP_CLOSE_DIR)/$(ICE_TOP).def,$(DEEP_CLOSE_DIR)/open_after.txt)
+	cat $(DEEP_CLOSE_DIR)/reports/before.txt $(DEEP_CLOSE_DIR)/reports/after.txt $(DEEP_CLOSE_DIR)/reports/touched.txt
+	@echo "open nets before: $$(wc -l < $(DEEP_CLOSE_DIR)/open_before.txt), after: $$(wc -l < $(DEEP_CLOSE_DIR)/open_after.txt)"
+	rm -rf $(DEEP_CLOSE_DIR)/nudge
+	if [ -s $(DEEP_CLOSE_DIR)/open_after.txt ]; then \
+	  mkdir -p $(DEEP_CLOSE_DIR)/nudge; \
+	  $(ICE_PNR_ENV) $(DEEP_CLOSE_ENV) ICE_DB=$(DEEP_CLOSE_DIR)/$(ICE_TOP).odb ICE_OUT=$(DEEP_CLOSE_DIR)/nudge \
+	    ICE_OPEN_NETS=$(DEEP_CLOSE_DIR)/open_after.txt \
+	    $(ICE_PNR) $(ICE_ROOT)/eco/open_nudge.tcl > $(DEEP_CLOSE_DIR)/nudge/nudge.log 2>&1 || { tail -20 $(DEEP_CLOSE_DIR)/nudge/nudge.log; exit 1; }; \
+	  grep '^nudge:' $(DEEP_CLOSE_DIR)/nudge/nudge.log; \
+	  $(call LOWPOWER_OPEN_NETS,$(DEEP_CLOSE_DIR)/nudge/$(ICE_TOP).def,$(DEEP_CLOSE_DIR)/nudge/open_after.txt); \
+	  echo "open nets after the drivers moved: $$(wc -l < $(DEEP_CLOSE_DIR)/nudge/open_after.txt)"; \
+	  [ ! -s $(DEEP_CLOSE_DIR)/nudge/open_after.txt ] || { echo "deep-close: nets still open"; exit 1; }; \
+	  for kind in odb def v; do cp $(DEEP_CLOSE_DIR)/nudge/$(ICE_TOP).$$kind $(DEEP_CLOSE_DIR)/$(ICE_TOP).$$kind; done; \
+	fi
+	$(call eco_gds,$(DEEP_CLOSE_DIR))
+
+# the derivative's netlist against its patched RTL, with scan held off
+deep-equiv: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
+	$(ICE_PIN) $(EQUIV_RUN) $(DEEP_DIR)/equiv $(DEEP_CLOSE_DIR)/$(ICE_TOP).v "$(DEEP_SOURCES)" "$(ICE_INCLUDES)" $(ICE_TOP) \
+	  $(DEEP_BUILD)/synth/stages "$(ICE_SLOW_LIBS)" $(NUM_CORES)
+
+# sign-off of the derivative, then the project's own checks on its patched RTL and netlist
+deep-signoff: deep-equiv views-deep
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml --out $(DEEP_SIGNOFF_OUT)
+	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771 --macros-max 6.4081
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(DEEP_DIR)/xcheck XCHECK_RTL="$(DEEP_SOURCES)" \
+	  XCHECK_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(DEEP_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
+	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(DEEP_DIR)/scan SCAN_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v
+
+# hand-off views of the closed layout
+views-deep: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
+	$(call write_views,$(DEEP_CLOSE_DIR)/$(ICE_TOP).odb,$(DEEP_CLOSE_DIR),$(ICE_ROOT)/build/views/deep,$(DEEP_PERIOD),103p68MHz,views-deep)
+
+# map of the derivative's spare groups over its macros and logic, committed as doc/images/ice_deep.png
+deep-picture: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
+	cd $(DEEP_CLOSE_DIR) && klayout -zz -rd def=$(DEEP_CLOSE_DIR)/$(ICE_TOP).def -rd image=$(DEEP_CLOSE_DIR)/deep.png \
+	  -r $(ICE_ROOT)/flow/spares_picture.py
+
+endif

@@ -16,7 +16,8 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # SRAM grid: their supply pins run upright on Metal4, so horizontal Metal5 straps cross them; the pitch
 # puts straps of both nets over the periphery, whose VDD! pins are under 40 um long
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+set srams [list $::env(ICE_BANK_MASTER) $::env(ICE_DECISION_MASTER) $::env(ICE_USER_MASTER)]
+define_pdn_grid -name sram_grid -macro -cells $srams \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.2 -spacing 7.8 -pitch 20.0 -offset 3.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

@@ -11,6 +11,7 @@ components = re.search(r'COMPONENTS \d+ ;(.*?)END COMPONENTS', text, re.S).group
 # macro outlines from their LEF sizes, in um
 macro_size = {
     'RM_IHPSG13_1P_1024x64_c2_bm_bist': (784.48, 336.46),
+    'RM_IHPSG13_1P_2048x64_c2_bm_bist': (784.48, 626.7),
     'RM_IHPSG13_2P_512x32_c2_bm_bist': (685.49, 219.77),
     'RM_IHPSG13_1P_256x64_c2_bm_bist': (784.48, 118.78),
 }
