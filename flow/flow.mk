@@ -183,7 +183,7 @@ $(ICE_CHECK_DIR)/settings.json: FORCE
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ICE_FLOW_CONFIG) WORK_HOME=$(ICE_ORFS_WORK) \
 	  $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT)) \
-	  $(foreach v,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ICE_UTILIZATION ICE_ASPECT ICE_PIN_CHANNEL ICE_KEEPOUT ICE_SCAN_CHAINS ICE_BANK_INDEX ICE_OUTLINE PDN_TCL,print-$(v)) \
+	  $(foreach v,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ICE_UTILIZATION ICE_ASPECT ICE_PIN_CHANNEL ICE_KEEPOUT ICE_SCAN_CHAINS ICE_BANK_INDEX ICE_BANK_MASTER ICE_OUTLINE PDN_TCL,print-$(v)) \
 	  | $(PYTHON) -c 'import json, sys; print(json.dumps({key.strip(): value.strip() for key, mark, value in (line.partition(": ") for line in sys.stdin) if mark}, indent=1))' > $@.tmp
 	@mv $@.tmp $@
 

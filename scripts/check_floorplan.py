@@ -17,6 +17,11 @@ PIN_SIDES = {
         (re.compile(r'^fb_'), 'east'),
         (re.compile(r'^(ant_|ring_|scan_|clk$|rst_n$)'), 'south'),
     ],
+    'deep': [
+        (re.compile(r'^(job|stat)_'), 'west'),
+        (re.compile(r'^fb_'), 'east'),
+        (re.compile(r'^(ant_|ring_|scan_|clk$|rst_n$)'), 'south'),
+    ],
     'tall': [
         (re.compile(r'^(job|stat)_'), 'north'),
         (re.compile(r'^fb_'), 'east'),
@@ -197,6 +202,36 @@ def tall_arrangement(macros, boxes, banks, memories, core_x0, core_x1, core_y1):
     return faults
 
 
+def deep_arrangement(macros, boxes, banks, memories, core_x0, core_x1, core_y0, core_y1):
+    """Two rows of four banks across a band, the even banks north facing south and the odd ones south facing
+    north, two columns against each side edge and a free column between the pairs; the decision memory and
+    the user table at the west end of the band."""
+    faults = []
+    near = 50.0
+    for row, orient, edge in (((0, 2, 4, 6), 'N', 'north'), ((1, 3, 5, 7), 'FS', 'south')):
+        row_boxes = [boxes[banks[index]] for index in row]
+        if any(macros[banks[index]]['orient'] != orient for index in row):
+            faults.append(f"banks {row} do not all face the band from the {edge} edge")
+        if edge == 'north' and any(core_y1 - box[3] > near for box in row_boxes):
+            faults.append(f"banks {row} are not on the north edge")
+        if edge == 'south' and any(box[1] - core_y0 > near for box in row_boxes):
+            faults.append(f"banks {row} are not on the south edge")
+        if [box[0] for box in row_boxes] != sorted(box[0] for box in row_boxes):
+            faults.append(f"banks {row} are not in order from the west")
+        if row_boxes[0][0] - core_x0 > near or core_x1 - row_boxes[3][2] > near:
+            faults.append(f"banks {row} do not reach the west and east edges")
+        if row_boxes[2][0] - row_boxes[1][2] < 100:
+            faults.append(f"banks {row} leave no middle column")
+    band_y0 = max(boxes[banks[index]][3] for index in (1, 3, 5, 7))
+    band_y1 = min(boxes[banks[index]][1] for index in (0, 2, 4, 6))
+    second = boxes[banks[2]][0]
+    for name in memories:
+        box = boxes[name]
+        if box[1] < band_y0 or box[3] > band_y1 or box[0] >= second:
+            faults.append(f"{name} is not at the west end of the band")
+    return faults
+
+
 def check(design, settings, lef_sizes, lef_pins, lef_classes):
     result = Checker()
     components = design['components']
@@ -222,6 +257,7 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
     if outline not in PIN_SIDES:
         raise SystemExit(f"check_floorplan: unknown outline {outline}")
     tall = outline == 'tall'
+    bank_master = settings.get('ICE_BANK_MASTER') or BANK_MASTER
     aspect = core_h / core_w if tall else core_w / core_h
     target_aspect = float(settings['ICE_ASPECT'])
     result.rule('outline', abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE and (core_h > core_w if tall else core_w > core_h),
@@ -260,7 +296,7 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
     index_pattern = re.compile(settings.get('ICE_BANK_INDEX', r'bank\[?([0-7])'))
     banks = {}
     for name, c in macros.items():
-        if c['master'] == BANK_MASTER:
+        if c['master'] == bank_master:
             match = index_pattern.search(name)
             if match:
                 banks[int(match.group(1))] = name
@@ -269,6 +305,8 @@ def check(design, settings, lef_sizes, lef_pins, lef_classes):
     arrangement = []
     if sorted(banks) != list(range(8)) or len(decision) != 1 or len(user) != 1:
         arrangement.append(f"banks {sorted(banks)}, {len(decision)} decision memories, {len(user)} user tables")
+    elif outline == 'deep':
+        arrangement += deep_arrangement(macros, boxes, banks, decision + user, core_x0, core_x1, core_y0, core_y1)
     elif tall:
         arrangement += tall_arrangement(macros, boxes, banks, decision + user, core_x0, core_x1, core_y1)
     else:

@@ -13,7 +13,7 @@ import sys
 
 def turn_bank(text):
     """Bank 3 turned by 90 degrees."""
-    pattern = re.compile(r'^(\s*- \S*bank\\?\[?3\S* RM_IHPSG13_1P_1024x64_c2_bm_bist \+ FIXED \( -?\d+ -?\d+ \) )(N|FS)( ;)', re.M)
+    pattern = re.compile(r'^(\s*- \S*bank\\?\[?3\S* RM_IHPSG13_1P_\d+x64_c2_bm_bist \+ FIXED \( -?\d+ -?\d+ \) )(N|FS)( ;)', re.M)
     text, count = pattern.subn(r'\1W\3', text)
     return text, count == 1
 
@@ -67,6 +67,22 @@ FAULTS = [
 ]
 
 # the tall derivative's own rules
+def swap_rows(text):
+    """Banks 0 and 1 exchanged, so that an odd bank stands in the north row facing north."""
+    pattern = re.compile(r'^(\s*- \S*bank\\?\[?([01])\S* RM_IHPSG13_1P_\d+x64_c2_bm_bist \+ FIXED )(\( -?\d+ -?\d+ \) \S+)( ;)', re.M)
+    places = {m.group(2): m.group(3) for m in pattern.finditer(text)}
+    if sorted(places) != ['0', '1']:
+        return text, False
+    text = pattern.sub(lambda m: m.group(1) + places['1' if m.group(2) == '0' else '0'] + m.group(4), text)
+    return text, True
+
+
+# the deep-residual derivative's own rules
+FAULTS_DEEP = [
+    ('banks_across_rows', swap_rows, None, 'arrangement'),
+    ('outline_taken_as_tall', None, {'ICE_OUTLINE': 'tall'}, 'outline'),
+]
+
 FAULTS_TALL = [
     ('decision_facing_north', face_decision_north, None, 'arrangement'),
     ('outline_taken_as_wide', None, {'ICE_OUTLINE': 'wide'}, 'outline'),
@@ -99,7 +115,7 @@ def main():
         print('FAIL clean layout does not pass:\n' + clean.stdout[-2000:])
         failed += 1
 
-    faults = FAULTS + (FAULTS_TALL if settings.get('ICE_OUTLINE') == 'tall' else [])
+    faults = FAULTS + {'tall': FAULTS_TALL, 'deep': FAULTS_DEEP}.get(settings.get('ICE_OUTLINE'), [])
     for name, edit, changes, rule in faults:
         def_file, settings_file = args.def_file, args.settings
         if edit:
