@@ -16,56 +16,65 @@ group's two rows facing one channel, the decision memory and the user table
 on the north edge, and the spare groups in red. The other layouts have
 pictures in their run records (`runs/`).
 
-Six layouts of one RTL are delivered, each with its own sign-off
-configuration in `signoff/`:
+Eight layouts are delivered, each with its own sign-off configuration in
+`signoff/`. The specification names two revisions, the base revision at
+99.84 MHz and the final revision at 103.68 MHz; the later layouts came in
+releases of their own:
 
-| Layout | Clock | Configuration | Release |
-|---|---|---|---|
-| base revision | 99.84 MHz, 26 clocks a chip | `ice` | 1.0 |
-| final revision, one timing ECO round | 103.68 MHz, 27 clocks a chip | `ice_eco1` | 1.0 |
-| final revision with spare cells, then a metal-only change of the status word | 103.68 MHz | `ice_spares`, `ice_meco1` | 1.1 |
-| speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 |
-| low-power stepping, clock gates on 2,300 more flip-flops | 103.68 MHz | `ice_lowpower` | 1.4 |
-| tall derivative of the stepping, for a chip that places its engines in a row | 103.68 MHz | `ice_tall` | 1.5 |
+| Layout | Clock | Configuration | Release | Setup, hold (slow) | Record |
+|---|---|---|---|---|---|
+| base revision | 99.84 MHz, 26 clocks a chip | `ice` | 1.0 | +1.149, +0.255 ns | `runs/first_full_pass.rst` |
+| final revision, one timing ECO round | 103.68 MHz, 27 clocks a chip | `ice_eco1` | 1.0 | +1.120, +0.255 ns | `runs/eco_round1.rst` |
+| final revision with spare cells | 103.68 MHz | `ice_spares` | 1.1 | +1.120, +0.255 ns | `runs/spares_status_codes.rst` |
+| final revision with spares, after a metal-only change of the status word | 103.68 MHz | `ice_meco1` | 1.1 | +1.120, +0.256 ns | `runs/spares_status_codes.rst` |
+| speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 | +0.433, +0.271 ns | `runs/speed_grade.rst` |
+| low-power stepping, clock gates on 2,300 more flip-flops, 26.2 mW | 103.68 MHz | `ice_lowpower` | 1.4 | +0.939, +0.278 ns | `runs/lowpower.rst` |
+| tall derivative of the stepping, 1.6:1 taller than wide | 103.68 MHz | `ice_tall` | 1.5 | +0.865, +0.279 ns | `runs/tall.rst` |
+| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6, in work | not yet signed off | `runs/deep.rst` |
 
 The RTL is frozen at commit 0c779eb. The status change, the grade, the
-stepping and the derivative apply `eco/status_codes.patch` to a copy, and the
-stepping and the derivative `eco/lowpower.patch` after it. The history of the
-releases is in `runs/README.rst` (Releases).
+stepping and the derivatives apply `eco/status_codes.patch` to a copy, the
+stepping and the derivatives `eco/lowpower.patch` after it, and the
+deep-residual derivative `eco/deep.patch` last. The history of the releases
+is in `runs/README.rst` (Releases).
 
 ## Targets and results
 
-| Target | Specification | Base revision, 99.84 MHz | Final revision of 1.0, 103.68 MHz | Final revision from 1.1, spares and status codes | Speed grade from 1.2, 122.88 MHz | Low-power stepping from 1.4, 103.68 MHz | Tall derivative from 1.5, 103.68 MHz |
-|---|---|---|---|---| --- | --- | --- |
-| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO; the grade 122.88 MHz | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast | setup +1.120 ns at slow (+1.390 ns on the changed registers), +3.302 ns at fast | setup +0.433 ns at slow at 8.138 ns, +2.539 ns at fast | setup +0.939 ns at slow, +3.153 ns at fast | setup +0.865 ns at slow, +3.226 ns at fast |
-| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns | +0.256 ns, +0.076 ns | +0.271 ns, +0.096 ns | +0.278 ns, +0.067 ns | +0.279 ns, +0.102 ns |
-| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal | round 1, then 903 spare instances added in free sites, then a change of metal only: 0 cells added, removed, moved or resized, 44 nets rerouted; proved equal to the patched RTL | new layout; spare stage, then a closing stage: 2 cells resized, 5 nets rerouted; proved equal to the patched RTL | new layout with the clock gates of `eco/lowpower.patch`; spare stage, then a closing stage: 4 cells added or resized, 8 nets rerouted; proved equal to the patched RTL and to the final revision's RTL | new layout of the stepping's RTL in its own outline; spare stage, then a closing stage: 1 cell added, 3 nets rerouted, and one tie cell moved two sites against a split extraction; proved equal to the patched RTL |
-| uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 | 641 and 642 | 641 and 642 at 32 clocks a chip | 641 and 642 | 641 and 642 |
-| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists | 669 and 668, on the patched RTL and its netlists | 668 and 669 at 32 clocks a chip, on the patched RTL and the routed netlist | 668 and 669, on the patched RTL and the routed netlist | 668 and 669, on the patched RTL and the routed netlist |
-| status of an expired job | Interface: at most 68 cycles after the expiring word alone, 100 in a group (40 until release 1.2) | 68 of 68 and 100 of 100 reached, never exceeded (bench, 26 and 27 clocks a chip) | the same RTL and bench | the same on the patched RTL | the same at 32 clocks a chip | the same on the patched RTL | the same on the patched RTL |
-| utilization | 56% | 56.1% | 56.1% | 56.4% (spares 0.25 points) | 56.5% (spares included) | 56.4% (spares included) | 56.5% (spares included) |
-| outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same | the same | the released outline, pins and pin order (frozen against the base DEF) | the released outline, pins and pin order (frozen against the base DEF) | 1.6:1 taller than wide for the second chip: core 1884.5 x 3012.7 um (1.599:1), die 1905 x 3037 um (5,785,485 um2); new pins and pin order |
-| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed | 45,666 placed, 903 of them spares (1.98%) | 36,005 synthesized, 46,682 placed, 931 of them spares | 36,004 synthesized; 97 clock gates | 36,004 synthesized, 46,586 placed |
-| spare cells | - | - | - | 129 groups of a scan flip-flop and four gates; every logic cell within 134.1 um of a group (bound 150 um) | 133 groups; every logic cell within 130.2 um of a group | 127 groups; every logic cell within 132.4 um of a group | 143 groups; every logic cell within 120.3 um of a group |
-| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns | met | job, stat 4.050 ns; ant 3.628 ns; fb 3.291 ns: met; port skew 0.142 ns | the final revision's budgets: met | the final revision's budgets with job_ and stat_ north: met; port skew 0.364 ns |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same | the same | the same | the same | the same |
-| static IR drop | 3% per rail, base held to 2.888% | 0.088% | 0.093% at 27 clocks a chip | 0.093% | 0.133% | 0.068% | 0.088% |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) | clean; extra rules also clean on both layouts (one run each) | clean; extra rules also clean (one run) | clean; extra rules also clean (one run, 1.5) | clean; extra rules also clean (one run) |
-| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same | the same; spare flip-flops off the chains | the same; spare flip-flops off the chains | the same; every new gate opens on `scan_en`; spare flip-flops off the chains | the same as the stepping |
-| power | | 34.6 mW, sustained workload at 26 clocks a chip, typical corner | 36.7 mW at 27 clocks a chip (36.5 at 26 until 1.3) | 36.7 mW at 27 clocks a chip | 43.2 mW at 32 | 26.2 mW at 27 clocks a chip; standard cells 19.8 mW, 34.7% under the final revision's 30.3 mW (goal 15%), SRAMs 6.39 mW (6.41) | 26.2 mW at 27 clocks a chip; standard cells 19.8 mW, SRAMs 6.39 mW |
-| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.4%, branches 98.9%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; lines 99.4%, branches 98.9% | 29 of 30 and 17 of 20 caught with the patched bench; lines 99.4%, branches 99.0% | 29 of 30 and 17 of 20 caught with the patched bench at 32 clocks a chip; lines 99.4%, branches 99.0% | 29 of 30 and 18 of 20 caught with the bench of 1.5; lines 99.4%, branches 96.7% | 29 of 30 and 18 of 20 caught; lines 99.4%, branches 96.7% |
+The two revisions that the specification names. Every later layout meets the
+same targets with the exceptions in its record (the speed grade's clock and
+budgets, the tall derivative's outline and pin sides, the deep-residual
+derivative's residual and die).
+
+| Target | Specification | Base revision, 99.84 MHz | Final revision, 103.68 MHz |
+|---|---|---|---|
+| clock | 99.84 MHz at netlist freeze, 103.68 MHz after the ECO; the grade 122.88 MHz | setup +1.149 ns at slow, +3.488 ns at fast, extracted, 5% OCV | setup +1.120 ns at slow, +3.302 ns at fast |
+| hold, slow and fast | met | +0.255 ns, +0.064 ns | +0.255 ns, +0.076 ns |
+| ECO | at most 3 rounds, 4% of instances, equal to the frozen RTL | - | 1 round, 25 of 44,770 instances (0.056%), proved equal |
+| uncontended pass | 640 cycles (plan: 641 or 642 from the pulse tails) | 641 at 26 clocks a chip, 642 at 27 | 641 at 26 clocks a chip, 642 at 27 |
+| sustained workload | at most 720 cycles a pass | 669 at 26 clocks a chip, 668 at 27, on the RTL and both netlists | 669 and 668, on the RTL and both netlists |
+| status of an expired job | Interface: at most 68 cycles after the expiring word alone, 100 in a group (40 until release 1.2) | 68 of 68 and 100 of 100 reached, never exceeded (bench, 26 and 27 clocks a chip) | the same RTL and bench |
+| utilization | 56% | 56.1% | 56.1% |
+| outline | 1.6:1, wider than tall; die at most 5,785,500 um2 | core 3016.8 x 1882.4 um (1.603:1), die 3037 x 1905 um (5,785,485 um2) | the same |
+| cells | about 31,000 planned, 62,000 ceiling | 35,818 synthesized, 44,760 placed with scan, tree, repair and ties | 44,763 placed |
+| port budgets and skew | job, stat 4.8 ns; ant 4.3 ns; fb 3.9 ns; ring 16 ns (at 103.68 MHz, same fractions at 99.84) | met; port skew 0.110 ns | met; port skew 0.110 ns |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing above | the same |
+| static IR drop | 3% per rail, base held to 2.888% | 0.088% | 0.093% at 27 clocks a chip |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules also clean (one run) | clean; extra rules also clean (one run) |
+| scan | 16 chains on `clk`, 1 on `ring_clk` | 16 of 448 or 449 flops, 1 of 206; shift simulation passes | the same |
+| power | | 34.6 mW, sustained workload at 26 clocks a chip, typical corner | 36.7 mW at 27 clocks a chip (36.5 at 26 until 1.3) |
+| bench quality | 26 of 30 and 14 of 20 mutants, 90% of lines and branches | 29 of 30 and 17 of 20 caught; lines 99.4%, branches 98.9%; 13 of 13 faults caught | 29 of 30 and 17 of 20 caught at 9.645 ns; lines 99.4%, branches 98.9% |
 
 ## Status
+
+This is release 1.5, tagged `v1.5`, with release 1.6 in work: the
+deep-residual derivative (`runs/deep.rst`) and the hand-off models' pessimism
+(`runs/handoff_views.rst`) are open until its release run.
 
 The figures come from the release run of 1.5 in a clean clone at commit
 5f41a19 (`runs/release_1_5.rst`), where `make signoff` and `make handoff`
 passed and `signoff run --release` gave SIGNOFF PASS on all seven
 configurations. Each equals that of its own release and, for the derivative,
 of its first sign-off (`runs/tall.rst`). Later commits add only records.
-
-## Status
-
-This is release 1.5, tagged `v1.5`.
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
