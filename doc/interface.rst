@@ -485,9 +485,7 @@ expired message may be behind, and the resets with their minimum lengths.
 With ``N`` = 16,384 the differences that the scheduler forms stay within
 about 16,384 + 13,824 = 30,208 chips of zero, under the 32,767 that a signed
 16-bit difference holds, so the 16-bit counts still give every comparison
-exactly. A deadline that leads ``T`` by more than 13,824 chips at acceptance
-is accepted and expires at the overwrite limit, as one over 5,632 does in
-the other revisions.
+exactly.
 
 Resets
 ------

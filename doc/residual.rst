@@ -1,8 +1,9 @@
 Residual controller
 ===================
 
-The residual is held in eight single-port banks of 1,024 words. The bank of a
-word is its chip pair's low three bits, so consecutive words of one antenna
+The residual is held in eight single-port banks of 1,024 words, or of 2,048
+words in the deep-residual derivative. The bank of a word is its chip pair's
+low three bits, so consecutive words of one antenna
 rotate through all eight banks, and the two words that a pass updates in one
 cycle always lie one in an even bank and one in an odd bank. The even banks
 (0, 2, 4, 6) are served from the north half of the band and the odd banks
@@ -28,10 +29,12 @@ Register               Bits    Content
 =====================  ======  ==========================================================
 read-ahead register    64      word read ahead for the pass, held until the lane pops it
 read-ahead state       2       idle, waiting for the bank, reading, or full
-read-ahead row         10      row of the word read ahead
+read-ahead row         10      row of the word read ahead, 11 bits in the deep-residual
+                               derivative
 finger capture         64      macro output of a finger read, one cycle after the access
 write register         64      updated word of the pass, until it is written
-write row              10      row of the write register
+write row              10      row of the write register, 11 bits in the deep-residual
+                               derivative
 front-end flag         1       an antenna word for this bank waits in the front end
 wait counters          3 x 4   cycles that the read-ahead, the write register and the
                                antenna word have waited for the bank
@@ -43,6 +46,8 @@ Finger read
 A request is accepted on a rising edge with ``fb_req`` and ``fb_ready``
 high. The address gives the chip pair ``p = fb_addr[11:0]`` and the antenna
 ``a = fb_addr[12]``, so the bank is ``p[2:0]`` and the row ``{p[11:3], a}``.
+In the deep-residual derivative ``fb_addr`` has 14 bits, with
+``p = fb_addr[12:0]``, ``a = fb_addr[13]`` and the row ``{p[12:3], a}``.
 
 =====  ==========================================================================
 Cycle  Action
@@ -195,7 +200,8 @@ wraps at 65,536. Later markers leave ``T`` alone, and each marker records its
 count as the frame start ``F``. Words before the first marker are dropped.
 ``filled`` is set once ``T`` has reached 8,192 after alignment and stays set
 until reset. The word at count ``c`` is written into bank ``c[3:1]``, row
-``{c[12:4], c[0]}``.
+``{c[12:4], c[0]}``. In the deep-residual derivative ``filled`` is set at
+16,384 and the row is ``{c[13:4], c[0]}``.
 
 ===============  =====================================================================
 Signal           Value
@@ -203,7 +209,8 @@ Signal           Value
 ``aligned``      high from the second cycle after the first marker word at the port
 ``chip_count``   ``T``, the count of the next word to be written
 ``frame_start``  ``F``, the count of the latest marker word
-``filled``       set in the cycle after ``T`` reaches 8,192 after alignment
+``filled``       set in the cycle after ``T`` reaches 8,192 after alignment (16,384 in
+                 the deep-residual derivative)
 ===============  =====================================================================
 
 ``fb_ready`` rises in the cycle after the controller's ``aligned`` input,
