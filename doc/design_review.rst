@@ -718,3 +718,113 @@ zones (Runs, Tall derivative).
      - The zones were set again by the first placements; the floorplan
        script prints them (117 um south).
      - The floorplan stage's log.
+
+Deep-residual derivative
+------------------------
+
+The plan's section on the deep-residual derivative (Plan, Deep-residual
+derivative) was read against the requirements alone, before the
+derivative's layout was run, with its figures recomputed from the kit's LEF,
+Liberty and datasheet files: the read budget at the slow corner with the
+derate on both clock latencies, the hold into the SRAM at both corners, the
+port budgets against the expected insertion delay, the finger read from the
+farthest bank, the outline, die and pin arithmetic, the tracks at the bank
+pins, the band's middle and the west-end channel, the grid and the spares.
+The rows below are its findings. The cases that worked out were the slow
+hold into the SRAM (+0.49 ns), the port budgets (1.64 ns at the tightest,
+the ``job_`` and ``stat_`` outputs), the finger read in five cycles, the
+loop with no added stage, the outline (9.118 mm2 at its first estimate), the
+pin counts on each edge, the static drop and the spares. The section was
+then rewritten with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - The fast-corner hold into the SRAM data inputs was given as +0.34
+       ns, which needs the spine to shrink to 0.37 of its slow delay. With
+       the spine's own ratio of about 0.5 the advance at the fast corner is
+       about 0.6 ns, and a data input keeps 0.08 to 0.18 ns of hold before
+       the spread between the banks, which can take it below zero.
+     - The budget uses the spine's own ratio and the spread. The flow's
+       hold repair, with its margin of 0.1 ns, closes the rest with delay
+       cells at the data pins, about 0.008 mm2 at most.
+     - Sign-off hold at the fast corner into ``A_DIN``, ``A_ADDR`` and the
+       enables of all eight banks (Runs, Deep-residual derivative).
+   * - M2
+     - medium
+     - The advance of 1.5 ns needs the spine to reach the farthest bank's
+       clock pin, 3.2 mm away, by ``Lf - L``, about 1.2 ns. At the
+       section's own 0.5 ns a mm that misses by about 0.55 ns, and the
+       fallback (a later flip-flop tree, ``Lf`` about 3.25 ns) was not
+       carried into the read, port and hold budgets.
+     - The section states the spine's need of about 0.3 ns a mm from its
+       strong buffers, and gives the fallback's figures: read +0.31 ns,
+       1.08 ns for the ``job_`` and ``stat_`` outputs, 1.94 ns for the
+       ``fb_`` outputs, 0.05 ns less SRAM hold at the fast corner.
+     - The tree's report of the SRAM clock pins' lead at both corners, and
+       sign-off setup and hold (Runs, Deep-residual derivative).
+   * - M3
+     - medium
+     - The decision memory and the user table stand 60 um from the west
+       edge, so the rows beside them are under 60 um long. Unless a
+       TopMetal1 stripe of each net crosses them, one supply's rails there
+       float, the case that the section rejects for the banks.
+     - Checked against the grid script: the stripes of the two nets lie
+       13.6 and 51.4 um from the core's west edge, so both cross those
+       rows, as in the released floorplan with the same west channel. No
+       change; the section says so.
+     - Sign-off's grid check and the flow's unconnected-supply check on the
+       placed derivative (the early sign-off run in CI).
+   * - M4
+     - low
+     - The read budget took 9.134 ns, the read at the smallest clock slew;
+       at 0.2 ns it is 9.189 ns. It also left out the spread of 0.2 ns
+       between the banks' clock pins. The margin at 1.5 ns is +0.37 ns, not
+       +0.63 ns, and the least advance 1.15 ns, not 0.90 ns.
+     - The whole formula is given, with both terms. The advance of 1.5 ns
+       stands, since 1.2 ns would leave 0.05 ns.
+     - Sign-off setup from every bank into its capture registers at the
+       slow corner.
+   * - M5
+     - low
+     - The address and data bound of 7.95 ns was the figure for an advance
+       of 1.2 ns. At 1.5 ns it is 7.48 ns for the address and 7.90 ns for
+       the data.
+     - Table corrected. No path is near the bound (the finger address,
+       3.9 mm, about 2.8 ns).
+     - Sign-off setup into the banks.
+   * - M6
+     - low
+     - The section gave fixed coordinates for the east pair from its first
+       estimate of the core, and at a core of 3793.6 um bank 7 would have
+       ended 0.4 um outside it.
+     - The floorplan script places the east pair from the core's east edge
+       by query, and the table gives the placed coordinates of the derived
+       core (3783.8 by 2362.5 um).
+     - The flow's macro legality check and the floorplan check
+       (``macro_legal``, ``arrangement``) in CI.
+   * - M7
+     - low
+     - The congestion figures were wrong: 1,144 bank signals take 45% of
+       Metal3 along the band, not under a quarter, the pin density equals
+       the released row's, and the busiest cut (about 700 nets across the
+       band's middle) and the west-end channel (294 nets in 80 um) were not
+       counted.
+     - Figures corrected. At least 104 nets of the west-end channel climb
+       to Metal5 over the memories, which the grid leaves free.
+     - The global route's overflow and congestion map (Runs, Deep-residual
+       derivative).
+   * - M8
+     - low
+     - ``A_DLY`` was missing from the pins that are tied; the kit's
+       datasheet asks for it tied high.
+     - Named with the tie-high pins. The bank wrapper ties it to 1.
+     - Equivalence of the netlist to the patched RTL; LVS.

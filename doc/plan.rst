@@ -1186,8 +1186,8 @@ Read budget of the 2048x64
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank is 784.48 by 626.7 um, with 352 pins on its lower edge. Read data
-follows the clock by 8.994 to 9.134 ns at the slow corner (clock slews up to
-0.2 ns, the whole load axis), against 7.27 to 7.41 ns for the 1024x64, and
+follows the clock by 8.994 to 9.189 ns at the slow corner (clock slews up to
+0.2 ns, the whole load axis), against 7.27 to 7.46 ns for the 1024x64, and
 its input setup and hold tables equal those of the 1024x64. The read data is
 still first captured by the bank's read-ahead and finger capture registers
 at its pins, with no logic between, and the RMW pipeline keeps its stages.
@@ -1196,44 +1196,57 @@ The period is taken by the SRAM clock's advance ``L`` alone (Clock tree).
 The SRAM clock spine and the flip-flops' tree part at the ``clk`` pin, so no
 clock path is shared and the 5% derate acts on the whole of both latencies.
 With ``Lf`` the flip-flops' mean latency at the slow corner, the SRAM
-clock's latency ``Lf - L``, a capture setup of at most 0.375 ns
-(``sg13g2_sdfrbpq_1``) and 0.05 ns of wire from the pin to the register:
+clock's latency ``Lf - L``, a spread of 0.2 ns between the banks' clock
+pins, a capture setup of at most 0.375 ns (``sg13g2_sdfrbpq_1``) and 0.05 ns
+of wire from the pin to the register:
 
 ::
 
-    read          9.645 + 0.95 Lf - 1.05 (Lf - L) - 1.05 x 9.134 - 0.375 - 0.3 - 0.05
-                  = 1.05 L - 0.1 Lf - 0.671
+    read          9.645 + 0.95 Lf - 1.05 (Lf - L + 0.2) - 1.05 x 9.189 - 1.05 x 0.05 - 0.375 - 0.3
+                  = 1.05 L - 0.1 Lf - 0.940
     input setup   9.645 + 0.95 (Lf - L) - 1.05 Lf - 1.05 (tcq + path) - tsetup(SRAM) - 0.3
     hold, slow    0.95 (tcq + path) + 0.95 Lf - 1.05 (Lf - L) - thold(SRAM) - 0.05
 
-With ``Lf`` near 2.7 ns, the read needs ``L`` of at least 0.90 ns. The
-released advance of 1.2 ns would leave 0.32 ns, and a spread of 0.2 ns
-between the banks' clock pins would take most of it, so the derivative's
-advance is 1.5 ns, which leaves 0.63 ns.
+With ``Lf`` near 2.7 ns, the read needs ``L`` of at least 1.15 ns. The
+released advance of 1.2 ns would leave 0.05 ns, so the derivative's advance
+is 1.5 ns, which leaves 0.37 ns. The skew between the capture registers
+comes on top and is held by the tree's balance.
 
 =======================  ==========================================  ================================
 Check                    Bound                                       With ``L`` = 1.5 ns
 =======================  ==========================================  ================================
-read                     ``L`` >= 0.90 ns                            +0.63 ns
+read                     ``L`` >= 1.15 ns                            +0.37 ns
 input setup, enables     ``tcq + path`` <= 6.70 ns (``MEN`` 0.58 ns  6.70 ns from the launching
                          of setup at slews to 0.2 ns)                register to the pin
-input setup, address     ``tcq + path`` <= 7.95 ns (setup at most    7.95 ns
-and data                 -0.20 ns)
+input setup, address     ``tcq + path`` <= 7.48 ns (setup at most    7.48 ns (7.90 ns for the data,
+and data                 -0.20 ns)                                   setup -0.65 ns)
 hold, slow               met with no delay cell (``DIN`` 1.11 ns)    +0.43 ns with 0.3 ns of
                                                                      ``tcq + path``
-hold, fast               ``Lf`` about 0.75 ns (``DIN`` 0.48 ns)      +0.34 ns
-read into the capture    SRAM 3.33 ns at the fast corner             +2.2 ns
+hold, fast               advance about 0.6 ns (``DIN`` 0.43 ns at    +0.08 to +0.18 ns, less the
+                         0.2 ns of slew)                             spread; hold repair closes the rest
+read into the capture    SRAM 3.29 ns at the fast corner             +2.16 ns
 register, hold, fast
 =======================  ==========================================  ================================
 
 The advance costs the enables and the address 0.3 ns more than the released
-1.2 ns, and they keep 6.7 and 7.95 ns, against about 2.3 ns of wire from the
-bank scheduler to the farthest bank (Stall loop below). A larger advance is
-limited by the spine itself: its branch to the farthest bank's clock pin is
-about 3.2 mm long and must arrive by ``Lf - L``, about 1.2 ns. Where it cannot,
-the spine's script delays the flip-flops' tree at its root until the lead is
-reached, at the cost of insertion delay and 0.1 ns of derate a nanosecond.
-No multicycle path is set on the read.
+1.2 ns, and they keep 6.7 and 7.48 ns, against about 3.7 and 2.8 ns for the
+farthest bank (Finger read path). At the fast corner the spine's delays
+shrink by its own ratio, about 0.5 against 0.44 for the tree, so the advance
+falls to about 0.6 ns and the data inputs keep only 0.1 to 0.2 ns of hold
+before the spread. The flow's hold repair, with its margin of 0.1 ns, closes
+what the advance leaves with delay cells at the data pins, about 0.008 mm2 if
+every data input of the eight banks takes one.
+
+A larger advance is limited by the spine itself: its branch to the farthest
+bank's clock pin is about 3.2 mm long and must arrive by ``Lf - L``, about
+1.2 ns, so it needs about 0.3 ns a mm, which the spine's strong repeated
+buffers give and plain repeated wire at 0.5 ns a mm does not. Where it
+cannot, the spine's script delays the flip-flops' tree at its root until the
+lead is reached. With ``Lf`` at 3.25 ns, the worst case of that fallback, the
+read keeps 0.31 ns, the ``job_`` and ``stat_`` outputs keep 1.08 ns for the
+register and its wire and the ``fb_`` outputs 1.94 ns, and the fast insertion
+of about 1.43 ns takes another 0.05 ns from the SRAM hold. No multicycle path
+is set on the read.
 
 Outline
 ~~~~~~~
@@ -1241,16 +1254,20 @@ Outline
 The eight banks take 3.933 mm2 and the decision memory and the user table
 0.244 mm2, 4.177 mm2 in all. The stepping had 0.853 mm2 of standard cells
 with its spares, and the wider rows and addresses add under 0.01 mm2, so
-with 0.86 mm2 of cells the core at 56% is 8.99 mm2, 3794 by 2371 um at
-1.6:1. With the 10 um margin the die is about 3814 by 2391 um, 9.12 mm2,
-under the limit of 9.25 mm2. The outline is derived again from the
-derivative's synthesized netlist (``make outline``) before its floorplan.
+with 0.86 mm2 of cells the core at 56% is 8.99 mm2. The outline is derived
+from the derivative's synthesized netlist (``make deep-outline``): 36,174
+cells, 0.835 mm2 after scan, the enable tree and 10% for the tree and repair,
+which gives 3784 by 2365 um at 56%. The rows make it 3783.8 by 2362.5 um
+(1.602:1), and with the 10 um margin the die is 3804 by 2385 um, 9,072,540
+um2, under the limit of 9,250,000 um2. The die holds up to 0.93 mm2 of cells
+at 56% before it reaches the limit.
 
 Arrangement
 ~~~~~~~~~~~
 
-Four banks of 784.5 um fit in a row of the 3794 um core with 616 um to
-spare, and two rows of 626.7 um leave a band of 1,078 um between them. The
+Four banks of 784.5 um and two gaps of 20 um fit in a row of the 3783.8 um
+core with 605.9 um to spare, and two rows of 626.7 um, 20 um from the north
+and south edges, leave a band of 1,069 um between them. The
 even banks (0, 2, 4, 6) stand along the north edge in R0 with their pins
 facing south, the odd banks (1, 3, 5, 7) along the south edge in MX with
 their pins facing north, so each half of the residual faces the band from
@@ -1261,7 +1278,7 @@ floorplan.
 Two columns of banks stand flush with the west edge and two with the east
 edge, with 20 um between the banks of a pair, since a gap at a side edge
 would hold short rows whose Metal1 rails reach a TopMetal1 stripe of only one
-net (Tall derivative). The 616 um left between the pairs is a middle column
+net (Tall derivative). The 605.9 um left between the pairs is a middle column
 from the south edge to the north edge. It takes the south pins with ``clk``
 at its centre, the front end, and the wires between the band and the south
 edge.
@@ -1269,12 +1286,12 @@ edge.
 ===========  =======================  ==========  ===========  ================================
 Macro        Place                    Pins face   Orientation  Place (core, um)
 ===========  =======================  ==========  ===========  ================================
-bank 0, 2    north edge, west pair    south       R0           x 0 and 804.5, y 1724.3 to 2351
-bank 4, 6    north edge, east pair    south       R0           x 2205.0 and 3009.5
-bank 1, 3    south edge, west pair    north       MX           x 0 and 804.5, y 20 to 646.7
-bank 5, 7    south edge, east pair    north       MX           x 2205.0 and 3009.5
-decision     west end of the band     south       R0           x 60, y 1225.5 to 1445.3
-user table   west end of the band     north       MX           x 60, y 1026.7 to 1145.5
+bank 0, 2    north edge, west pair    south       R0           x 0 and 804.5, y 1717.1 to 2343.8
+bank 4, 6    north edge, east pair    south       R0           x 2195.0 and 2999.4
+bank 1, 3    south edge, west pair    north       MX           x 0 and 804.5, y 21.3 to 648.0
+bank 5, 7    south edge, east pair    north       MX           x 2195.0 and 2999.4
+decision     west end of the band     south       R0           x 60, y 1222.6 to 1442.4
+user table   west end of the band     north       MX           x 60, y 1023.8 to 1142.6
 ===========  =======================  ==========  ===========  ================================
 
 The job intake, the scheduler, the code generator and the chip mapper lie at
@@ -1282,22 +1299,30 @@ the west end of the band beside the decision memory and the user table, with
 the ``job_`` and ``stat_`` pins on the west edge along the band. The pulse
 shaper's eight samples split there between the halves. The finger port lies
 at the east end of the band, with the ``fb_`` pins on the east edge along
-it, where the two halves' finger data join.
+it, where the two halves' finger data join. The rows between the west edge
+and the two memories are 60 um long and reach the TopMetal1 stripes of both
+nets, 13.6 and 51.4 um from the core's west edge, as in the released
+floorplan, which has the same west channel.
 
 Bank pins and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A bank has 352 pins, of which 143 come from the logic: the clock, the three
-enables, 11 address bits, 64 data in and 64 data out. The bit mask and the
-BIST inputs take tie cells at the pin edge. Each row's four banks bring 572
-signals from the logic along 3.2 mm of pin edge, 0.18 a micrometre, which is
-less than a 1024x64 row brought in the released band, since the released
-band served three banks a row and two in its middle. At a pitch of 0.42 um
-the band has about 2,560 horizontal tracks a layer, and the bank signals take
-under a quarter of Metal3 where they all run along the band. The congestion
-that the requirements name is therefore expected at the band's west end,
-where the memories, the pulse shaper and the lanes meet, and at the mouth of
-the middle column, not at the bank pins.
+enables, 11 address bits, 64 data in and 64 data out. The bit mask (64), the
+BIST inputs (144) and ``A_DLY`` take tie cells at the pin edge, ``A_DLY`` and
+the mask tied high. Each row's four banks bring 572 signals from the logic
+along 3.2 mm of pin edge, 0.18 a micrometre, the same density as a released
+row. At a pitch of 0.42 um the band has about 2,550 horizontal tracks a layer,
+and the 1,144 bank signals would take 45% of Metal3 if they all ran the
+band's whole length. Across the band's middle, where the halves' traffic
+meets, the finger data (256), the read-ahead data (256), the write data (128)
+and the addresses (about 60) take about 700 tracks, 27% of Metal3 and 14% of
+Metal3 and Metal5 together. The channel between the decision memory and the
+user table at the west end takes 294 nets in 80 um (190 tracks of Metal3),
+so at least 104 of them climb to Metal5 over the two memories, which the
+grid leaves free there. The congestion that the requirements name is
+therefore expected at the band's west end and at the mouth of the middle
+column, not at the bank pins.
 
 The macros with their 10 um keep-outs cover about 4.44 mm2 of the 8.99 mm2
 core, which leaves 4.55 mm2 for 0.86 mm2 of cells, 19% on average, against
@@ -1310,11 +1335,11 @@ Finger read path
 ~~~~~~~~~~~~~~~~
 
 The ``fb_`` pins lie on the east edge along the band. In cycle 1 the
-registered request takes its bank, and the address goes up to 3.8 mm across
-the band to the west end of bank 0 or bank 1, within the 7.95 ns that the
-advance leaves. In cycle 2 the SRAM data is captured at the pins. In cycle 3
-the capture registers of each half are selected into the half's held
-register at the east end of the band, up to 3.8 mm, about 1.9 ns of repeated
+registered request takes its bank, and the address goes up to 3.9 mm across
+the band to the west end of bank 0 or bank 1, about 2.8 ns within the 7.48 ns
+that the advance leaves. In cycle 2 the SRAM data is captured at the pins. In
+cycle 3 the capture registers of each half are selected into the half's held
+register at the east end of the band, up to 4.3 mm, about 2.2 ns of repeated
 wire at 0.5 ns a mm at the slow corner. In cycle 4 the half and bypass select
 takes the held data into the east output register at the port, under 0.6 mm.
 The farthest bank pin is 3.8 mm along and 0.5 mm across from the port, 4.3 mm
@@ -1336,15 +1361,16 @@ the band, within the 6.7 ns of the enables.
 Clock
 ~~~~~
 
-``clk`` enters at the centre of the south edge, at x = 1897 um. The farthest
-flip-flop, at a north corner, lies 1.9 mm across and 2.37 mm up, 4.27 mm of
-wire, against 4.47 mm in the released floorplan, so the tree (leaves of at
+``clk`` enters at the centre of the south edge, at x = 1892 um. No flip-flop
+lies more than 1.9 mm across and 2.36 mm up from it, 4.26 mm of wire (the
+farthest placed one about 3.6 mm), against 4.47 mm in the released floorplan, so the tree (leaves of at
 most 8 sinks, buffers of 4, as in the stepping) keeps its depth and its
 insertion delay should stay near the stepping's 2.69 ns at the slow corner
 and 1.19 ns at the fast one. The SRAM clock pins leave the tree and get the
 released spine from the ``clk`` pin, with the advance of 1.5 ns at the slow
 corner; the longest branch, to bank 0 or bank 6, is about 3.2 mm. At the fast
-corner the branch delays are about half, so the advance is about 0.75 ns.
+corner the spine's delays shrink by about half, so the advance is about 0.6
+ns (Read budget of the 2048x64).
 The port registers of ``job_`` and ``stat_`` lie 1.9 mm west and those of
 ``fb_`` 1.9 mm east of the clock pin, so the two port groups see latencies
 that differ by the tree's skew only.

@@ -10,8 +10,8 @@ DEEP_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_deep
 # the stepping's settings with the 2048x64 banks in the derivative's outline (flow/config_deep.mk)
 DEEP_SETUP_MARGIN ?= 0.2
 DEEP_SRAM_CLOCK_EARLY ?= 1.5
-DEEP_CORE_WIDTH ?= 3794
-DEEP_CORE_HEIGHT ?= 2371
+DEEP_CORE_WIDTH ?= 3784
+DEEP_CORE_HEIGHT ?= 2365
 DEEP_SRAM_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP_PERIOD) CORE_WIDTH=$(DEEP_CORE_WIDTH) CORE_HEIGHT=$(DEEP_CORE_HEIGHT) \
   ICE_SRAM_MACROS="$(DEEP_SRAM_MACROS)" \
@@ -22,7 +22,7 @@ DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP
   PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_DEEP_INNER=1
 DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
-.PHONY: deep-synth deep-floorplan deep-place-gp deep-place deep-place-report deep-place-check deep-early deep-cts \
+.PHONY: deep-synth deep-outline deep-floorplan deep-place-gp deep-place deep-place-report deep-place-check deep-early deep-cts \
   deep-global-route deep-route-picture deep-route deep-final deep-spares deep-close deep-equiv deep-signoff deep-picture
 
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
@@ -58,6 +58,8 @@ function-deep: deep-src
 # the flow's stages, in a build folder of the derivative's own
 deep-synth: deep-src
 	$(DEEP_MAKE) synth
+deep-outline: deep-src
+	$(DEEP_MAKE) outline
 deep-floorplan: deep-src
 	$(DEEP_MAKE) floorplan
 deep-place-gp: deep-src
