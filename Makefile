@@ -69,19 +69,22 @@ layout-checks:
 	$(MAKE) --no-print-directory placements
 	$(MAKE) --no-print-directory -j 1 early
 
-# the design's placement and the tall derivative's side by side, each with its floorplan checks; the
+# the design's placement and the two derivatives' side by side, each with its floorplan checks; a
 # derivative's early sign-off run follows its own
-.PHONY: placements tall-placement
+.PHONY: placements tall-placement deep-placement
 placements:
-	$(MAKE) --no-print-directory -j 2 place-check tall-placement
+	$(MAKE) --no-print-directory -j 3 place-check tall-placement deep-placement
 
 tall-placement: tall-place-check
 	$(MAKE) --no-print-directory tall-early
 
+deep-placement: deep-place-check
+	$(MAKE) --no-print-directory deep-early
+
 # the whole sign-off of the level, on a layout rebuilt from the committed files and with the views
 # that sign-off holds equal to the committed ones, then the project's own checks on the final
 # netlist; likewise the clock raise's round, the spare cells, the status change, the 122.88 MHz
-# speed grade, the low-power stepping and its tall derivative. The round starts from the base revision's sign-off
+# speed grade, the low-power stepping and its two derivatives. The round starts from the base revision's sign-off
 # parasitics, so the base goes first, beside the grade. Two sign-off runs go side by side: each holds
 # up to 12 GB, and four at once ran out of memory on 47 GB beside other work
 FINAL_NETLIST := build/ice/final/ice_top.v
@@ -91,12 +94,12 @@ ice-signoff: final equiv-final views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 
-signoff: final grade-close lowpower-close tall-close
+signoff: final grade-close lowpower-close tall-close deep-close
 	$(MAKE) --no-print-directory -j 2 ice-signoff grade-signoff
-	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status lowpower-signoff tall-signoff
+	$(MAKE) --no-print-directory -j 2 eco-signoff eco-signoff-spares eco-signoff-status lowpower-signoff tall-signoff deep-signoff
 
-# hand-off views of the three revisions, the speed grade, the low-power stepping and its tall derivative
-handoff: views views-final views-meco1 views-grade32 views-lowpower views-tall gating
+# hand-off views of the three revisions, the speed grade, the low-power stepping and its two derivatives
+handoff: views views-final views-meco1 views-grade32 views-lowpower views-tall views-deep gating
 
 # the kit's extra DRC rules, which the configured runs leave out, on the GDS of one revision
 # (drc-extra-ice, drc-extra-ice_eco1); the configuration is copied with the extra rules switched on
