@@ -22,9 +22,9 @@ Every view is built by the Makefile from the routed database of its revision
 repository, in ``views/base``, ``views/final`` (the final revision of release
 1.0), ``views/meco1`` (the final revision from release 1.1, with spare
 cells and the status codes), ``views/grade32`` (the speed grade of
-release 1.2) and ``views/lowpower`` (the low-power stepping of release 1.4),
-and each sign-off configuration holds them equal to the ones that its build
-writes.
+release 1.2), ``views/lowpower`` (the low-power stepping of release 1.4) and
+``views/tall`` (the tall derivative of release 1.5), and each sign-off
+configuration holds them equal to the ones that its build writes.
 
 ===========  =====================================================  ====================
 View         Content                                                Made for
@@ -46,20 +46,37 @@ SDC          constraints of the block                               each revisio
                                                                     ``shift``
 ===========  =====================================================  ====================
 
-Each corner's SPEF is extracted as sign-off extracts it: the kit's rules are
-nominal, and the maximum and minimum RC take their capacitance times 1.12
-and 0.88 with the same resistance. The Liberty model of a corner is written
-from that corner's SPEF. The setup arcs of the slow model lie 0.10 to
-0.12 ns above the sign-off port paths, and its clock-to-output arcs, which
-leave out the 5% late derate, 7.6 to 8.5% below them. The hold arcs of the
-fast model fall up to 0.10 ns short of sign-off at five of the seven inputs
-compared, and its minimum clock-to-output arcs lie up to 0.026 ns below
-sign-off's paths (Runs, Hand-off views at the sign-off corners). The chip
-must derate the block as it derates a cell, by 5% early and late, which
-takes about 0.03 ns more from the input arcs and leaves the output arcs up
-to 0.15 ns below sign-off's paths at the slow corner. The chip must also
-hold the block's inputs to their minimum budget of 0 ns, or check hold at
-them with 0.10 ns of extra margin.
+Each corner's SPEF is extracted as sign-off extracts it, with the kit's
+rules and the kit's resistance for every cut. The rules are nominal, and the
+maximum and minimum RC take their capacitance times 1.12 and 0.88 with the
+same resistance. The Liberty model of a corner is written from that corner's
+SPEF. Its clock-to-output arcs leave out the SDC's derates, so the chip must
+derate the block as it derates a cell, by 5% early and late.
+
+The router's extractor still differs from sign-off's by a few percent on
+some nets, so every model carries a guard band, the same for every layout
+and corner. It is written into the model's tables, and a comment at the
+head of each Liberty file states it.
+
+==============================  ==========
+Arcs                            Guard band
+==============================  ==========
+setup                           +0.15 ns
+hold                            +0.03 ns
+clock-to-output                 +0.09 ns
+minimum clock-to-output         -0.02 ns
+==============================  ==========
+
+With the chip's derate, every setup, hold and clock-to-output arc of the
+slow and fast models of the six layouts is then at least as pessimistic as
+sign-off's path through its port, both at the block's pins with the chip's
+own drivers and against sign-off's paths with its drivers (Runs, Hand-off
+views at the sign-off corners, Cut resistance and guard band). The chip adds
+no margin of its own at the block's pins, and the margins that the grade's
+earlier models asked (Speed grade at 122.88 MHz) are covered by the band.
+Each band is smaller than sign-off's slack at the port budgets, so a chip
+path that keeps its budget still meets the models. The typical models carry
+the same band and were not compared with sign-off.
 
 Placement on the chip
 ---------------------
@@ -295,33 +312,11 @@ To use the grade the chip must:
   codes 9, 10 and 11).
 
 The grade's models were compared with its sign-off run at every port with a
-budget (Runs, Hand-off views at the sign-off corners, Speed grade). At the
-pins, with the chip's own drivers into the models' pin capacitances, the
-setup arcs of the slow model lie within 0.05 ns of sign-off's worst paths
-and the hold arcs of the fast model within 0.01 ns. The clock-to-output arcs
-leave the derates out, as in the released revisions, and with the chip's
-derate of the block by 5% they lie within 0.04 ns of sign-off's paths. When
-the chip times the grade from its models with that derate, it adds the
-margins below at the block's pins: the setup margin to the model's setup arc,
-the hold margin to its hold arc, the clock-to-output margin to the late delay,
-and the minimum clock-to-output margin taken off the early delay. Unlike the
-released revisions, the grade's inputs need no hold margin of 0.10 ns.
-
-===========================  =======  ===============  =======  ===============
-Pins                         Setup    Clock-to-output  Hold     Minimum
-                                                                clock-to-output
-===========================  =======  ===============  =======  ===============
-``job_*``                    0.04     0                0.01     0.01
-``stat_*``                   0        0                0.01     0.01
-``ant_*``                    0.03     -                0.01     -
-``fb_*``                     0.02     0                0.01     0.02
-``scan_*``, chains 0 to 15   0.05     0.04             0.01     0.01
-``ring_*``                   0.03     0.03             0        0
-``scan_*``, chain 16         0.01     0.02             0.01     0
-===========================  =======  ===============  =======  ===============
-
-Margins in ns. Without the derate the clock-to-output margins would be 0.12
-to 0.32 ns and the minimum ones 0.04 to 0.10 ns.
+budget (Runs, Hand-off views at the sign-off corners, Speed grade). The
+margins that its first models asked at the block's pins (setup up to 0.05
+ns, clock-to-output up to 0.04 ns, hold and minimum clock-to-output up to
+0.02 ns) are covered by the guard band that every model now carries (Views),
+so the chip adds none of its own.
 
 The grade's own static IR drop is 0.133% at most, against the block's 3% per
 rail at 122.88 MHz, and it takes 43.2 mW in the sustained workload at the
@@ -438,10 +433,11 @@ the chip has no BIST access to them.
 Known weaknesses
 ----------------
 
-- The clock-to-output arcs of the slow models lie up to 0.15 ns below
-  sign-off's paths even with the chip's derate, and the hold arcs of the
-  fast models up to 0.10 ns short at five inputs (Views). Beyond the
-  derate, the cause was not traced.
+- The timing models are written by the router's extractor, which differs
+  from sign-off's by a few percent on some nets, and carry a guard band for
+  it (Views). The band was derived on the layouts up to release 1.5, and the
+  typical models, fast-corner setup and slow-corner hold were not compared
+  with sign-off.
 - The kit's density rules have not been run on the block (Metal fill and
   density). Its extra DRC rules ran once on each revision's GDS, with no
   marker, and are not part of the configured sign-off runs.

@@ -21,6 +21,11 @@ The timing table gives that pin's latency midway between its early and late arri
 a setup path takes the late arrival and a hold path the early one. The midpoint is scaled by
 the table's derate of that side, which is exact only when one early and one late derate cover
 every cell and net.
+
+An arc is on the safe side when the model asks at least sign-off's setup or hold, or gives at
+least its clock-to-output delay, or at most its minimum one, the clock-to-output arcs taken with
+the chip's derate of the block (--derate) and the figures at the pins with --session. The script
+exits with 1 if any compared arc is on the other side, by the figures as printed.
 """
 import argparse
 import bisect
@@ -162,6 +167,14 @@ def span(values):
     return f'{values[0]:+.3f}' if len(values) == 1 else f'{values[0]:+.3f} to {values[-1]:+.3f}'
 
 
+def safe_by(kind, model, figure, derate):
+    if kind == 'output':
+        return model * (1 + derate) - figure
+    if kind == 'min output':
+        return figure - model * (1 - derate)
+    return model - figure
+
+
 def print_groups(rows, derate):
     # the groups are worked out from the figures as printed, to the ps and without a negative
     # zero, so that they can be checked against the lines above
@@ -202,7 +215,7 @@ def main():
     parser.add_argument('--outputs', nargs='+', default=[])
     parser.add_argument('--session', help="a timer session's worst slack, transition and driver delay of each input and clock pin")
     parser.add_argument('--groups', action='store_true', help='add the worst port, the spread and the margin of each port group')
-    parser.add_argument('--derate', type=float, default=0.05, help="the chip's derate of the block's clock-to-output arcs in --groups")
+    parser.add_argument('--derate', type=float, default=0.05, help="the chip's derate of the block's clock-to-output arcs")
     args = parser.parse_args()
 
     text, templates = read_liberty(args.lib)
@@ -222,8 +235,9 @@ def main():
     kinds = {'setup': ('setup', 'output'), 'hold': ('hold', 'min output')}[args.check]
 
     pins = f' {"drives":>7} {"at pins":>8} {"model":>7} {"model-pins":>10}' if args.session else f' {"model":>7} {"model-so":>9}'
-    print(f'{"port":<14} {"arc":<10} {"budget":>7} {"slack":>7} {"sign-off":>9}' + pins)
+    print(f'{"port":<14} {"arc":<10} {"budget":>7} {"slack":>7} {"sign-off":>9}' + pins + f' {"safe by":>8}')
     rows = []
+    margins = []
     for kind, ports in zip(kinds, (args.inputs, args.outputs)):
         for port in ports:
             slack, slew, drive = slacks.get(port), args.slew, 0.0
@@ -244,16 +258,31 @@ def main():
             if args.session:
                 drives = {'setup': capture - drive, 'hold': drive - capture}.get(kind, -launch)
             rows.append((port, kind, implied, drives, implied + drives, model, model - implied - drives))
+            margin = round(safe_by(kind, model, implied + drives, args.derate), 3) + 0.0
+            margins.append((margin, port, kind))
             line = f'{port:<14} {kind:<10} {delays[port]:>7.3f} {slack:>7.3f} {implied:>9.3f}'
             if args.session:
-                print(line + f' {drives:>+7.3f} {implied + drives:>8.3f} {model:>7.3f} {model - implied - drives:>+10.3f}')
+                print(line + f' {drives:>+7.3f} {implied + drives:>8.3f} {model:>7.3f} {model - implied - drives:>+10.3f} {margin:>+8.3f}')
             else:
-                print(line + f' {model:>7.3f} {model - implied:>+9.3f}')
+                print(line + f' {model:>7.3f} {model - implied:>+9.3f} {margin:>+8.3f}')
     port_slew = 'from the session' if args.session else f'{args.slew} ns'
     print(f'{args.check}: {args.clock} reference latency {latency:.3f} ns, uncertainty {uncertainty} ns, period {args.period} ns, '
           f'port slew {port_slew}, clock slew {clock_slew} ns, load {args.load} pF')
     if args.groups:
         print_groups(rows, args.derate)
+
+    if not margins:
+        sys.exit('port_arcs: no port to compare')
+    unsafe = sorted(entry for entry in margins if entry[0] < 0)
+    least, port, kind = min(margins)
+    where = 'at the pins' if args.session else "against sign-off's paths"
+    print(f'\n{args.check}: {len(margins)} arcs {where}, clock-to-output derated by {args.derate:g}, '
+          f'least margin {least:+.3f} ns ({port}, {kind})')
+    if unsafe:
+        names = ', '.join(f'{port} {kind} {margin:+.3f}' for margin, port, kind in unsafe)
+        print(f'unsafe: {len(unsafe)} of {len(margins)} arcs: {names}')
+        sys.exit(f'port_arcs: {len(unsafe)} of {len(margins)} {args.check} arcs on the unsafe side')
+    print(f'safe: every one of {len(margins)} arcs')
 
 
 if __name__ == '__main__':

@@ -11,6 +11,10 @@ ICE_SRAM_CORNER_slow := slow_1p08V_125C
 ICE_SRAM_CORNER_typ := typ_1p20V_25C
 ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 
+# guard band of the timing models in ns, the same for every layout and corner, from their comparison
+# with sign-off (Hand-off views at the sign-off corners, Cut resistance and guard band)
+ICE_GUARD_BAND := setup 0.15 hold 0.03 output 0.09 min_output 0.02
+
 .PHONY: views views-final views-meco1 views-grade32 views-lowpower views-tall gating views-commit port-arcs-grade32
 
 # the first line of each LEF and Liberty view names the program that wrote it; it is replaced by
@@ -31,6 +35,7 @@ for corner in $(ICE_VIEW_CORNERS); do \
   libs="$$cells $(foreach m,$(ICE_SRAM_MACROS),$(ICE_SRAM_DIR)/lib/$(m)_$$srams.lib)"; \
   ICE_DB=$(1) ICE_LIBS="$$libs" ICE_PERIOD=$(4) ICE_PERIOD_NAME=$(5) \
     ICE_SDC=$(ICE_SDC_FUNC) ICE_RCX_RULES=$(ICE_RCX_RULES) ICE_VIEWS=$(3) ICE_TOP=$(ICE_TOP) ICE_CORNER=$$corner \
+    ICE_CUT_RESISTANCE='$(ECO_CUT_RESISTANCE)' ICE_GUARD_BAND='$(ICE_GUARD_BAND)' \
     $(ICE_PNR) $(ICE_ROOT)/flow/views.tcl > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
 done
 $(call mark_view,$(3)/$(ICE_TOP).lef,#,,$(6))

@@ -356,3 +356,265 @@ at 10 fF. The chip's timer lumps the model's pin capacitance, which gives its
 driver more delay than sign-off's cell has into the wired net. That is on
 the safe side for setup and not for hold, and it was not measured. The
 session was run on the grade's and the base revision's sign-off runs only.
+
+Cut resistance and guard band
+-----------------------------
+
+The clock-to-output arcs of the revisions' slow models lay up to 0.15 ns
+below sign-off's paths after the chip's derate, and the hold arcs of their
+fast models up to 0.10 ns short (Port arcs against sign-off, Hold arcs
+against sign-off). The cause is the resistance of the vias. The platform's
+RC settings of the stock flow give every cut from Via1 to Via4 2 ohms,
+TopVia1 0.4 ohms and TopVia2 0.22 ohms, a tenth of the kit's 20, 4.0 and
+2.2 ohms, and the routed databases of the base revision, the final revision
+and the status change keep those values. The router's extractor takes the
+resistance of a cut from the database, while sign-off's extraction sets the
+kit's values first. The closing stages of the grade, the stepping and the
+derivative set the kit's values before they extract and write their
+databases, which is why the grade's models followed sign-off closely and the
+revisions' did not. The statement under Parasitics that both extractions
+used the same cut resistances was wrong for the revisions, while its 0.65%
+of capacitance stands.
+
+``flow/views.tcl`` now sets the kit's cut resistances (``ECO_CUT_RESISTANCE``,
+as the ECO stages do) before it extracts. In the final revision's slow SPEF
+the ``clk`` net had 24.4 ohms against 114.9 ohms in sign-off's and now has
+114.4 ohms, and the root net ``clknet_0_clk`` 434 ohms against 760, now 758.
+The capacitance of every net and the pin capacitances of the models are
+unchanged but for the last digit, and the LEF is unchanged. With a band of
+zero, the fixed script writes the grade's, the stepping's and the
+derivative's models equal to the committed ones but for the band's note, and
+changes those of the three revisions. The clock reaches sign-off's reference
+pin of the slow corner as follows.
+
+==================================================================  =====  =====
+Session on the final revision                                       Early  Late
+==================================================================  =====  =====
+views, the database's cut resistances                               2.355  2.602
+views, the kit's cut resistances                                    2.416  2.670
+views, the kit's cut resistances and ``sg13g2_buf_4`` on ``clk``    2.503  2.767
+sign-off                                                            2.487  2.749
+==================================================================  =====  =====
+
+Times in ns at ``u_job_intake.code_number[23]$_DFFE_PP0P_/CLK``. Sign-off's
+figures are its midpoint of 2.618 ns times 0.95 and 1.05. The driver on
+``clk`` stands for the chip's own, which the chip adds itself when it times
+with the model.
+
+Each candidate of the finding was tried alone on the final revision, in a
+session that reads the database, the SDC and the SPEF as the views do, and
+the model it wrote was compared by the script as in the first two tables.
+
+====================================  ================  ================  ================  ================
+Change in the session                 Setup             Clock-to-output   Hold              Minimum
+                                                                                            clock-to-output
+====================================  ================  ================  ================  ================
+``sg13g2_buf_4`` on ``clk``           0                 0                 0                 0
+80 ps of transition at ``clk``        0                 0                 0                 0
+ideal clocks                          +2.326 to +2.388  -2.522 to -2.505  -1.096 to -1.061  -1.038 to -1.016
+no reconvergence credit               0                 0                 0                 0
+derates at 1.0                        -0.247 to -0.213  0                 -0.069 to -0.061  0
+nominal capacitance at both corners   -0.083 to +0.022  -0.178 to -0.088  +0.012 to +0.034  +0.037 to +0.069
+the kit's cut resistances             -0.072 to -0.046  +0.067 to +0.090  +0.002 to +0.086  +0.069 to +0.089
+sign-off's own SPEF                   -0.094 to -0.050  +0.044 to +0.072  -0.006 to +0.082  +0.063 to +0.083
+====================================  ================  ================  ================  ================
+
+Moves of the model's arcs in ns, against the model written unchanged, at the
+ports of the first two tables. The model writer tabulates its arcs over the
+transition at each pin and leaves out the driving cell, the transition, the
+reconvergence credit and, in the clock-to-output arcs, the derates. The clock
+is propagated in the views session, and an ideal clock moves every arc by the
+tree's latency. The reference pin's early and late arrival enter the script,
+not the model, and the script's figure for every output lies within 4 ps of
+the data arrival that the timer session on sign-off's files reports, on the
+final revision and the derivative. Of the changes, only the kit's cut
+resistances move the arcs towards sign-off by about the gap, as sign-off's
+own SPEF does, and they leave every capacitance as it was.
+
+After the fix, compared at the pins at every port with a budget as for the
+grade, the models of the six layouts still fall up to 0.140 ns short at
+setup (the derivative's ``ring_shift``), 0.091 ns at the clock-to-output
+after the derate (the derivative's ``scan_out[5]``), 0.006 ns at hold and
+0.012 ns at the minimum clock-to-output. A views session that reads
+sign-off's own SPEF instead gives models within 1 ps of sign-off at the pins
+on the final revision and the derivative, except for setup at inputs with
+long nets (up to 0.047 ns, at the derivative's ``scan_in[14]``), where the
+chip's lumped pin capacitance stands for sign-off's driver into the wired
+net. The rest is the router's extractor. On nets of more than 22 fF it gives
+0.93 to 1.14 times sign-off's capacitance (median 0.998, 0.5 to 0.65% more
+in all), and on the derivative's ``ring_so`` path 4 to 5% less than
+sign-off. A full cure would take sign-off's extraction into the views. The
+models carry a guard band instead.
+
+The views script raises every setup, hold and late clock-to-output table of
+a model by the band, lowers the early clock-to-output tables (those with an
+``sdf_cond``) by it, and notes the band in a comment at the head of the
+model. The band is ``ICE_GUARD_BAND`` in ``flow/views.mk``, the same for
+every layout and corner. Each figure is the worst shortfall over the six
+layouts after the fix, plus the 3 ps of the session's agreement with
+sign-off, divided by 1.05 or 0.95 for the clock-to-output arcs, which the
+chip derates together with the band, and rounded up to 0.01 ns. The
+shortfalls were taken in both forms of the comparison, at the pins with
+``--session`` and against sign-off's paths with its drivers, so that the
+models are on the safe side by either.
+
+===========================  ====================================  ====================================  =====
+Arc                          At the pins                           Against sign-off's paths              Band
+===========================  ====================================  ====================================  =====
+setup                        0.140, derivative, ``ring_shift``     0.135, stepping, ``fb_req``           0.15
+clock-to-output              0.091, derivative, ``scan_out[5]``    0.078, derivative, ``job_ready``      0.09
+hold                         0.006, derivative, ``fb_addr[10]``    0.023, stepping, ``ant_data[0]``      0.03
+minimum clock-to-output      0.012, revisions, ``fb_rdata[4]``     none                                  0.02
+===========================  ====================================  ====================================  =====
+
+Shortfalls in ns of the models written by the fixed script with a band of
+zero, the clock-to-output arcs after the derate. Against sign-off's paths
+the ports are those of the first two tables, without ``job_data[60]`` at
+setup on the grade, the stepping and the derivative, whose tables list no
+slack for it.
+
+``flow/port_arcs.py`` now prints for each arc the margin on the safe side
+(``safe by``), with the chip's derate on the clock-to-output arcs and at the
+pins with ``--session``, and ends with the least margin. It exits with 1 if
+any compared arc is on the unsafe side. On the committed models of the final
+revision it does so in both forms (``7 of 10 setup arcs on the unsafe
+side``, ``4 of 13 hold arcs``), and ``make port-arcs-grade32`` stops on the
+grade's committed models with ``126 of 262 setup arcs on the unsafe side``.
+On the new models of the grade the target passes, with least margins of
++0.063 ns at setup and +0.008 ns at hold.
+
+Least margin in ns at the pins, over the 268 arcs of each check, before and
+after:
+
+================  ==================  ==================  ==================  ==================
+Layout            Setup               Clock-to-output     Hold                Minimum
+                                                                              clock-to-output
+================  ==================  ==================  ==================  ==================
+base revision     -0.096 / +0.099     -0.175 / +0.068     -0.117 / +0.026     +0.034 / +0.007
+final revision    -0.096 / +0.099     -0.175 / +0.068     -0.117 / +0.025     +0.034 / +0.007
+status change     -0.095 / +0.099     -0.175 / +0.069     -0.120 / +0.025     +0.034 / +0.007
+speed grade       -0.048 / +0.102     -0.031 / +0.063     -0.002 / +0.028     -0.011 / +0.008
+stepping          -0.057 / +0.093     -0.035 / +0.060     -0.004 / +0.026     -0.008 / +0.011
+derivative        -0.140 / +0.010     -0.091 / +0.004     -0.006 / +0.024     -0.002 / +0.017
+================  ==================  ==================  ==================  ==================
+
+Least margin in ns against sign-off's paths, at the ports of the first two
+tables, before and after:
+
+================  ==================  ==================  ==================  ==================
+Layout            Setup               Clock-to-output     Hold                Minimum
+                                                                              clock-to-output
+================  ==================  ==================  ==================  ==================
+base revision     -0.021 / +0.057     -0.147 / +0.036     -0.098 / +0.010     +0.080 / +0.032
+final revision    -0.021 / +0.057     -0.147 / +0.036     -0.098 / +0.010     +0.080 / +0.032
+status change     -0.021 / +0.057     -0.147 / +0.036     -0.100 / +0.010     +0.081 / +0.032
+speed grade       +0.039 / +0.189     -0.059 / +0.035     -0.019 / +0.011     +0.012 / +0.031
+stepping          -0.135 / +0.015     -0.062 / +0.032     -0.023 / +0.007     +0.014 / +0.033
+derivative        +0.021 / +0.171     -0.078 / +0.017     -0.021 / +0.009     +0.019 / +0.038
+================  ==================  ==================  ==================  ==================
+
+The final revision and the derivative by port group, at the pins:
+
+=========  ==========  =====  ======  ======  ==========  ==========  ==================================
+Group      Arc         Ports  Final   Final   Derivative  Derivative  Worst port after
+                              before  after   before      after       (final, derivative)
+=========  ==========  =====  ======  ======  ==========  ==========  ==================================
+``job_``   setup       65     -0.004  +0.117  -0.006      +0.144      ``job_data[16]``, ``job_data[9]``
+``stat_``  setup       1      +0.074  +0.171  +0.032      +0.182      ``stat_ready``
+``ant_``   setup       66     -0.096  +0.099  -0.021      +0.129      ``ant_frame``, ``ant_valid``
+``fb_``    setup       14     +0.064  +0.146  -0.031      +0.119      ``fb_addr[3]``, ``fb_addr[5]``
+``scan_``  setup       16     -0.039  +0.102  -0.074      +0.076      ``scan_in[11]``, ``scan_in[14]``
+``job_``   output      1      -0.045  +0.121  -0.007      +0.088      ``job_ready``
+``stat_``  output      17     -0.055  +0.112  -0.011      +0.083      ``stat_data[4]``, ``stat_data[1]``
+``fb_``    output      66     -0.082  +0.103  -0.002      +0.093      ``fb_rdata[38]``, ``fb_rdata[30]``
+``scan_``  output      16     -0.175  +0.068  -0.091      +0.004      ``scan_out[10]``, ``scan_out[5]``
+``ring_``  setup       3      -0.003  +0.127  -0.140      +0.010      ``ring_si``, ``ring_shift``
+chain 16   setup       1      +0.018  +0.137  +0.003      +0.153      ``scan_in[16]``
+``ring_``  output      1      -0.032  +0.117  -0.062      +0.032      ``ring_so``
+chain 16   output      1      -0.054  +0.107  -0.080      +0.015      ``scan_out[16]``
+``job_``   hold        65     -0.117  +0.026  -0.005      +0.025      ``job_data[53]``, ``job_data[54]``
+``stat_``  hold        1      -0.061  +0.032  -0.004      +0.026      ``stat_ready``
+``ant_``   hold        66     -0.091  +0.025  -0.005      +0.025      ``ant_data[42]``, ``ant_data[14]``
+``fb_``    hold        14     -0.085  +0.030  -0.006      +0.024      ``fb_addr[10]``
+``scan_``  hold        16     -0.079  +0.030  -0.003      +0.027      ``scan_in[14]``, ``scan_in[4]``
+``job_``   min output  1      +0.062  +0.013  +0.003      +0.022      ``job_ready``
+``stat_``  min output  17     +0.057  +0.011  -0.002      +0.017      ``stat_data[10]``
+``fb_``    min output  66     +0.066  +0.007  -0.001      +0.018      ``fb_rdata[4]``, ``fb_rdata[20]``
+``scan_``  min output  16     +0.072  +0.015  +0.005      +0.024      ``scan_out[12]``, ``scan_out[0]``
+``ring_``  hold        3      -0.013  +0.042  +0.024      +0.054      ``ring_shift``
+chain 16   hold        1      -0.017  +0.044  +0.000      +0.030      ``scan_in[16]``
+``ring_``  min output  1      +0.034  +0.007  +0.019      +0.038      ``ring_so``
+chain 16   min output  1      +0.044  +0.011  +0.025      +0.044      ``scan_out[16]``
+=========  ==========  =====  ======  ======  ==========  ==========  ==================================
+
+Least margin of each group in ns. The final revision's ports of the first
+two tables, against sign-off's paths:
+
+================  ==========  ========  ========  ========  ========  ========
+Port              Arc         Sign-off  Model     Model     Margin    Margin
+                                        before    after     before    after
+================  ==========  ========  ========  ========  ========  ========
+``job_valid``     setup       0.501     0.604     0.697     +0.103    +0.196
+``job_data[60]``  setup       0.079     0.189     0.293     +0.109    +0.213
+``stat_ready``    setup       0.293     0.411     0.509     +0.118    +0.216
+``fb_req``        setup       -0.141    -0.162    -0.085    -0.021    +0.057
+``job_ready``     output      3.870     3.574     3.732     -0.117    +0.049
+``stat_valid``    output      3.524     3.238     3.395     -0.124    +0.041
+``stat_data[0]``  output      3.556     3.273     3.430     -0.119    +0.046
+``fb_ready``      output      4.326     3.980     4.160     -0.147    +0.042
+``fb_rvalid``     output      3.687     3.375     3.546     -0.144    +0.036
+``fb_rdata[0]``   output      4.412     4.069     4.242     -0.140    +0.042
+``job_valid``     hold        0.819     0.722     0.838     -0.098    +0.018
+``job_data[60]``  hold        0.891     0.795     0.902     -0.097    +0.010
+``stat_ready``    hold        0.709     0.630     0.723     -0.079    +0.014
+``fb_req``        hold        0.655     0.698     0.808     +0.042    +0.153
+``ant_valid``     hold        0.733     0.744     0.817     +0.012    +0.084
+``ant_frame``     hold        0.669     0.729     0.761     +0.060    +0.092
+``ant_data[0]``   hold        0.875     0.778     0.891     -0.098    +0.016
+``job_ready``     min output  1.386     1.372     1.424     +0.082    +0.032
+``stat_valid``    min output  1.329     1.313     1.364     +0.081    +0.034
+``stat_data[0]``  min output  1.346     1.333     1.382     +0.080    +0.033
+``fb_ready``      min output  1.538     1.515     1.584     +0.099    +0.033
+``fb_rvalid``     min output  1.362     1.336     1.395     +0.093    +0.036
+``fb_rdata[0]``   min output  1.556     1.539     1.602     +0.094    +0.034
+================  ==========  ========  ========  ========  ========  ========
+
+Times in ns, at 9.645 ns. The model after the fix carries the band, so each
+clock-to-output arc is higher by 0.09 ns and each minimum one lower by
+0.02 ns than the cut resistances alone make it. Each band is smaller than
+sign-off's slack at the budgets, so a chip path that keeps its budget, with
+drivers like sign-off's, still meets the new models at every port of the six
+layouts, by at least 0.030 ns (hold at the stepping's ``scan_in[14]``).
+
+The figures come from sign-off runs with ``--only slack`` of the six
+configurations at commit cfad447, on the routed databases of release 1.5,
+each into a folder of its own (about 5.5 minutes each on one core). Every
+run's worst setup and hold slack equals that of release 1.5 to the ps. The
+timer session (``flow/port_session.tcl``) ran on each at both corners as
+``make port-arcs-grade32`` runs it. The models were written by
+``flow/views.tcl`` with the settings that make gives the views targets (the
+commands that ``make -n`` lists for them with ``-o`` on each target's routed
+files), into a folder of their own outside the repository, three layouts at a time on one core
+each, in 89 seconds for all six, once with a band of zero and once with the
+band. The candidates' sessions read the final revision's hand-off SPEF of
+release 1.5, or for the cut resistances a SPEF extracted with the kit's
+values.
+
+``make views`` and the other views targets, and ``make views-commit``, were
+not run. ``make -n`` of each lists the flow's stages as well, and the
+content stamps of the floorplan (``flow/pdn.tcl`` has changed since the
+build), of round 1 and of the sources of the grade, the stepping and the
+derivative (``tb/ice_tb.sv``, ``tb/ice_model.sv``) differ from those of the
+1.5 build, so make would build the databases again. The committed views in
+``views/`` are therefore still those of release 1.5, and the new models
+exist only outside the repository. Until the views are written and committed
+with the fixed script, the tables above describe models that the repository
+does not hold, and sign-off's ``rebuilt`` check will fail once
+``build/views`` holds new models and ``views/`` the old ones.
+
+Not checked: the typical models carry the band but were not compared with
+sign-off, nor were the setup arcs of the fast models, the hold arcs of the
+slow models, the ``shift`` mode and the clocks' pulse width and period arcs.
+Each port was read at one transition and each output at 10 fF. The band
+holds for the six layouts on which it was derived, and a new layout needs its
+own comparison.

@@ -90,8 +90,10 @@ Open, and known weaknesses:
   handed over without metal fill. The kit's extra DRC rules are outside the
   configured runs and were run once on each GDS (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
-  arcs, and the fast models' hold arcs of the revisions fall up to 0.10 ns
-  short of sign-off at five of seven inputs (`runs/handoff_views.rst`).
+  arcs, for the chip to apply, and carry a guard band for the difference
+  between the router's extractor and sign-off's; their typical corner,
+  fast-corner setup and slow-corner hold were not compared with sign-off
+  (`runs/handoff_views.rst`).
 - Four mutants survive on the revisions and the grade, and three of them on
   the stepping and the derivative: two reasoned to change no output, not
   proved, one whose state is reasoned unreachable by one cycle and guarded by
