@@ -12,3 +12,9 @@ export ICE_BANK_MASTER = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ICE_OUTLINE = deep
 export FOOTPRINT_TCL = $(ICE_FLOW_DIR)/floorplan_deep.tcl
 export ICE_DEEP_SIDE_GAP = 0
+
+# inputs that the placer's port buffering passes over get a buffer after global placement; clocks,
+# resets and scan_mode, which case analysis holds in every mode, are left as the released flow leaves them
+export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW_DIR)/port_buffers.tcl
+export ICE_PORT_BUFFER = sg13g2_buf_1
+export ICE_PORT_BUFFER_SKIP = clk ring_clk rst_n ring_rst_n scan_mode

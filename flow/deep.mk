@@ -10,6 +10,9 @@ DEEP_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_deep
 # the stepping's settings with the 2048x64 banks in the derivative's outline (flow/config_deep.mk)
 DEEP_SETUP_MARGIN ?= 0.2
 DEEP_SRAM_CLOCK_EARLY ?= 1.5
+# spare groups on tiles of 150 um: the band's logic is thinner and more scattered than on the released
+# die, and tiles of 175 um left a logic cell 152 um from its nearest group
+DEEP_SPARE_TILE ?= 150
 DEEP_CORE_WIDTH ?= 3784
 DEEP_CORE_HEIGHT ?= 2365
 DEEP_SRAM_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -17,8 +20,8 @@ DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP
   ICE_SRAM_MACROS="$(DEEP_SRAM_MACROS)" \
   ICE_FLOW_CONFIG=$(ICE_ROOT)/flow/config_deep.mk \
   ICE_FLOW_CONFIGS="$(ICE_ROOT)/flow/config.mk $(ICE_ROOT)/flow/config_deep.mk" \
-  ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan_deep.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl)" \
-  SETUP_MARGIN=$(DEEP_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(DEEP_SRAM_CLOCK_EARLY) \
+  ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan_deep.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl port_buffers.tcl)" \
+  SETUP_MARGIN=$(DEEP_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(DEEP_SRAM_CLOCK_EARLY) SPARE_TILE=$(DEEP_SPARE_TILE) \
   PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_DEEP_INNER=1
 DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
