@@ -1,6 +1,7 @@
 # an input port whose net reaches logic with no buffer gets one beside its pin. The placer's port
 # buffering passed over stat_ready in the deep-residual derivative, which left the status handshake
-# with no buffer at the port
+# with no buffer at the port. The buffer is kept from the later repairs, which removed it as a plain
+# buffer in the first run
 set block [ord::get_db_block]
 set skipped $::env(ICE_PORT_BUFFER_SKIP)
 set added 0
@@ -14,6 +15,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set inst [$block findInst [get_full_name $buffer]]
   $inst setLocation [$box xMin] [$box yMin]
+  $inst setDoNotTouch 1
   utl::info FLW 991 "input $name drove [join $masters {, }] and now drives [get_full_name $buffer]"
   incr added
 }
