@@ -78,14 +78,15 @@ gating: $(ICE_FINAL_DIR)/$(ICE_TOP).def $(ECO_ROUND1_DIR)/$(ICE_TOP).gds $(LOWPO
 	cat build/views/final/clock_gating.txt build/views/lowpower/clock_gating.txt
 
 # the committed LEF and Liberty views, copied from the views just built; sign-off holds the two equal
-views-commit: views views-final views-meco1 views-grade32 views-lowpower views-tall
-	mkdir -p views/base views/final views/meco1 views/grade32 views/lowpower views/tall
+views-commit: views views-final views-meco1 views-grade32 views-lowpower views-tall views-deep
+	mkdir -p views/base views/final views/meco1 views/grade32 views/lowpower views/tall views/deep
 	cp build/views/base/$(ICE_TOP).lef build/views/base/$(ICE_TOP)_*_99p84MHz.lib views/base/
 	cp build/views/final/$(ICE_TOP).lef build/views/final/$(ICE_TOP)_*_103p68MHz.lib views/final/
 	cp build/views/meco1/$(ICE_TOP).lef build/views/meco1/$(ICE_TOP)_*_103p68MHz.lib views/meco1/
 	cp build/views/grade32/$(ICE_TOP).lef build/views/grade32/$(ICE_TOP)_*_122p88MHz.lib views/grade32/
 	cp build/views/lowpower/$(ICE_TOP).lef build/views/lowpower/$(ICE_TOP)_*_103p68MHz.lib views/lowpower/
 	cp build/views/tall/$(ICE_TOP).lef build/views/tall/$(ICE_TOP)_*_103p68MHz.lib views/tall/
+	cp build/views/deep/$(ICE_TOP).lef build/views/deep/$(ICE_TOP)_*_103p68MHz.lib views/deep/
 
 # the grade's port arcs against its sign-off run, at every port with a budget. A timer session on the
 # run's files finds the worst path through each port, since sign-off's table lists an input only where
