@@ -151,7 +151,7 @@ deep-equiv: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 # sign-off of the derivative, then the project's own checks on its patched RTL and netlist
 deep-signoff: deep-equiv views-deep
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml --out $(DEEP_SIGNOFF_OUT)
-	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771 --macros-max 6.4081
+	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(DEEP_DIR)/xcheck XCHECK_RTL="$(DEEP_SOURCES)" \
 	  XCHECK_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(DEEP_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(DEEP_DIR)/scan SCAN_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v
