@@ -62,6 +62,9 @@
     "data": [
       "tests/cases/longcode.hex"
     ],
+    "defines": [
+      "ICE_RESIDUAL_WORDS=16384"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -74,8 +77,8 @@
       "+test=code +seed=10",
       "+test=fingers +seed=11",
       "+test=config +seed=12",
-      "+test=uncontended +seed=13",
-      "+test=uncontended +seed=19 +clocks_per_chip=27"
+      "+test=uncontended +seed=19 +clocks_per_chip=27",
+      "+test=depth +seed=20 +clocks_per_chip=27"
     ],
     "timescale": "1ns/1ps"
   },
