@@ -42,17 +42,18 @@ function-meco1: meco-src
 	signoff run signoff/ice_meco1.toml $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function-meco1
 
-# the function checks of the four benches side by side, four workers each, with the bound assertions
+# the function checks of the five benches side by side, four workers each, with the bound assertions
 # and the powerup run from 32 start draws on the RTL of each configuration
 FUNCTION_JOBS ?= -j 4
 function-checks:
-	$(MAKE) --no-print-directory -j 7 function function-meco1 function-grade32 function-lowpower \
+	$(MAKE) --no-print-directory -j 8 function function-meco1 function-grade32 function-lowpower function-deep \
 	  bench-checks powerup-seeds
 
 # the powerup run from the start draws of verilator seeds 1 to 32, on the RTL of each configuration
-POWERUP_DESIGNS := design.json designs/ice_meco1.json designs/ice_grade32.json designs/ice_lowpower.json designs/ice_tall.json
+POWERUP_DESIGNS := design.json designs/ice_meco1.json designs/ice_grade32.json designs/ice_lowpower.json designs/ice_tall.json \
+  designs/ice_deep.json
 .PHONY: powerup-seeds
-powerup-seeds: meco-src lowpower-src tall-src
+powerup-seeds: meco-src lowpower-src tall-src deep-src
 	set -e; for design in $(POWERUP_DESIGNS); do \
 	  $(MAKE) --no-print-directory bench-powerup-seeds POWERUP_DESIGN=$$design \
 	    POWERUP_BUILD=build/powerup-seeds/$$(basename $$design .json); \

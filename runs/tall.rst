@@ -83,7 +83,8 @@ Detailed routing ended with no violation after its repair passes (917, 520,
 370, 256, 181, then 0), and the antenna repair with none.
 
 The spare stage added 143 groups (1,001 instances), with every logic cell
-within 120.3 um of a group, and brought utilization to 56.51%.
+within 120.3 um of a group, and brought utilization to 56.51%
+(``doc/images/ice_tall.png``, ``make tall-picture``).
 
 A split net
 -----------

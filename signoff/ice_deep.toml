@@ -80,3 +80,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in scan mode the resets bypass their synchronisers and are held inactive while shifting"
+
+# the uncontended pass held to the stepping's 642 cycles over its runs; the sustained pass has the
+# specification's limit of 720
+[[goal]]
+figure = "bench_max_uncontended_pass_cycles"
+max = 642

@@ -9,12 +9,13 @@ which the finger bank reads through a fixed five-cycle port. The chip holds
 six engines, one per cell. The engine is one flat level, `ice`, with the top
 module `ice_top`, ten SRAM macros and about 36,000 cells.
 
-![tall derivative](doc/images/ice_tall.png)
+![deep-residual derivative](doc/images/ice_deep.png)
 
-The tall derivative of release 1.5: eight banks in two groups of four, each
-group's two rows facing one channel, the decision memory and the user table
-on the north edge, and the spare groups in red. The other layouts have
-pictures in their run records (`runs/`).
+The deep-residual derivative of release 1.6: eight 2048x64 banks in two rows
+facing the band between them, a middle column for the south pins and the
+clock, the decision memory and the user table at the band's west end, and
+the spare groups in red. The other layouts have pictures in their run
+records (`runs/`).
 
 Eight layouts are delivered, each with its own sign-off configuration in
 `signoff/`. The specification names two revisions, the base revision at
@@ -122,12 +123,13 @@ The test command, which CI runs on every landing:
 
 It runs the sign-off command on the lock, the design description, every
 bench run, the mutants and coverage, for the design and for the patched
-benches of the status change, the speed grade and the stepping, then the
-bench with the expiry bound one cycle tighter, which must fail, the power
-goal's check on reports written to fail it, synthesis, floorplan and
-placement of the design and of the tall derivative with the checks of
+benches of the status change, the speed grade, the stepping and the
+deep-residual derivative, the powerup run from 32 start draws on each, then
+the bench with the expiry bound one cycle tighter, which must fail, the
+power goal's check on reports written to fail it, synthesis, floorplan and
+placement of the design and of both derivatives with the checks of
 constraints, macros, supplies, equivalence and floorplan (each also on a bad
-input), and the early sign-off run on the placed design.
+input), and the early sign-off run on each placed layout.
 
 `make signoff` rebuilds every layout from the committed files to GDS, ECOs
 included, proves each netlist equal to its RTL, writes the views, and runs
@@ -135,8 +137,8 @@ the sign-off command and the project's four-state and shift checks on each.
 `make handoff` writes the views of every layout into `build/views`. `make
 drc-extra-NAME` runs the kit's extra DRC rules on one layout (about 100
 minutes on one core). The stages of each layout have targets of their own
-(`make place`, `make lowpower-close`, `make tall-place`, `make tall-close`
-and the like, in `flow/*.mk` and `eco/eco.mk`).
+(`make place`, `make lowpower-close`, `make tall-close`, `make deep-place`,
+`make deep-close` and the like, in `flow/*.mk` and `eco/eco.mk`).
 
 The project needs the sign-off command `signoff` and the programs listed in
 `tools/README.rst`, with the IHP SG13G2 kit in `$PDK_ROOT` and
