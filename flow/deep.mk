@@ -30,7 +30,7 @@ DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
 # stamps are those of the derivative
-DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-picture views-deep
+DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-picture views-deep
 .PHONY: $(DEEP_INNER_TARGETS)
 
 ifeq ($(ICE_DEEP_INNER),)
@@ -152,9 +152,15 @@ deep-equiv: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 deep-signoff: deep-equiv views-deep
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml --out $(DEEP_SIGNOFF_OUT)
 	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771
+	$(MAKE) --no-print-directory deep-checks
+
+# the four-state check on the patched RTL and the netlist, and the scan shift through every chain
+deep-checks: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(DEEP_DIR)/xcheck XCHECK_RTL="$(DEEP_SOURCES)" \
-	  XCHECK_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(DEEP_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
-	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(DEEP_DIR)/scan SCAN_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v
+	  XCHECK_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(DEEP_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv \
+	  XCHECK_MACROS="$(DEEP_SRAM_MACROS)"
+	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(DEEP_DIR)/scan SCAN_NETLIST=$(DEEP_CLOSE_DIR)/$(ICE_TOP).v \
+	  SCAN_MACROS="$(DEEP_SRAM_MACROS)"
 
 # hand-off views of the closed layout
 views-deep: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
