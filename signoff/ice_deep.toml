@@ -86,3 +86,11 @@ reason = "in scan mode the resets bypass their synchronisers and are held inacti
 [[goal]]
 figure = "bench_max_uncontended_pass_cycles"
 max = 642
+
+# the stepping's goal of 25.771 mW for the standard cells on the workload at 27 clocks a chip. Sign-off
+# has no figure of the standard cells alone, so the total is held to that goal plus the 8.640 mW that
+# the 2048x64 banks and the other macros took at the first sign-off, and scripts/check_power_goal.py
+# holds the difference (make deep-signoff); the macros' power is recorded, with no goal of its own
+[[goal]]
+figure = "power_mw"
+max = 34.411
