@@ -53,10 +53,15 @@ tall, first sign-off   b385fdb    sign-off, GDS     +0.865 r  0        +0.102   
 tall, recorded         ebc399b    sign-off, GDS     +0.865 r  0        +0.102     -           0      26.209 mW w
 extra DRC rules, 1.5   b385fdb    DRC, two GDS      -         -        -          -           0 x    -
 release 1.5            5f41a19    clean clone       +0.433 g  0        +0.064     -           0      26.209 mW w
+deep, placement        fd5837f t  detailed place    -0.463 i  -468.6   -0.633     -           -      36,174 synth
+deep, global route     fd5837f t  global route      +0.68 r   0        +0.09      0 t         -      5.007 mm2 d
+deep, first sign-off   fd5837f t  sign-off, GDS     +0.422 r  0        +0.049     -           0      1 check fails
+deep, closed           87946ae    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
-grade's, 8.138 ns. ``c`` after a hold figure marks the slow corner alone,
+grade's, 8.138 ns; ``i`` marks the derivative's slack with ideal clocks, before
+the SRAM clock's advance. ``c`` after a hold figure marks the slow corner alone,
 ``d`` the design area with the macros, ``w`` the power on the sustained
 workload at 27 clocks a chip in place of an area, and ``x`` a count over several layouts (three in 1.2, two in 1.5)
 (the grade's GDS came from commit 5459daa). The release
@@ -87,6 +92,7 @@ Records:
 - Release 1.4 (``release_1_4.rst``)
 - Tall derivative (``tall.rst``)
 - Release 1.5 (``release_1_5.rst``)
+- Deep-residual derivative (``deep.rst``)
 
 Releases
 --------
