@@ -22,8 +22,9 @@ Every view is built by the Makefile from the routed database of its revision
 repository, in ``views/base``, ``views/final`` (the final revision of release
 1.0), ``views/meco1`` (the final revision from release 1.1, with spare
 cells and the status codes), ``views/grade32`` (the speed grade of
-release 1.2), ``views/lowpower`` (the low-power stepping of release 1.4) and
-``views/tall`` (the tall derivative of release 1.5), and each sign-off
+release 1.2), ``views/lowpower`` (the low-power stepping of release 1.4),
+``views/tall`` (the tall derivative of release 1.5) and ``views/deep`` (the
+deep-residual derivative of release 1.6), and each sign-off
 configuration holds them equal to the ones that its build writes.
 
 ===========  =====================================================  ====================
@@ -68,10 +69,14 @@ minimum clock-to-output         -0.02 ns
 ==============================  ==========
 
 With the chip's derate, every setup, hold and clock-to-output arc of the
-slow and fast models of the six layouts is then at least as pessimistic as
-sign-off's path through its port, both at the block's pins with the chip's
-own drivers and against sign-off's paths with its drivers (Runs, Hand-off
-views at the sign-off corners, Cut resistance and guard band). The chip adds
+slow and fast models of the six layouts up to release 1.5 is then at least
+as pessimistic as sign-off's path through its port, both at the block's pins
+with the chip's own drivers and against sign-off's paths with its drivers
+(Runs, Hand-off views at the sign-off corners, Cut resistance and guard
+band). The deep-residual derivative's models were compared at the pins, and
+each of their 269 arcs a corner is on the safe side, by +0.054 ns at least
+at the slow corner and +0.009 ns at the fast one (Runs, Deep-residual
+derivative). The chip adds
 no margin of its own at the block's pins, and the margins that the grade's
 earlier models asked (Speed grade at 122.88 MHz) are covered by the band.
 Each band is smaller than sign-off's slack at the port budgets, so a chip
@@ -420,6 +425,63 @@ the ``ant_`` registers next to it. The Liberty models carry it in their arcs.
 The derivative has 143 spare groups, with no logic cell more than 120.3 um
 from one (Spare cells and later changes). Its scan chains are those of the
 stepping.
+
+Deep-residual derivative
+------------------------
+
+Release 1.6 adds a derivative of the low-power stepping whose residual holds
+16,384 chips in eight 2048x64 banks, so that a job's deadline may lead the
+front end by up to 13,824 chips (Interface, Deep-residual derivative). It has
+the stepping's function, clock of 9.645 ns and port budgets in ns, on the
+released pin sides, in an outline of 3804 by 2385 um (9,072,540 um2). Its
+views are in ``views/deep`` and ``build/views/deep`` (``make views-deep``),
+with the Liberty models named ``ice_top_CORNER_103p68MHz.lib`` and the guard
+band of Views.
+
+The chip must widen the finger bank's address by one bit. ``fb_addr`` has 14
+bits: ``fb_addr[12:0]`` is the chip pair and ``fb_addr[13]`` the antenna.
+Every other port is the stepping's.
+
+================================  ==========  =================================  =========
+Pins                              Edge        Position (um, die origin)          Layer
+================================  ==========  =================================  =========
+``stat_*``                        west        y 916.9 to 1047.9                  Metal3
+``job_*``                         west        y 1103.3 to 1223.5                 Metal3
+``fb_rdata``, ``fb_rvalid``       east        y 1132.7 to 1255.4                 Metal3
+``fb_ready``                      east        y 1353.7                           Metal3
+``fb_req``, ``fb_addr``           east        y 1497.3 to 1522.5                 Metal3
+``ant_*``                         south       x 1649.8 to 1973.3                 Metal2
+``clk``                           south       x 1897.4                           Metal2
+``rst_n``, ``ring_*``,            south       x 1659.4 to 1679.5                 Metal2
+``scan_mode``
+``scan_in``, ``scan_out``,        south       x 1668.0 to 2154.7                 Metal2
+``scan_en``
+================================  ==========  =================================  =========
+
+The exact shapes are in the LEF. The south pins lie in the 606 um between the
+two pairs of bank columns, and the south edge carries no pin under the banks.
+The block must not be turned by 90 degrees, and a mirror would move the
+finger bank and the demodulator to the wrong sides, so the chip places it in
+R0.
+
+The grid is the stepping's: vertical ``VDD`` and ``VSS`` stripes of 2.2 um on
+TopMetal1 at a pitch of 75.6 um over the whole core, 2,362 um long, which are
+the supply pins. The chip's horizontal TopMetal2 straps cross all of them
+over the block's height, and each crossing takes a TopVia2 array.
+With the chip's straps at a pitch of 100 um or less, no point of a stripe lies
+more than 50 um from a crossing. The block's own static drop is 0.103% on
+either rail, fed over all its supply pins, for 29.3 mW at the sustained
+workload at 27 clocks a chip (8.64 mW of it the SRAMs', 2.25 mW more than the
+stepping's for the larger banks), and the chip's drop to the pins adds to it
+(Power).
+
+The clock's insertion delay is 3.520 ns at the slow corner and 1.593 ns at
+the fast one, about 0.8 and 0.4 ns more than the stepping's, because the
+flip-flops' tree waits at its root for the SRAM clock to lead by 1.5 ns. The
+port skew is 0.127 ns. The Liberty models carry both in their arcs. The
+derivative has 199 spare groups, with no logic cell more than 136.2 um from
+one (Spare cells and later changes). Its scan chains are those of the
+stepping, with 7,408 flip-flops.
 
 Scan and test
 -------------

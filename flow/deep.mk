@@ -30,7 +30,7 @@ DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
 # stamps are those of the derivative
-DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-picture views-deep
+DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-port-arcs deep-picture views-deep
 .PHONY: $(DEEP_INNER_TARGETS)
 
 ifeq ($(ICE_DEEP_INNER),)
@@ -165,6 +165,11 @@ deep-checks: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 # hand-off views of the closed layout
 views-deep: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 	$(call write_views,$(DEEP_CLOSE_DIR)/$(ICE_TOP).odb,$(DEEP_CLOSE_DIR),$(ICE_ROOT)/build/views/deep,$(DEEP_PERIOD),103p68MHz,views-deep)
+
+# the committed models against the derivative's sign-off run, port by port, as for the speed grade
+deep-port-arcs:
+	$(MAKE) --no-print-directory port-arcs-grade32 PORT_ARCS_SIGNOFF=$(DEEP_SIGNOFF_OUT) PORT_ARCS_VIEWS=$(ICE_ROOT)/views/deep \
+	  PORT_ARCS_PERIOD=$(DEEP_PERIOD) PORT_ARCS_PERIOD_NAME=103p68MHz PORT_ARCS_DIR=$(DEEP_DIR)/port_arcs PORT_ARCS_FB_TOP=13
 
 # map of the derivative's spare groups over its macros and logic, committed as doc/images/ice_deep.png
 deep-picture: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds

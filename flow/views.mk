@@ -96,6 +96,7 @@ PORT_ARCS_VIEWS ?= $(ICE_ROOT)/views/grade32
 PORT_ARCS_PERIOD ?= $(GRADE_PERIOD)
 PORT_ARCS_PERIOD_NAME ?= 122p88MHz
 PORT_ARCS_DIR ?= build/views/port_arcs
+PORT_ARCS_FB_TOP ?= 12
 PORT_ARCS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 PORT_ARCS_FILES := layout/final.def $(foreach corner,$(PORT_ARCS_CORNERS),parasitics/$(corner).spef \
   timing/func/$(corner)/effective.sdc timing/func/$(corner)/sta.tsv)
@@ -103,7 +104,7 @@ PORT_ARCS_FILES := layout/final.def $(foreach corner,$(PORT_ARCS_CORNERS),parasi
 # ports of each clock, quoted for the shell
 port_bus = $(foreach bit,$(shell seq 0 $(2)),'$(1)[$(bit)]')
 PORT_ARCS_CLK_INPUTS = job_valid $(call port_bus,job_data,63) stat_ready ant_valid ant_frame $(call port_bus,ant_data,63) \
-  fb_req $(call port_bus,fb_addr,12) $(call port_bus,scan_in,15)
+  fb_req $(call port_bus,fb_addr,$(PORT_ARCS_FB_TOP)) $(call port_bus,scan_in,15)
 PORT_ARCS_CLK_OUTPUTS = job_ready stat_valid $(call port_bus,stat_data,15) fb_ready fb_rvalid $(call port_bus,fb_rdata,63) \
   $(call port_bus,scan_out,15)
 PORT_ARCS_RING_INPUTS := ring_si ring_shift ring_update 'scan_in[16]'

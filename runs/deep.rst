@@ -172,6 +172,23 @@ now holds the 19 delay stages of the SRAM clock's lead, against the goal of
 25.771 mW. The static drop rose from 0.068% to 0.103%, with the macros'
 current, against 3%.
 
+Hand-off views
+--------------
+
+``make views-deep`` wrote the derivative's models with the guard band of
+the other layouts (Runs, Hand-off views at the sign-off corners), and ``make
+deep-port-arcs`` compared them at the pins with the layout sign-off run above,
+as for the speed grade. Every arc is on the safe side once the chip derates
+the block by 5%::
+
+    setup: 263 arcs at the pins, clock-to-output derated by 0.05, least margin +0.054 ns (scan_out[2], output)
+    setup: 6 arcs at the pins, clock-to-output derated by 0.05, least margin +0.097 ns (scan_out[16], output)
+    hold: 263 arcs at the pins, clock-to-output derated by 0.05, least margin +0.009 ns (fb_rdata[2], min output)
+    hold: 6 arcs at the pins, clock-to-output derated by 0.05, least margin +0.019 ns (ring_so, min output)
+
+The comparison against sign-off's paths with their drivers, which the
+record of the views made for the other layouts, was not made here.
+
 Not run
 -------
 
