@@ -31,7 +31,7 @@ releases of their own:
 | speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 | +0.433, +0.271 ns | `runs/speed_grade.rst` |
 | low-power stepping, clock gates on 2,300 more flip-flops, 26.2 mW | 103.68 MHz | `ice_lowpower` | 1.4 | +0.939, +0.278 ns | `runs/lowpower.rst` |
 | tall derivative of the stepping, 1.6:1 taller than wide | 103.68 MHz | `ice_tall` | 1.5 | +0.865, +0.279 ns | `runs/tall.rst` |
-| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6, in work | not yet signed off | `runs/deep.rst` |
+| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6, in work | +0.764, +0.264 ns | `runs/deep.rst` |
 
 The RTL is frozen at commit 0c779eb. The status change, the grade, the
 stepping and the derivatives apply `eco/status_codes.patch` to a copy, the
@@ -67,15 +67,20 @@ derivative's residual and die).
 
 ## Status
 
-This is release 1.5, tagged `v1.5`, with release 1.6 in work: the
-deep-residual derivative (`runs/deep.rst`) and the hand-off models' pessimism
-(`runs/handoff_views.rst`) are open until its release run.
+This is release 1.5, tagged `v1.5`, with release 1.6 in work. Release 1.6
+adds the deep-residual derivative, whose layout is closed and passed every
+check of the sign-off command in two runs at commits 87946ae and 265c666
+(`runs/deep.rst`), and hand-off models with the kit's cut resistances and a
+guard band, regenerated for every layout (`runs/handoff_views.rst`). Its
+release run, with `make signoff`, `make handoff` and `--release` on all eight
+configurations at one commit, has not been made, so release 1.6 is not yet
+signed off.
 
-The figures come from the release run of 1.5 in a clean clone at commit
-5f41a19 (`runs/release_1_5.rst`), where `make signoff` and `make handoff`
-passed and `signoff run --release` gave SIGNOFF PASS on all seven
-configurations. Each equals that of its own release and, for the derivative,
-of its first sign-off (`runs/tall.rst`). Later commits add only records.
+The figures of the released layouts come from the release run of 1.5 in a
+clean clone at commit 5f41a19 (`runs/release_1_5.rst`), where `make signoff`
+and `make handoff` passed and `signoff run --release` gave SIGNOFF PASS on
+all seven configurations. Those of the deep-residual derivative come from
+its sign-off runs named above.
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
@@ -108,8 +113,13 @@ Open, and known weaknesses:
   vias of one net meet (`runs/split_net.rst`). The closing stages of the
   grade, the stepping and the derivative route such nets again, and the
   derivative's also moves the driver of a net that stays split.
-- The stepping and the derivative still clock 797 flip-flops in every cycle
+- The stepping and the derivatives still clock 797 flip-flops in every cycle
   (3.37 mW in the stepping).
+- Release 1.6 is in work: its release run has not been made, the kit's
+  extra DRC rules have not been run on the deep-residual derivative, its
+  models were compared with sign-off at the pins only, and its twelve bench
+  runs take 43 s together in sign-off, over the 40 s that keep the gate
+  simulation and mutants short (`tb/README.rst`).
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
 
