@@ -121,7 +121,7 @@ of the bench, gate simulation, power, drop and goals passed all but the die
 area goal, which that run could not measure without the layout's groups.
 The layout and the first run are of commit 87946ae's files, the second run
 of commit 265c666's. The netlist was proved equal to the
-patched RTL (``Verdict: EQUIVALENT``), the four-state check passed on the
+patched RTL (``make deep-equiv``), the four-state check passed on the
 RTL and the netlist, and the scan shift passed through all 17 chains, with
 its two faults refused (``make deep-checks``)::
 

@@ -106,7 +106,7 @@ Sign-off
 The first sign-off of the closed layout (``make tall-signoff``) passed every
 check but ``record``, which has no row for a new configuration until a run
 with ``--record``. The netlist was proved equal to the stepping's patched
-RTL (``Verdict: EQUIVALENT``), the four-state check passed on the patched RTL
+RTL (``make tall-equiv``), the four-state check passed on the patched RTL
 and the netlist, the scan shift simulation passed through all 17 chains,
 and ``scripts/check_power_goal.py`` passed::
 
