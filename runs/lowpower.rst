@@ -133,8 +133,8 @@ spare groups                    129, 134.1 um         127, 132.4 um
     check_power_goal: both goals met
 
 The netlist was proved equal to the stepping's patched RTL and to the final
-revision's RTL without the gates (``make lowpower-equiv``, both
-``Verdict: EQUIVALENT``), the four-state check passed on the patched RTL and
+revision's RTL without the gates (``make lowpower-equiv``, both proved),
+the four-state check passed on the patched RTL and
 on the netlist, and the scan shift simulation passed through all 17 chains,
 with its own fault seen to fail. The LEF of ``make views-lowpower`` equals
 ``views/meco1/ice_top.lef`` line for line apart from its title and the pins'
