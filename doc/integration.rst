@@ -73,10 +73,11 @@ slow and fast models of the six layouts up to release 1.5 is then at least
 as pessimistic as sign-off's path through its port, both at the block's pins
 with the chip's own drivers and against sign-off's paths with its drivers
 (Runs, Hand-off views at the sign-off corners, Cut resistance and guard
-band). The deep-residual derivative's models were compared at the pins, and
-each of their 269 arcs a corner is on the safe side, by +0.054 ns at least
-at the slow corner and +0.009 ns at the fast one (Runs, Deep-residual
-derivative). The chip adds
+band). The deep-residual derivative's models were compared at the pins,
+where each of their 269 arcs a corner is on the safe side, by +0.054 ns at
+least at the slow corner and +0.009 ns at the fast one, and against
+sign-off's paths at the ports of that record, safe by +0.023 and +0.002 ns
+at least (Runs, Deep-residual derivative). The chip adds
 no margin of its own at the block's pins, and the margins that the grade's
 earlier models asked (Speed grade at 122.88 MHz) are covered by the band.
 Each band is smaller than sign-off's slack at the port budgets, so a chip

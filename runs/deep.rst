@@ -186,8 +186,17 @@ the block by 5%::
     hold: 263 arcs at the pins, clock-to-output derated by 0.05, least margin +0.009 ns (fb_rdata[2], min output)
     hold: 6 arcs at the pins, clock-to-output derated by 0.05, least margin +0.019 ns (ring_so, min output)
 
-The comparison against sign-off's paths with their drivers, which the
-record of the views made for the other layouts, was not made here.
+Against sign-off's own paths with their drivers, at the ports that the
+record of the views compares (``flow/port_arcs.py`` without a session), the
+slow model's setup and clock-to-output arcs are safe by +0.023 ns at least
+(``fb_ready``) and the fast model's hold and minimum clock-to-output arcs by
++0.002 ns at least (``stat_ready``)::
+
+    setup: 9 arcs against sign-off's paths, clock-to-output derated by 0.05, least margin +0.023 ns (fb_ready, output)
+    hold: 13 arcs against sign-off's paths, clock-to-output derated by 0.05, least margin +0.002 ns (stat_ready, hold)
+
+The ``job_data`` inputs other than ``job_data[60]`` have no slack of their own
+in sign-off's table at the slow corner and were compared at the pins only.
 
 Not run
 -------

@@ -116,10 +116,9 @@ Open, and known weaknesses:
 - The stepping and the derivatives still clock 797 flip-flops in every cycle
   (3.37 mW in the stepping).
 - Release 1.6 is in work: its release run has not been made, the kit's
-  extra DRC rules have not been run on the deep-residual derivative, its
-  models were compared with sign-off at the pins only, and its twelve bench
-  runs take 43 s together in sign-off, over the 40 s that keep the gate
-  simulation and mutants short (`tb/README.rst`).
+  extra DRC rules have not been run on the deep-residual derivative, and its
+  twelve bench runs take 43 s together in sign-off, over the 40 s that keep
+  the gate simulation and mutants short (`tb/README.rst`).
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
 
