@@ -57,6 +57,7 @@ deep, placement        fd5837f t  detailed place    -0.463 i  -468.6   -0.633   
 deep, global route     fd5837f t  global route      +0.68 r   0        +0.09      0 t         -      5.007 mm2 d
 deep, first sign-off   fd5837f t  sign-off, GDS     +0.422 r  0        +0.049     -           0      1 check fails
 deep, closed           87946ae    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
+deep, recorded         e112640    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed

@@ -198,10 +198,26 @@ slow model's setup and clock-to-output arcs are safe by +0.023 ns at least
 The ``job_data`` inputs other than ``job_data[60]`` have no slack of their own
 in sign-off's table at the slow corner and were compared at the pins only.
 
+Recorded sign-off
+-----------------
+
+A whole sign-off run of the closed layout with ``--record``, at commit
+e112640's files (the layout of commit 87946ae), took 1,969 s and wrote the
+derivative's rows into ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS ice_deep: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures equal those above. The mutants that survive are the stepping's
+three, reasoned in ``tb/README.rst``, and 37 of 25,207 compare points of the
+rtl check rest on random cycles.
+
 Not run
 -------
 
-The kit's extra DRC rules and its density rules were not run on the
-derivative. The first full sign-off with ``--record``, which adds the
-derivative's row to ``runs/signoff.csv``, and the release run are recorded
-in their own records.
+The kit's density rules were not run on the derivative, as on every layout.
+Its extra DRC rules and the release run are recorded in their own records
+when they are made.

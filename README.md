@@ -68,8 +68,8 @@ derivative's residual and die).
 ## Status
 
 This is release 1.5, tagged `v1.5`, with release 1.6 in work. Release 1.6
-adds the deep-residual derivative, whose layout is closed and passed every
-check of the sign-off command in two runs at commits 87946ae and 265c666
+adds the deep-residual derivative, whose closed layout gave SIGNOFF PASS in
+a whole run at commit e112640, recorded in `runs/signoff.csv`
 (`runs/deep.rst`), and hand-off models with the kit's cut resistances and a
 guard band, regenerated for every layout (`runs/handoff_views.rst`). Its
 release run, with `make signoff`, `make handoff` and `--release` on all eight
@@ -80,7 +80,7 @@ The figures of the released layouts come from the release run of 1.5 in a
 clean clone at commit 5f41a19 (`runs/release_1_5.rst`), where `make signoff`
 and `make handoff` passed and `signoff run --release` gave SIGNOFF PASS on
 all seven configurations. Those of the deep-residual derivative come from
-its sign-off runs named above.
+its recorded sign-off run named above.
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
