@@ -1173,7 +1173,10 @@ up to 13,824 chips (Interface, Deep-residual derivative). It has the function
 of the low-power stepping and its clock of 9.645 ns. Its RTL is the frozen
 RTL with ``eco/status_codes.patch``, ``eco/lowpower.patch`` and
 ``eco/deep.patch``, which widens the rows, the finger address and the
-residual count and changes no pipeline stage. It is configured by
+residual count and changes no pipeline stage. The models of the residual
+ordering (``make model``) run at the smallest size at which requests
+collide, which the depth does not change, so they hold for the derivative
+as they stand. It is configured by
 ``signoff/ice_deep.toml``, built in ``build/deep``, and its views are in
 ``views/deep``. Every other target of the specification stays: the outline
 1.6:1 wider than tall at 56% utilization with the spare cells, the released
