@@ -40,6 +40,11 @@ The floorplan check passed every rule, and its eight faults were refused,
 including the two of the derivative (an odd bank in the north row, the
 outline read as tall).
 
+The grid script, which the released layouts share, now takes its list of
+SRAM masters from the flow's settings. The base revision's synthesis and
+floorplan, run again with it at commit 087ad9a, gave the same netlist and
+the same floorplan DEF byte for byte as the build of release 1.5.
+
 Placement and global route
 --------------------------
 
