@@ -216,7 +216,17 @@ derivative's rows into ``runs/signoff.csv``::
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS ice_deep: 30 passed; not applicable: frozen, levels, faults, record
 
-Its figures equal those above. The mutants that survive are the stepping's
+Its figures equal those above. ``make deep-signoff`` then ran at commit
+455eeae: it proved the netlist equal, wrote the views again, which the
+``rebuilt`` check held equal to the committed ones, and gave SIGNOFF PASS
+with the ``record`` check against those rows (31 passed), followed by the
+power goal's check and the four-state and scan checks::
+
+    SIGNOFF PASS ice_deep: 31 passed; not applicable: frozen, levels, faults
+    check_power_goal: the standard cells' goal met
+    scan-sim: all runs passed
+
+The mutants that survive are the stepping's
 three, reasoned in ``tb/README.rst``, and 37 of 25,207 compare points of the
 rtl check rest on random cycles.
 
