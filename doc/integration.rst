@@ -170,12 +170,13 @@ layouts
 speed grade, 122.88 MHz     32        43.2 mW    7.4 mW     0.133%
 low-power stepping          27        26.2 mW    6.4 mW     0.068%
 tall derivative             27        26.2 mW    6.4 mW     0.088%
+deep-residual derivative    27        29.3 mW    8.6 mW     0.103%
 ==========================  ========  =========  =========  ==========
 
 Until release 1.3 the final revision's power was given at 26 clocks a chip,
 36.5 mW; at its own 27 clocks a chip it is 36.7 mW (Runs, Power of the final
-revision at the chip rate). The figures are of the release run of 1.5
-(Runs, Release 1.5).
+revision at the chip rate). The figures are of the release run of 1.6
+(Runs, Release 1.6), where every earlier layout gave those of release 1.5.
 
 Metal fill and density
 ----------------------

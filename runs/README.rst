@@ -58,6 +58,8 @@ deep, global route     fd5837f t  global route      +0.68 r   0        +0.09    
 deep, first sign-off   fd5837f t  sign-off, GDS     +0.422 r  0        +0.049     -           0      1 check fails
 deep, closed           87946ae    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
 deep, recorded         e112640    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
+release 1.6            00efde0    clean clone       +0.433 g  0        +0.049     -           0      29.266 mW w
+extra DRC rules, 1.6   455eeae    DRC, stopped      -         -        -          -           -      -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -66,7 +68,9 @@ the SRAM clock's advance. ``c`` after a hold figure marks the slow corner alone,
 ``d`` the design area with the macros, ``w`` the power on the sustained
 workload at 27 clocks a chip in place of an area, and ``x`` a count over several layouts (three in 1.2, two in 1.5)
 (the grade's GDS came from commit 5459daa). The release
-1.2 row gives the grade's setup and the worst hold of all five layouts. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
+1.2 row gives the grade's setup and the worst hold of all five layouts, and
+the 1.6 row the grade's setup, the worst hold of all eight and the derivative's
+power. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
 commit marks the working tree before that commit, and after an overflow a
 count of tracks in place of gcell edges. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
@@ -94,6 +98,7 @@ Records:
 - Tall derivative (``tall.rst``)
 - Release 1.5 (``release_1_5.rst``)
 - Deep-residual derivative (``deep.rst``)
+- Release 1.6 (``release_1_6.rst``)
 
 Releases
 --------
@@ -118,4 +123,7 @@ Release  Release run  What it added                                             
                       stepping: clock gates on 2,300 more flip-flops, 26.2 mW
 1.5      5f41a19      the tall derivative of the stepping; the bench's checks from    ``release_1_5.rst``
                       every start draw, and the stepping signed off
+1.6      00efde0      the deep-residual derivative, 16,384 chips in eight 2048x64     ``release_1_6.rst``
+                      banks; hand-off models with the kit's cut resistances and a
+                      guard band
 =======  ===========  ==============================================================  ======================

@@ -234,5 +234,6 @@ Not run
 -------
 
 The kit's density rules were not run on the derivative, as on every layout.
-Its extra DRC rules and the release run are recorded in their own records
-when they are made.
+The release run of 1.6 rebuilt the derivative with the same DEF and gave the
+same figures (Runs, Release 1.6). Its extra DRC rules were stopped on memory
+before their extra group ended (Runs, The kit's whole DRC deck).

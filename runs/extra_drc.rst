@@ -80,3 +80,17 @@ wall time                    7,940 s                   7,150 s
 
 Both runs gave ``PASS drc 3 of 3 items passed`` (``ran 862 KLayout
 rules``). The density rules were not run.
+
+Release 1.6
+-----------
+
+The extra rules were started once on the deep-residual derivative's GDS with
+``make drc-extra-ice_deep``, on one core, on the closed layout of the working
+tree at commit 455eeae, whose DEF (``ae820e1a8d71``) equals byte for byte that
+of the release run of 1.6. The front-end, back-end and well groups ended with
+no marker. The extra group held 7.8 GB and had been given the highest
+out-of-memory score, and the kernel stopped it after about three and a half
+hours, while three sign-off runs of the release run went beside it (Runs,
+Release 1.6). The run ended with ``ERROR drc 2 of 3 items passed, 13236 s``
+and ``klayout exited with -9: no output``, so the extra rules are not run on
+the derivative. The density rules were not run.

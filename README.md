@@ -31,7 +31,7 @@ releases of their own:
 | speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 | +0.433, +0.271 ns | `runs/speed_grade.rst` |
 | low-power stepping, clock gates on 2,300 more flip-flops, 26.2 mW | 103.68 MHz | `ice_lowpower` | 1.4 | +0.939, +0.278 ns | `runs/lowpower.rst` |
 | tall derivative of the stepping, 1.6:1 taller than wide | 103.68 MHz | `ice_tall` | 1.5 | +0.865, +0.279 ns | `runs/tall.rst` |
-| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6, in work | +0.764, +0.264 ns | `runs/deep.rst` |
+| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6 | +0.764, +0.264 ns | `runs/deep.rst` |
 
 The RTL is frozen at commit 0c779eb. The status change, the grade, the
 stepping and the derivatives apply `eco/status_codes.patch` to a copy, the
@@ -67,20 +67,24 @@ derivative's residual and die).
 
 ## Status
 
-This is release 1.5, tagged `v1.5`, with release 1.6 in work. Release 1.6
-adds the deep-residual derivative, whose closed layout gave SIGNOFF PASS in
-a whole run at commit e112640, recorded in `runs/signoff.csv`
-(`runs/deep.rst`), and hand-off models with the kit's cut resistances and a
-guard band, regenerated for every layout (`runs/handoff_views.rst`). Its
-release run, with `make signoff`, `make handoff` and `--release` on all eight
-configurations at one commit, has not been made, so release 1.6 is not yet
-signed off.
+This is release 1.6, tagged `v1.6`. Its release run stayed in one clean
+clone at commit 00efde0 from start to end: `make signoff` exited 0 with
+SIGNOFF PASS on all eight configurations, `make handoff` wrote the views,
+and `signoff run --release` gave SIGNOFF PASS on all eight
+(`runs/release_1_6.rst`). The figures in this README come from that run.
+`make signoff` ran twice in the clone, because the first run lost one
+sign-off run to the kernel's out-of-memory stop.
 
-The figures of the released layouts come from the release run of 1.5 in a
-clean clone at commit 5f41a19 (`runs/release_1_5.rst`), where `make signoff`
-and `make handoff` passed and `signoff run --release` gave SIGNOFF PASS on
-all seven configurations. Those of the deep-residual derivative come from
-its recorded sign-off run named above.
+Release 1.6 adds the deep-residual derivative (`runs/deep.rst`). Its
+residual holds 16,384 chips in eight 2048x64 banks, so that a deadline may
+lead the front end by 13,824 chips. The die is 3804 x 2385 um (9,072,540
+um2, at most 9,250,000 allowed) at 56.26% utilization. Setup is +0.764 ns
+and hold +0.049 ns at 103.68 MHz, the workload's power is 29.266 mW (8.640 mW
+in the SRAMs, 20.626 mW in the standard cells against the goal of 25.771),
+the static IR drop 0.103%, and the pass 669 cycles sustained and 642
+uncontended. The release also regenerates the hand-off models of every
+layout with the kit's cut resistances and a stated guard band
+(`runs/handoff_views.rst`).
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
@@ -94,31 +98,32 @@ Open, and known weaknesses:
 
 - The kit's density rules have not been run on any layout; the block is
   handed over without metal fill. The kit's extra DRC rules are outside the
-  configured runs and were run once on each GDS (`runs/extra_drc.rst`).
+  configured runs. They were run once on each GDS except the deep-residual
+  derivative's, where the run was stopped on memory before its extra group
+  ended (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, for the chip to apply, and carry a guard band for the difference
   between the router's extractor and sign-off's; their typical corner,
   fast-corner setup and slow-corner hold were not compared with sign-off
   (`runs/handoff_views.rst`).
 - Four mutants survive on the revisions and the grade, and three of them on
-  the stepping and the derivative: two reasoned to change no output, not
+  the stepping and both derivatives: two reasoned to change no output, not
   proved, one whose state is reasoned unreachable by one cycle and guarded by
   a bound assertion (`make bench-checks`), and one more reasoned not visible
   at the ports (`tb/README.rst`). Interface gives no status bound for a job whose
   pass is still running when it expires, and the bench's back-pressure terms
   of that bound are judged but not reached (`runs/status_bound.rst`).
-- The rtl check rests on random cycles for 30 to 32 of its compare points,
-  by configuration.
+- The rtl check rests on random cycles for 30 to 37 of its 25,110 to
+  25,207 compare points, by configuration, in the release run of 1.6.
 - The open extractor of sign-off loses a junction where five wire ends and
   vias of one net meet (`runs/split_net.rst`). The closing stages of the
   grade, the stepping and the derivative route such nets again, and the
   derivative's also moves the driver of a net that stays split.
 - The stepping and the derivatives still clock 797 flip-flops in every cycle
   (3.37 mW in the stepping).
-- Release 1.6 is in work: its release run has not been made, the kit's
-  extra DRC rules have not been run on the deep-residual derivative, and its
-  twelve bench runs take 43 s together in sign-off, over the 40 s that keep
-  the gate simulation and mutants short (`tb/README.rst`).
+- The deep-residual derivative's twelve bench runs take 43 s together in
+  sign-off, over the 40 s that keep the gate simulation and mutants short
+  (`tb/README.rst`).
 - The RTL has repeated port-list and declaration patterns; it is frozen, so
   they were left.
 
