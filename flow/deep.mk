@@ -26,7 +26,7 @@ DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP
 DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
 .PHONY: deep-synth deep-outline deep-floorplan deep-place-gp deep-place deep-place-report deep-place-check deep-early deep-cts \
-  deep-global-route deep-route-picture deep-route deep-final deep-spares deep-close deep-equiv deep-signoff deep-picture
+  deep-global-route deep-route-picture deep-congestion-image deep-route deep-final deep-spares deep-close deep-equiv deep-signoff deep-picture
 
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
 # stamps are those of the derivative
@@ -77,6 +77,10 @@ deep-global-route: deep-src
 	$(DEEP_MAKE) global-route
 deep-route-picture: deep-src
 	$(DEEP_MAKE) route-picture
+
+# the global route's congestion map at 800 pixels wide, committed as doc/images/ice_deep_congestion.png
+deep-congestion-image: deep-global-route
+	convert $(DEEP_BUILD)/route/congestion.png -resize 800x $(DEEP_BUILD)/route/congestion_800.png
 deep-route: deep-src
 	$(DEEP_MAKE) route
 deep-final: deep-src

@@ -64,6 +64,12 @@ along the bank pin edges, where the registers of each bank lie, under 100%
 everywhere, and not at the band's west end or the middle column, which the
 plan had named (design review M7).
 
+.. image:: ../doc/images/ice_deep_congestion.png
+
+The map is the open global router's on the same database, layers and
+adjustments, with the macros drawn as blocked (``make
+deep-congestion-image``).
+
 =======================  ===========  ===========  ===========  ===========
 Stage                    Setup slow   Hold slow    Setup fast   Hold fast
 =======================  ===========  ===========  ===========  ===========
