@@ -4,7 +4,10 @@ Release 1.6
 The release run rebuilt every layout from a clean clone at commit 00efde0,
 with eight cores and the specification's limits beside the clone, so that
 ``lock`` was compared. The clone and its build folder stayed at that commit
-from the start to the end of the run, which was::
+from the start to the end of the run. The commits after it up to the tag
+``v1.6`` add this record, the README's figures and a target that scales the
+derivative's congestion map, and change no input of a layout stage. The run
+was::
 
     make signoff
     make handoff
