@@ -149,8 +149,10 @@ input), and the early sign-off run on each placed layout.
 included, proves each netlist equal to its RTL, writes the views, and runs
 the sign-off command and the project's four-state and shift checks on each.
 `make handoff` writes the views of every layout into `build/views`. `make
-drc-extra-NAME` runs the kit's extra DRC rules on one layout (about 100
-minutes on one core). The stages of each layout have targets of their own
+drc-extra-NAME` runs the kit's extra DRC rules on one layout (100 to 130
+minutes on one core, and over three and a half hours with 8 GB on the
+deep-residual derivative). `make signoff` runs two sign-off runs at a time,
+each of up to 12 GB, and needs the machine's memory to itself. The stages of each layout have targets of their own
 (`make place`, `make lowpower-close`, `make tall-close`, `make deep-place`,
 `make deep-close` and the like, in `flow/*.mk` and `eco/eco.mk`).
 
