@@ -1194,62 +1194,59 @@ follows the clock by 8.994 to 9.189 ns at the slow corner (clock slews up to
 its input setup and hold tables equal those of the 1024x64. The read data is
 still first captured by the bank's read-ahead and finger capture registers
 at its pins, with no logic between, and the RMW pipeline keeps its stages.
-The period is taken by the SRAM clock's advance ``L`` alone (Clock tree).
+The period is taken by the lead of the bank's clock pin over its capture
+registers' clock pins (Clock).
 
-The SRAM clock spine and the flip-flops' tree part at the ``clk`` pin, so no
+The banks' clock tree and the flip-flops' tree part at the ``clk`` pin, so no
 clock path is shared and the 5% derate acts on the whole of both latencies.
-With ``Lf`` the flip-flops' mean latency at the slow corner, the SRAM
-clock's latency ``Lf - L``, a spread of 0.2 ns between the banks' clock
-pins, a capture setup of at most 0.375 ns (``sg13g2_sdfrbpq_1``) and 0.05 ns
-of wire from the pin to the register:
+With ``A`` the arrival of a bank's clock pin and ``C`` that of its capture
+registers at the slow corner, a capture setup of 0.318 ns
+(``sg13g2_sdfrbpq_1`` at the edges that the pins give) and a read of 9.05 ns
+(a sharp clock and one register's load):
 
 ::
 
-    read          9.645 + 0.95 Lf - 1.05 (Lf - L + 0.2) - 1.05 x 9.189 - 1.05 x 0.05 - 0.375 - 0.3
-                  = 1.05 L - 0.1 Lf - 0.940
-    input setup   9.645 + 0.95 (Lf - L) - 1.05 Lf - 1.05 (tcq + path) - tsetup(SRAM) - 0.3
-    hold, slow    0.95 (tcq + path) + 0.95 Lf - 1.05 (Lf - L) - thold(SRAM) - 0.05
+    read          9.645 - 0.3 - 0.318 - 1.05 x 9.05 + 0.95 C - 1.05 A
+                  = 0.95 C - 1.05 A - 0.474
+    input setup   9.645 + 0.95 A - 1.05 F - 1.05 (tcq + path) - tsetup(SRAM) - 0.3
+    hold, slow    0.95 (F + tcq + path) - 1.05 A - thold(SRAM) - 0.05
 
-With ``Lf`` near 2.7 ns, the read needs ``L`` of at least 1.15 ns. The
-released advance of 1.2 ns would leave 0.05 ns, so the derivative's advance
-is 1.5 ns, which leaves 0.37 ns. The skew between the capture registers
-comes on top and is held by the tree's balance.
+Here ``F`` is the launching register's clock, about the flip-flops' mean. With ``C = A + L`` the read
+keeps ``0.95 L - 0.1 A - 0.474``. At ``A`` near 0.7 ns it needs a lead ``L``
+of 0.57 ns to be met, and every further 0.1 ns of lead gives 0.095 ns of
+slack. The release 1.6 figures fit the formula: bank 5's pin at 2.085 ns and
+its capture registers from 3.608 ns gave +0.764 ns at sign-off, the worst
+path of that layout.
 
 =======================  ==========================================  ================================
-Check                    Bound                                       With ``L`` = 1.5 ns
+Check                    Bound                                       ``A`` 0.8 ns, ``F`` 1.8 ns
 =======================  ==========================================  ================================
-read                     ``L`` >= 1.15 ns                            +0.37 ns
-input setup, enables     ``tcq + path`` <= 6.70 ns (``MEN`` 0.58 ns  6.70 ns from the launching
+read                     ``L`` >= 0.57 ns                            +0.40 ns at the mean, +0.33 ns
+                                                                     at bank 1
+input setup, enables     ``tcq + path`` <= 7.26 ns (``MEN`` 0.58 ns  7.26 ns from the launching
                          of setup at slews to 0.2 ns)                register to the pin
-input setup, address     ``tcq + path`` <= 7.48 ns (setup at most    7.48 ns (7.90 ns for the data,
+input setup, address     ``tcq + path`` <= 8.00 ns (setup at most    8.00 ns (8.43 ns for the data,
 and data                 -0.20 ns)                                   setup -0.65 ns)
-hold, slow               met with no delay cell (``DIN`` 1.11 ns)    +0.43 ns with 0.3 ns of
-                                                                     ``tcq + path``
-hold, fast               advance about 0.6 ns (``DIN`` 0.43 ns at    +0.08 to +0.18 ns, less the
-                         0.2 ns of slew)                             spread; hold repair closes the rest
-read into the capture    SRAM 3.29 ns at the fast corner             +2.16 ns
+hold, slow               ``tcq + path`` >= 0.31 ns (``DIN`` 1.11     met by a flip-flop's own
+                         ns)                                         clock-to-output, 0.34 ns
+hold, fast               ``tcq + path`` >= 0.23 ns (``DIN`` 0.43 ns  the flip-flop's clock-to-output
+                         at 0.2 ns of slew, lead 0.33 ns)            and wire, or a delay cell of the
+                                                                     hold repair
+read into the capture    SRAM 3.29 ns at the fast corner             about +2.5 ns
 register, hold, fast
 =======================  ==========================================  ================================
 
-The advance costs the enables and the address 0.3 ns more than the released
-1.2 ns, and they keep 6.7 and 7.48 ns, against about 3.7 and 2.8 ns for the
-farthest bank (Finger read path). At the fast corner the spine's delays
-shrink by its own ratio, about 0.5 against 0.44 for the tree, so the advance
-falls to about 0.6 ns and the data inputs keep only 0.1 to 0.2 ns of hold
-before the spread. The flow's hold repair, with its margin of 0.1 ns, closes
-what the advance leaves with delay cells at the data pins, about 0.008 mm2 if
-every data input of the eight banks takes one.
-
-A larger advance is limited by the spine itself: its branch to the farthest
-bank's clock pin is about 3.2 mm long and must arrive by ``Lf - L``, about
-1.2 ns, so it needs about 0.3 ns a mm, which the spine's strong repeated
-buffers give and plain repeated wire at 0.5 ns a mm does not. Where it
-cannot, the spine's script delays the flip-flops' tree at its root until the
-lead is reached. With ``Lf`` at 3.25 ns, the worst case of that fallback, the
-read keeps 0.31 ns, the ``job_`` and ``stat_`` outputs keep 1.08 ns for the
-register and its wire and the ``fb_`` outputs 1.94 ns, and the fast insertion
-of about 1.43 ns takes another 0.05 ns from the SRAM hold. No multicycle path
-is set on the read.
+The sign-off setup slack of the derivative is therefore set by the lead. The
+flip-flops' own insertion delay (Clock) gives about 1.0 ns of it and the read
+about +0.35 ns at its worst bank, whose capture registers lie 0.07 ns before
+the flip-flops' mean. The release 1.6 figure of +0.764 ns came from a lead of 1.4
+to 1.56 ns, which the delay chain on the flip-flops' trunk bought with 1.86
+ns more insertion on every flip-flop (Clock of release 1.6). A slack of
++0.70 ns needs a lead of 1.31 ns, so either 0.3 ns of delay on every
+flip-flop's clock, a chain again, or the capture registers clocked 0.3 ns
+late, which puts the spread of the flip-flops' arrivals near 0.6 ns against
+the aim of 0.30 ns. Neither is built, so the read stays about 0.3 ns under
+that slack (listed in the README).
 
 Outline
 ~~~~~~~
@@ -1297,15 +1294,27 @@ decision     west end of the band     south       R0           x 60, y 1222.6 to
 user table   west end of the band     north       MX           x 60, y 1023.8 to 1142.6
 ===========  =======================  ==========  ===========  ================================
 
-The job intake, the scheduler, the code generator and the chip mapper lie at
-the west end of the band beside the decision memory and the user table, with
-the ``job_`` and ``stat_`` pins on the west edge along the band. The pulse
-shaper's eight samples split there between the halves. The finger port lies
-at the east end of the band, with the ``fb_`` pins on the east edge along
-it, where the two halves' finger data join. The rows between the west edge
-and the two memories are 60 um long and reach the TopMetal1 stripes of both
-nets, 13.6 and 51.4 um from the core's west edge, as in the released
-floorplan, which has the same west channel.
+The ``job_`` and ``stat_`` pins lie on the west edge along the band and the
+``fb_`` pins on the east edge along it. The placer does not keep the logic
+at the two ends. In the placement of the derivative the job intake lies
+0.34 to 0.99 mm from the west edge (10th to 90th percentile of its cells),
+beside the decision memory and the user table, and the status queue about
+1.1 mm in. The scheduler (0.99 to 1.61 mm), the code generator (1.81 to 2.00
+mm) and the pulse shaper (1.76 to 2.27 mm) take the band's middle, the
+regeneration FIFO and the two lanes lie 2.3 to 2.5 mm from the west edge,
+and the finger port 2.5 to 2.6 mm, 1.2 mm short of its pins. The east end
+of the band holds the bank registers of banks 4 to 7 and little else
+(``doc/images/ice_deep.png``). This follows the data flow, since the lanes
+and the scheduler each serve all eight banks and sit near their middle, and
+the regeneration pipeline lies between the job intake and the lanes. Neither
+the worst paths nor the congestion map give a reason to move the logic to
+the ends: the worst paths are the reads of the banks into their capture
+registers, which the clock sets, the port paths keep over 1 ns of slack,
+and the global route's map is at most full along the bank pin edges (Runs,
+Deep-residual derivative). No group is bounded to a region. The rows
+between the west edge and the two memories are 60 um long and reach the
+TopMetal1 stripes of both nets, 13.6 and 51.4 um from the core's west edge,
+as in the released floorplan, which has the same west channel.
 
 Bank pins and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,8 +1348,8 @@ Finger read path
 
 The ``fb_`` pins lie on the east edge along the band. In cycle 1 the
 registered request takes its bank, and the address goes up to 3.9 mm across
-the band to the west end of bank 0 or bank 1, about 2.8 ns within the 7.48 ns
-that the advance leaves. In cycle 2 the SRAM data is captured at the pins. In
+the band to the west end of bank 0 or bank 1, about 2.8 ns within the 8.00 ns
+that the lead leaves. In cycle 2 the SRAM data is captured at the pins. In
 cycle 3 the capture registers of each half are selected into the half's held
 register at the east end of the band, up to 4.3 mm, about 2.2 ns of repeated
 wire at 0.5 ns a mm at the slow corner. In cycle 4 the half and bypass select
@@ -1359,24 +1368,128 @@ released one. The bank scheduler and the lanes lie in the band. The longest
 loop is a lane's write data to the write register of a bank at the far end of
 its row, about 3.8 mm, 1.9 ns of repeated wire in a period of 9.645 ns, and
 the scheduler's grant to a bank's enables, up to 2.3 mm from the middle of
-the band, within the 6.7 ns of the enables.
+the band, within the 7.26 ns of the enables.
 
 Clock
 ~~~~~
 
-``clk`` enters at the centre of the south edge, at x = 1892 um. No flip-flop
-lies more than 1.9 mm across and 2.36 mm up from it, 4.26 mm of wire (the
-farthest placed one about 3.6 mm), against 4.47 mm in the released floorplan, so the tree (leaves of at
-most 8 sinks, buffers of 4, as in the stepping) keeps its depth and its
-insertion delay should stay near the stepping's 2.69 ns at the slow corner
-and 1.19 ns at the fast one. The SRAM clock pins leave the tree and get the
-released spine from the ``clk`` pin, with the advance of 1.5 ns at the slow
-corner; the longest branch, to bank 0 or bank 6, is about 3.2 mm. At the fast
-corner the spine's delays shrink by about half, so the advance is about 0.6
-ns (Read budget of the 2048x64).
-The port registers of ``job_`` and ``stat_`` lie 1.9 mm west and those of
-``fb_`` 1.9 mm east of the clock pin, so the two port groups see latencies
-that differ by the tree's skew only.
+``clk`` enters at the centre of the south edge, at x = 1892 um. The
+flip-flops' tree is the one that the tree builder makes from the pin with
+the stepping's settings (leaves of at most 8 sinks, buffers of 4), with
+nothing added at its root. No flip-flop lies more than 1.9 mm across and 2.36
+mm up from the pin, and the tree reaches the flip-flops in about 1.7 ns at
+the slow corner and 0.8 ns at the fast one, 1.62 and 0.74 ns of it below
+the root (Clock of release 1.6).
+
+The clock pins of the eight banks leave that tree before it is built and
+get a tree of their own from the pin, balanced by construction. The script
+splits the banks' pins across their larger spread, halves by halves, and
+joins each pair of halves at the point from which the wire to every pin below
+is equally long. On the derivative's floorplan that is an H over the band:
+1,192 um from the pin north to the middle of the band, 1,098 um west and
+east to the middle of each pair of columns, 535 um up and down to the row of
+pins, and 402 um to each pin, 3,227 um from the port to every bank. A cell
+drives each branch from its node, so every bank's pin lies four cells from
+the port, each driving a branch of equal length and load. The decision
+memory and the user table take a branch of their own from the middle of the
+band, so that the banks' branches all carry the same load.
+
+The cells are ``sg13g2_inv_16``, an even count on every way from the pin to
+a clock pin. The cells set the tree's delay, as on the spine of release 1.6
+(Clock of release 1.6), and an inverter's own delay is under a third of a
+buffer's of the same drive (0.025 against 0.083 ns at a sharp edge in the
+slow Liberty), so the four stages reach the banks in about 0.7 ns at the
+slow corner, against about 0.85 ns with ``sg13g2_buf_16``. The tree's nets run on a rule of twice the width and spacing on
+Metal2 to Metal5, which halves the wires' resistance. A branch longer than
+1,300 um would get a repeater; none of the H's branches is.
+
+The lead of each bank's pin over the flip-flops' mean is thus the
+difference of the two trees' insertion delays, about 1.0 ns at the slow
+corner and 0.33 ns at the fast one, all eight banks within 0.1 ns of one
+another, since their branches are equal. At the fast corner the cells of
+the banks' tree shrink less than the tree builder's smaller cells and
+longer levels, to 0.58 of their slow delay against 0.45. The read takes the
+lead (Read budget of the 2048x64):
+
+=================================  ====================  ====================
+Figure                             Slow corner           Fast corner
+=================================  ====================  ====================
+flip-flops' mean insertion         about 1.75 ns         about 0.8 ns
+banks' clock pins                  0.7 to 0.85 ns        0.4 to 0.5 ns
+lead of every bank's pin           0.90 to 1.10 ns       0.25 to 0.40 ns
+read slack, worst bank             about +0.35 ns        over +5 ns
+=================================  ====================  ====================
+
+The planned advance is 1.0 ns at the slow corner within a window of 0.90 to
+1.10 ns, and 0.33 ns at the fast one within 0.25 to 0.40 ns, every bank in
+both windows. The fast lead covers the data inputs' hold with the
+flip-flops' own clock-to-output (Read budget of the 2048x64), and the flow's
+hold repair takes what the spread between the banks leaves.
+``flow/clock_lead.tcl`` measures each bank's lead on a sign-off run's own
+files at both corners and fails when one lies outside its window (``make
+deep-clock-lead``); the stage's own reports give the same figures after the
+tree and at global route.
+
+Port budgets count from the registers' mean arrival, so the insertion delay
+enters them only through the derate: 5% of 1.75 ns is 0.09 ns a side, where
+release 1.6 lost 0.18 ns to its 3.52 ns. The port registers of ``job_`` and
+``stat_`` lie 0.3 to 1.0 mm and those of ``fb_`` 2.5 mm east of the pin's
+column, in one tree, so their latencies differ by the tree's skew only.
+Scan shift runs on the same tree, with the chains of release 1.6, so its
+hold is that of the tree's skew between neighbouring flip-flops of a chain,
+as before, and the flow's hold repair covers it in the shift mode. The
+chip balances the derivative's clock pin against the other engines at
+about 1.75 ns (slow) and 0.8 ns (fast); the integration notes give the
+measured figures.
+
+Clock of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 hung the banks' pins on the released spine: a cell every 600 um
+along a shortest way on a grid of 20 um round the macros, and at every
+branch point, 26 ``sg13g2_buf_16`` in all. Its script then delayed the
+flip-flops' tree at its root until the latest pin led by 1.5 ns, and padded
+each pin with ``sg13g2_buf_4`` until it arrived 1.5 ns before the delayed
+flip-flops. Timed again on release 1.6's own database with sign-off's
+extracted parasitics at the slow corner (mean of early and late arrival):
+
+=========================  ==============  ==============  ==================
+Way to bank 0 or 2         Cells           Wire            Arrival at its end
+=========================  ==============  ==============  ==================
+pin, port driver           -               -               0.048 ns
+spine, 7 ``buf_16``        0.87 ns         0.20 ns         1.114 ns
+pads, 7 to 10 ``buf_4``    0.12 ns each    under 0.01 ns   1.89 to 2.19 ns
+=========================  ==============  ==============  ==================
+
+The spine itself was not slow. Its way to bank 0 or 2 is 3.15 mm of Manhattan
+distance, the maze path as long, routed on Metal4 and Metal5 at the default
+width, and its last cell switched at 1.11 ns, about 0.35 ns a mm. Its cells
+took four fifths of that: a ``buf_16`` driving 0.5 to 1.1 mm of wire from
+input edges of 0.06 to 0.13 ns takes 0.13 to 0.17 ns, where its wire takes
+0.02 to 0.05 ns. The spine's ends switched at 0.68 to 1.11 ns.
+About 2.0 ns at the pins came from the pads, 7 to 10 of them a pin (94 in
+all), which brought every pin back to 1.5 ns before flip-flops that the chain
+had made late.
+
+The chain was sized in the tree's session on placement estimates. There the
+latest pin read 1.345 ns and the flip-flops' tree 1.848 ns, so the wait was
+0.996 ns. One buffer at the root moved the flip-flops' mean by only 0.055 ns,
+since it also took the tree's root off the port's net, so the script added 18
+more. Each of those adds 0.097 ns, and the 19 stages took 1.86 ns, 0.86 ns
+more than the wait. On the extracted layout the chain runs from 0.048 to
+1.906 ns, the tree below it takes 1.615 ns, and the flip-flops' mean is
+3.521 ns (3.415 to 3.690 ns). At the fast corner the chain takes 0.834 ns,
+the tree 0.737 ns and the mean is 1.593 ns.
+
+The figures of release 1.6 agree once the tree is read on its own. The plan
+expected 2.7 ns of insertion without the fallback from the stepping's 2.693
+ns, but the stepping's figure holds a chain of its own of 6 stages (0.61 ns)
+over a tree of 2.035 ns. The derivative's tree is 1.615 ns, so its 1.86 ns of
+chain lifted the mean only 0.83 ns above the stepping's. The 3.460 ns in the
+text of that record is the global route's estimate, and the 3.520 ns in its
+table is sign-off's, on extracted wires. The chain and the pads took 0.788 mW
+of the standard cells' 20.626 mW in the workload (0.344 and 0.444 mW), and
+the spine 0.598 mW.
 
 Power grid
 ~~~~~~~~~~
