@@ -9,7 +9,15 @@ DEEP_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_deep
 
 # the stepping's settings with the 2048x64 banks in the derivative's outline (flow/config_deep.mk)
 DEEP_SETUP_MARGIN ?= 0.2
-DEEP_SRAM_CLOCK_EARLY ?= 1.5
+# the banks' clock pins get a balanced tree of their own (flow/sram_clock_tree.tcl): inverters, for their
+# short own delay, on wires of twice the width and spacing, with a repeater on any branch over the span
+DEEP_SRAM_CLOCK_CELL ?= sg13g2_inv_16
+DEEP_SRAM_CLOCK_SPAN ?= 1300
+DEEP_CTS_EXTRA = ICE_SRAM_CLOCK_SPAN=$(DEEP_SRAM_CLOCK_SPAN) ICE_SRAM_CLOCK_NDR=ice_sram_clock
+# planned lead of every bank's clock pin over the flip-flops' mean, slow and fast (Plan, Deep-residual
+# derivative, Clock)
+DEEP_LEAD_SLOW ?= 0.90 1.10
+DEEP_LEAD_FAST ?= 0.25 0.40
 # spare groups on tiles of 150 um: the band's logic is thinner and more scattered than on the released
 # die, and tiles of 175 um left a logic cell 152 um from its nearest group
 DEEP_SPARE_TILE ?= 150
@@ -21,8 +29,10 @@ DEEP_VARS = BUILD_DIR=$(DEEP_BUILD) DESIGN_JSON=$(DEEP_DESIGN) CLK_PERIOD=$(DEEP
   ICE_FLOW_CONFIG=$(ICE_ROOT)/flow/config_deep.mk \
   ICE_FLOW_CONFIGS="$(ICE_ROOT)/flow/config.mk $(ICE_ROOT)/flow/config_deep.mk" \
   ICE_FLOOR_HOOKS="$(addprefix $(ICE_ROOT)/flow/,floorplan_deep.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl port_buffers.tcl)" \
-  SETUP_MARGIN=$(DEEP_SETUP_MARGIN) SRAM_CLOCK_EARLY=$(DEEP_SRAM_CLOCK_EARLY) SPARE_TILE=$(DEEP_SPARE_TILE) \
-  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_DEEP_INNER=1
+  SETUP_MARGIN=$(DEEP_SETUP_MARGIN) SRAM_CLOCK_BUFFER=$(DEEP_SRAM_CLOCK_CELL) SPARE_TILE=$(DEEP_SPARE_TILE) \
+  PNR_CTS_ARGS='$(PNR_CTS_ARGS_LOWPOWER)' ICE_DEEP_INNER=1 \
+  ICE_POST_CTS=$(ICE_ROOT)/flow/post_cts_deep.tcl 'ICE_CTS_EXTRA=$(DEEP_CTS_EXTRA)' \
+  ICE_CTS_HOOKS="$(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts_deep.tcl sram_clock.tcl sram_clock_tree.tcl report_timing.tcl)"
 DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
 .PHONY: deep-synth deep-outline deep-floorplan deep-place-gp deep-place deep-place-report deep-place-check deep-early deep-cts \
@@ -30,7 +40,8 @@ DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
 # stamps are those of the derivative
-DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-port-arcs deep-picture views-deep
+DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-port-arcs deep-picture views-deep \
+  deep-clock-lead
 .PHONY: $(DEEP_INNER_TARGETS)
 
 ifeq ($(ICE_DEEP_INNER),)
@@ -156,7 +167,22 @@ deep-equiv: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 deep-signoff: deep-equiv views-deep
 	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml --out $(DEEP_SIGNOFF_OUT)
 	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771
-	$(MAKE) --no-print-directory deep-checks
+	$(MAKE) --no-print-directory deep-clock-lead deep-checks
+
+# lead of each bank's clock pin over the flip-flops' mean on the sign-off run's files, at both corners,
+# each in a session of its own
+deep-clock-lead:
+	@mkdir -p $(DEEP_DIR)/clock_lead
+	set -e; for corner in slow fast; do \
+	  case $$corner in slow) name=slow_1p08V_125C; libs="$(ICE_SLOW_LIBS)"; window="$(DEEP_LEAD_SLOW)";; \
+	    fast) name=fast_1p32V_m40C; libs="$(ICE_FAST_LIBS)"; window="$(DEEP_LEAD_FAST)";; esac; \
+	  set -- $$window; \
+	  ICE_SIGNOFF=$(DEEP_SIGNOFF_OUT) ICE_CORNER=$$name ICE_LIBS="$$libs" ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" \
+	    ICE_LEAD_MIN=$$1 ICE_LEAD_MAX=$$2 ICE_BANK_MASTER=$(firstword $(DEEP_SRAM_MACROS)) ICE_LEAD_REPORT=$(DEEP_DIR)/clock_lead/$$corner.txt \
+	    $(ICE_PNR) $(ICE_ROOT)/flow/clock_lead.tcl > $(DEEP_DIR)/clock_lead/$$corner.log 2>&1 \
+	    || { cat $(DEEP_DIR)/clock_lead/$$corner.txt; tail -3 $(DEEP_DIR)/clock_lead/$$corner.log; exit 1; }; \
+	  cat $(DEEP_DIR)/clock_lead/$$corner.txt; \
+	done
 
 # the four-state check on the patched RTL and the netlist, and the scan shift through every chain
 deep-checks: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds

@@ -17,11 +17,16 @@ SRAM_CLOCK_BUFFER ?= sg13g2_buf_16
 SRAM_CLOCK_PAD ?= sg13g2_buf_4
 # repair keeps the slack that the raised clock of the ECO rounds will take
 SETUP_MARGIN ?= 0.4
+# a layout may take its own hook after the tree, with settings of its own (flow/deep.mk)
+ICE_POST_CTS ?= $(ICE_ROOT)/flow/post_cts.tcl
 ICE_CTS_VARS = SKIP_CTS_REPAIR_TIMING=1 'CTS_ARGS=$(PNR_CTS_ARGS)' SETUP_SLACK_MARGIN=$(SETUP_MARGIN) \
-  PRE_CTS_TCL=$(ICE_ROOT)/flow/pre_cts.tcl POST_CTS_TCL=$(ICE_ROOT)/flow/post_cts.tcl \
+  PRE_CTS_TCL=$(ICE_ROOT)/flow/pre_cts.tcl POST_CTS_TCL=$(ICE_POST_CTS) \
   ICE_SRAM_CLOCK=clk ICE_SRAM_CLOCK_SCENE=slow ICE_SRAM_CLOCK_EARLY=$(SRAM_CLOCK_EARLY) \
   ICE_SRAM_CLOCK_SPACING=$(SRAM_CLOCK_SPACING) ICE_SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
   ICE_SRAM_CLOCK_PAD=$(SRAM_CLOCK_PAD) ICE_REPORTS=$(ICE_CTS_DIR)/reports
+ifneq ($(ICE_CTS_EXTRA),)
+ICE_CTS_VARS += $(ICE_CTS_EXTRA)
+endif
 
 # global route: reserves by layer (flow/route_layers.tcl), antenna repair with a margin in our own hook
 LAYER_ADJUSTMENTS ?= Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
@@ -37,7 +42,7 @@ ICE_GRT_VARS = SETUP_SLACK_MARGIN=$(SETUP_MARGIN) SKIP_ANTENNA_REPAIR=1 'ICE_LAY
 ICE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ICE_DRT_VARS = 'FILL_CELLS=$(ICE_FILL_CELLS)'
 
-ICE_CTS_HOOKS := $(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts.tcl sram_clock.tcl report_timing.tcl)
+ICE_CTS_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts.tcl sram_clock.tcl report_timing.tcl)
 ICE_GRT_HOOKS := $(addprefix $(ICE_ROOT)/flow/,route_layers.tcl post_global_route.tcl sram_clock.tcl report_timing.tcl)
 $(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIGS) $(ICE_CTS_HOOKS),$(subst ',,$(ICE_CTS_VARS)) $(shell $(PNR_VERSION) 2>&1)))
 $(eval $(call stamp,global_route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(ICE_FLOW_CONFIGS) $(ICE_GRT_HOOKS),$(subst ',,$(ICE_GRT_VARS))))
