@@ -24,7 +24,8 @@ repository, in ``views/base``, ``views/final`` (the final revision of release
 cells and the status codes), ``views/grade32`` (the speed grade of
 release 1.2), ``views/lowpower`` (the low-power stepping of release 1.4),
 ``views/tall`` (the tall derivative of release 1.5) and ``views/deep`` (the
-deep-residual derivative of release 1.6), and each sign-off
+deep-residual derivative of release 1.6, laid out again in release 1.7), and
+each sign-off
 configuration holds them equal to the ones that its build writes.
 
 ===========  =====================================================  ====================
@@ -73,11 +74,10 @@ slow and fast models of the six layouts up to release 1.5 is then at least
 as pessimistic as sign-off's path through its port, both at the block's pins
 with the chip's own drivers and against sign-off's paths with its drivers
 (Runs, Hand-off views at the sign-off corners, Cut resistance and guard
-band). The deep-residual derivative's models were compared at the pins,
-where each of their 269 arcs a corner is on the safe side, by +0.054 ns at
-least at the slow corner and +0.009 ns at the fast one, and against
-sign-off's paths at the ports of that record, safe by +0.023 and +0.002 ns
-at least (Runs, Deep-residual derivative). The chip adds
+band). The deep-residual derivative's models of release 1.7 were compared
+at the pins, where each of their 269 arcs a corner is on the safe side, by
++0.067 ns at least at the slow corner and +0.008 ns at the fast one (Runs,
+Deep-residual derivative, Release 1.7). The chip adds
 no margin of its own at the block's pins, and the margins that the grade's
 earlier models asked (Speed grade at 122.88 MHz) are covered by the band.
 Each band is smaller than sign-off's slack at the port budgets, so a chip
@@ -170,7 +170,7 @@ layouts
 speed grade, 122.88 MHz     32        43.2 mW    7.4 mW     0.133%
 low-power stepping          27        26.2 mW    6.4 mW     0.068%
 tall derivative             27        26.2 mW    6.4 mW     0.088%
-deep-residual derivative    27        29.3 mW    8.6 mW     0.103%
+deep-residual derivative    27        28.2 mW    8.6 mW     0.086%
 ==========================  ========  =========  =========  ==========
 
 Until release 1.3 the final revision's power was given at 26 clocks a chip,
@@ -431,14 +431,18 @@ stepping.
 Deep-residual derivative
 ------------------------
 
-Release 1.6 adds a derivative of the low-power stepping whose residual holds
+Release 1.6 added a derivative of the low-power stepping whose residual holds
 16,384 chips in eight 2048x64 banks, so that a job's deadline may lead the
 front end by up to 13,824 chips (Interface, Deep-residual derivative). It has
 the stepping's function, clock of 9.645 ns and port budgets in ns, on the
-released pin sides, in an outline of 3804 by 2385 um (9,072,540 um2). Its
-views are in ``views/deep`` and ``build/views/deep`` (``make views-deep``),
-with the Liberty models named ``ice_top_CORNER_103p68MHz.lib`` and the guard
-band of Views.
+released pin sides, in an outline of 3804 by 2385 um (9,072,540 um2).
+Release 1.7 lays it out again with a clock tree of its own for the banks
+and no delay on the flip-flops' trunk, on the same outline, pins, grid and
+function. Its views are in ``views/deep`` and ``build/views/deep`` (``make
+views-deep``), with the Liberty models named
+``ice_top_CORNER_103p68MHz.lib`` and the guard band of Views. They supersede
+release 1.6's views of the derivative, which stay buildable from tag
+``v1.6``; the LEF's pins and outline are the same in both.
 
 The chip must widen the finger bank's address by one bit. ``fb_addr`` has 14
 bits: ``fb_addr[12:0]`` is the chip pair and ``fb_addr[13]`` the antenna.
@@ -471,18 +475,22 @@ TopMetal1 at a pitch of 75.6 um over the whole core, 2,362 um long, which are
 the supply pins. The chip's horizontal TopMetal2 straps cross all of them
 over the block's height, and each crossing takes a TopVia2 array.
 With the chip's straps at a pitch of 100 um or less, no point of a stripe lies
-more than 50 um from a crossing. The block's own static drop is 0.103% on
-either rail, fed over all its supply pins, for 29.3 mW at the sustained
+more than 50 um from a crossing. The block's own static drop is 0.086% on
+either rail, fed over all its supply pins, for 28.2 mW at the sustained
 workload at 27 clocks a chip (8.64 mW of it the SRAMs', 2.25 mW more than the
 stepping's for the larger banks), and the chip's drop to the pins adds to it
 (Power).
 
-The clock's insertion delay is 3.520 ns at the slow corner and 1.593 ns at
-the fast one, about 0.8 and 0.4 ns more than the stepping's, because the
-flip-flops' tree waits at its root for the SRAM clock to lead by 1.5 ns. The
-port skew is 0.127 ns. The Liberty models carry both in their arcs. The
-derivative has 199 spare groups, with no logic cell more than 136.2 um from
-one (Spare cells and later changes). Its scan chains are those of the
+The clock's insertion delay at the flip-flops is 1.791 ns at the slow corner,
+0.809 ns at the fast one and 1.166 ns at the typical one, the mean of the
+flip-flops' arrivals from the ``clk`` pin, which the chip balances against
+its other engines. Release 1.6 had 3.520 and 1.593 ns, because its
+flip-flops' tree waited at its root for the SRAM clock. The SRAM clock pins
+lead the flip-flops by 0.94 to 1.03 ns at the slow corner and 0.31 to 0.37 ns
+at the fast one inside the block. The port skew is 0.120 ns and the
+flip-flops' spread 0.295 ns. The Liberty models carry both in their arcs.
+The derivative has 195 spare groups, with no logic cell more than 140.7 um
+from one (Spare cells and later changes). Its scan chains are those of the
 stepping, with 7,408 flip-flops.
 
 Scan and test

@@ -1238,8 +1238,9 @@ register, hold, fast
 
 The sign-off setup slack of the derivative is therefore set by the lead. The
 flip-flops' own insertion delay (Clock) gives about 1.0 ns of it and the read
-about +0.35 ns at its worst bank, whose capture registers lie 0.07 ns before
-the flip-flops' mean. The release 1.6 figure of +0.764 ns came from a lead of 1.4
+about +0.35 ns at its worst bank, bank 1, whose clock pin is the latest of
+the eight and whose earliest capture register sits at the flip-flops' mean.
+The tree builder puts most capture registers 0.03 to 0.15 ns after the mean. The release 1.6 figure of +0.764 ns came from a lead of 1.4
 to 1.56 ns, which the delay chain on the flip-flops' trunk bought with 1.86
 ns more insertion on every flip-flop (Clock of release 1.6). A slack of
 +0.70 ns needs a lead of 1.31 ns, so either 0.3 ns of delay on every
@@ -1309,7 +1310,8 @@ and the scheduler each serve all eight banks and sit near their middle, and
 the regeneration pipeline lies between the job intake and the lanes. Neither
 the worst paths nor the congestion map give a reason to move the logic to
 the ends: the worst paths are the reads of the banks into their capture
-registers, which the clock sets, the port paths keep over 1 ns of slack,
+registers, which the clock sets, the port paths keep at least 0.85 ns of
+slack (the ``job_`` inputs),
 and the global route's map is at most full along the bank pin edges (Runs,
 Deep-residual derivative). No group is bounded to a region. The rows
 between the west edge and the two memories are 60 um long and reach the

@@ -60,6 +60,12 @@ deep, closed           87946ae    sign-off, GDS     +0.764 r  0        +0.049   
 deep, recorded         e112640    sign-off, GDS     +0.764 r  0        +0.049     -           0      29.266 mW w
 release 1.6            00efde0    clean clone       +0.433 g  0        +0.049     -           0      29.266 mW w
 extra DRC rules, 1.6   455eeae    DRC, stopped      -         -        -          -           -      -
+deep 1.7, H of buf_16  8b26cbd t  global route      +0.18 r   0        +0.10      0           -      -
+deep 1.7, H of inv_16  8b26cbd t  global route      +0.40 r   0        +0.10      0           -      -
+deep 1.7, trunk        8b26cbd t  global route      +0.27 r   0        +0.10      0           -      -
+deep 1.7, taken tree   8b26cbd t  global route      +0.39 r   0        +0.10      0           -      -
+deep 1.7, closed       afdf021    sign-off, timing  +0.332 r  0        +0.041     -           -      -
+deep 1.7, recorded     eb62f2e    sign-off, GDS     +0.332 r  0        +0.041     -           0      28.243 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -99,6 +105,7 @@ Records:
 - Release 1.5 (``release_1_5.rst``)
 - Deep-residual derivative (``deep.rst``)
 - Release 1.6 (``release_1_6.rst``)
+- The derivative's clock in release 1.7, in ``deep.rst``
 
 Releases
 --------

@@ -236,10 +236,193 @@ The mutants that survive are the stepping's
 three, reasoned in ``tb/README.rst``, and 37 of 25,207 compare points of the
 rtl check rest on random cycles.
 
+Release 1.7: the banks' own clock tree
+--------------------------------------
+
+Release 1.6 reached its lead of 1.5 ns by delaying every flip-flop: 19
+``sg13g2_buf_16`` on the flip-flops' trunk and 7 to 10 ``sg13g2_buf_4`` in
+front of each bank's clock pin, which put the flip-flops' mean insertion at
+3.521 ns (Plan, Deep-residual derivative, Clock of release 1.6, where the old
+clock is timed stage by stage on that layout's own database). Release 1.7
+gives the banks' clock pins a tree of their own, balanced by construction,
+and leaves the flip-flops' tree as the tree builder makes it (Plan,
+Deep-residual derivative, Clock). Placement and the stages before the tree
+are unchanged, so every layout below shares release 1.6's placement, and its
+DEF up to the tree.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement was judged first, against the plan's arrangement, which had
+the job intake, the scheduler, the code generator and the chip mapper at the
+band's west end. In the placement the job intake lies 0.34 to 0.99 mm from
+the west edge, the scheduler 0.99 to 1.61 mm, the code generator and the
+pulse shaper in the band's middle, and the lanes, the FIFO and the finger port
+2.3 to 2.6 mm from the west edge (10th to 90th percentile of each unit's
+cells, from the placed DEF). The worst paths with ideal clocks are the reads
+of the banks, the port paths keep at least 0.86 ns at the slow corner (the
+``job_`` inputs, in the closed layout's sign-off below), and the congestion
+map is at most full only along the bank pin edges, not at the band's west
+end or at the logic in its middle:
+
+.. image:: ../doc/images/ice_deep_congestion.png
+
+So no unit was bounded to a region, and the plan's arrangement was written
+again from the placement. The map is the open global router's on the closed
+layout's global route (``make deep-congestion-image``), and
+``doc/images/ice_deep.png`` is the closed layout with its spare groups.
+
+The trees
+~~~~~~~~~
+
+Four trees of the banks' clock were laid out to global route and judged
+there, each on the placement above, in a scratch clone at commit 8b26cbd
+with the scripts as they stood. Figures are the stage report's at global
+route, at the slow corner: the flip-flops' mean and spread, the banks' clock
+pins, and the worst read of a bank into its capture registers.
+
+=================================  ==========  ==========  ================  ========
+Tree of the banks                  Flip-flops  Spread      Banks' pins       Read
+=================================  ==========  ==========  ================  ========
+H of ``buf_16``, side branch at    1.695 ns    0.298 ns    0.830 to 0.888    +0.18 ns
+the west node
+H of ``inv_16``, side branch at    1.735 ns    0.309 ns    0.654 to 0.720    +0.40 ns
+the west node
+trunk of two ``inv_16`` to the     1.626 ns    0.282 ns    0.780 to 0.848    +0.27 ns
+band's middle, shared by both
+trees, H below it
+H of ``inv_16``, side branch from  1.739 ns    0.331 ns    0.693 to 0.730    +0.39 ns
+the top (taken)
+=================================  ==========  ==========  ================  ========
+
+The buffers' own delay set the first tree: each ``buf_16`` took 0.13 to 0.20
+ns on its branch, where the wire took 0.02 to 0.05 ns. Inverters brought the
+banks' pins 0.17 ns earlier. The shared trunk removes the derate on its own
+1.2 mm, but the tree builder, rooted in the band's middle, made the
+flip-flops' tree below it about 0.4 ns shallower, and the lead fell by 0.2
+ns. In the
+second tree the other three macros' branch loaded the west half, whose banks
+came 0.05 ns after the east half's; from the top, every bank's branch
+carries the same load, and the banks lie within 0.04 ns. A bound of 0.10 ns
+on the tree builder's skew, in place of the stepping's 0.15 ns, gave the
+same tree. The fourth tree was taken.
+
+The read's target was not reached. A slack of +0.70 ns needs a lead of
+about 1.31 ns (Plan, Deep-residual derivative, Read budget of the 2048x64),
+and the flip-flops at their own insertion of about 1.75 ns lead the banks'
+pins by about 1.0 ns. The three other ways that were measured took the
+lead lower, and the two that would reach it, 0.3 ns more on every
+flip-flop's clock or the capture registers clocked 0.3 ns late, bring back
+the chain that this release removes or put the flip-flops' spread near
+0.6 ns against its target of 0.30 ns. The best figure stands listed.
+
+The closed layout
+~~~~~~~~~~~~~~~~~
+
+The layout with the fourth tree ran through routing, the spare stage and the
+closing stage. The closing stage left every net whole (no split net before
+or after), and gave +0.410 ns of setup and +0.090 ns of hold by its own
+report. The scratch clone's DEF and the one that commit afdf021 builds are
+the same byte for byte. A timing sign-off run of it (``--only timing``)
+passed all 8 groups::
+
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=0.3317 hold_slack_ns=0.041224 clock_latency_ns=1.791 clock_skew_ns=0.295 port_skew_ns=0.120
+
+The worst setup path is the read of bank 1 into ``ahead_data[44]``, +0.332
+ns, as the budget expects: bank 1's pin is the latest of the eight (0.847
+ns), and its earliest capture register sits at the flip-flops' mean (1.786
+against 1.791 ns), where most capture registers lie 0.03 to 0.15 ns after
+it. The worst hold path is at the fast corner,
++0.041 ns. ``make deep-clock-lead`` measured each bank's lead on the same
+run's files:
+
+=========  ==========  ==========  ==========  ==========
+Bank       Pin, slow   Lead, slow  Pin, fast   Lead, fast
+=========  ==========  ==========  ==========  ==========
+0          0.819       0.973       0.482       0.327
+1          0.847       0.944       0.502       0.306
+2          0.820       0.972       0.484       0.325
+3          0.841       0.950       0.499       0.310
+4          0.776       1.015       0.446       0.363
+5          0.769       1.022       0.445       0.364
+6          0.767       1.025       0.442       0.367
+7          0.769       1.023       0.444       0.365
+=========  ==========  ==========  ==========  ==========
+
+The flip-flops' mean is 1.791 ns at the slow corner (1.685 to 1.980 ns) and
+0.809 ns at the fast one (0.766 to 0.873 ns), so every bank lies in the
+planned windows of 0.90 to 1.10 ns and 0.25 to 0.40 ns. The decision
+memory and the user table lead by 1.058 to 1.063 ns and 0.380 to 0.385 ns.
+The same script on release 1.6's sign-off run failed, as it must, with all
+eight banks outside both windows (leads of 1.435 to 1.653 ns at the slow
+corner and 0.690 to 0.753 ns at the fast one).
+
+Sign-off of the closed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole sign-off run with ``--record`` at commit eb62f2e, the layout of
+commit afdf021 with its views committed, took 1,216 s and wrote the
+derivative's rows into ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS ice_deep: 30 passed; not applicable: frozen, levels, faults, record
+    figures: setup_slack_ns=0.3317 hold_slack_ns=0.041224 power_mw=28.243 die_area_um2=9.0725e+06 bench_pass_cycles=669
+
+``scripts/check_power_goal.py`` gave 19.603 mW for the standard cells
+against the goal of 25.771 mW. On the same run, ``make deep-clock-lead``
+gave the table above, ``make deep-port-arcs`` found every arc of the new
+models on the safe side at the pins (setup, 263 arcs, by +0.067 ns at least,
+``scan_out[10]``; hold, 263 arcs, by +0.008 ns at least, ``fb_rdata[23]``;
+the six ``ring_clk`` arcs of each by +0.098 and +0.017 ns), ``make
+deep-equiv`` proved the netlist equal to the patched RTL, and ``make
+deep-checks`` passed the four-state check on the RTL and the netlist and the
+scan shift through all 17 chains.
+
+Removing the chain and the pads was expected to save their 0.788 mW and the
+difference between the old spine's 0.598 mW and the new tree's, which
+sign-off gives as 0.393 mW for its 20 cells, 0.993 mW in all. The standard
+cells took 1.023 mW less, 19.603 against 20.626 mW, of which 0.984 mW is
+the clock group's (4.583 against 5.567 mW). The flip-flops' tree is the same
+size as before, 1,615 cells taking 3.983 against 3.975 mW.
+
+==============================  ======================  ======================
+Figure                          Release 1.6             Release 1.7
+==============================  ======================  ======================
+flip-flops' mean insertion,     3.520, 1.593 ns         1.791, 0.809 ns
+slow and fast
+flip-flops' spread (clock       0.275 ns                0.295 ns
+skew)
+port skew                       0.127 ns                0.120 ns
+banks' clock pins, slow         1.87 to 2.09 ns         0.77 to 0.85 ns
+lead of the banks, slow         1.435 to 1.653 ns       0.944 to 1.025 ns
+lead of the banks, fast         0.690 to 0.753 ns       0.306 to 0.367 ns
+cells of the macro clock        26 spine, 94 pads,      20 ``inv_16``
+                                19 chain
+setup, slow and fast            +0.764, +3.164 ns       +0.332, +3.192 ns
+hold, slow and fast             +0.264, +0.049 ns       +0.310, +0.041 ns
+power, workload at 27           29.266 mW               28.243 mW
+standard cells                  20.626 mW               19.603 mW
+macros                          8.640 mW                8.640 mW
+static IR drop                  0.103%                  0.086%
+utilization with spares         56.26%                  56.21%
+placed cells                    46,653                  46,459
+spare groups, farthest cell     199, 136.2 um           195, 140.7 um
+wire length                     4.962 m                 4.966 m
+sustained, uncontended pass     669, 642 cycles         669, 642 cycles
+==============================  ======================  ======================
+
+Every other target of the derivative is unchanged: the outline, die and pin
+map, the budgets, the routing layers and the grid. The setup target of
++0.70 ns is missed by 0.37 ns, with the cause given above.
+
 Not run
 -------
 
 The kit's density rules were not run on the derivative, as on every layout.
 The release run of 1.6 rebuilt the derivative with the same DEF and gave the
 same figures (Runs, Release 1.6). Its extra DRC rules were stopped on memory
-before their extra group ended (Runs, The kit's whole DRC deck).
+before their extra group ended (Runs, The kit's whole DRC deck), and have not
+yet been run on the layout of release 1.7.

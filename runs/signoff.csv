@@ -20,19 +20,19 @@ ice_deep,bench_pass_cycles,669
 ice_deep,bench_uncontended_pass_cycles,642
 ice_deep,bench_workload_end_ns,834437
 ice_deep,bench_workload_start_ns,318468
-ice_deep,cell_area_um2,852547
+ice_deep,cell_area_um2,848150
 ice_deep,core_area_um2,8.93932e+06
 ice_deep,die_area_um2,9.07254e+06
 ice_deep,excepted_endpoints,4158
 ice_deep,exceptions,16
-ice_deep,hold_slack_ns,0.049424
+ice_deep,hold_slack_ns,0.041224
 ice_deep,max_delays_ns,49.645
 ice_deep,period_ns,9.645
-ice_deep,power_mw,29.2664
-ice_deep,setup_slack_ns,0.763829
+ice_deep,power_mw,28.2426
+ice_deep,setup_slack_ns,0.331702
 ice_deep,synth_cells,36174
 ice_deep,timed_endpoints,35340
-ice_deep,wire_length_um,4.96212e+06
+ice_deep,wire_length_um,4.9664e+06
 ice_eco1,bench_pass_cycles,669
 ice_eco1,bench_uncontended_pass_cycles,641
 ice_eco1,bench_workload_end_ns,808502

@@ -11,10 +11,10 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 
 ![deep-residual derivative](doc/images/ice_deep.png)
 
-The deep-residual derivative of release 1.6: eight 2048x64 banks in two rows
-facing the band between them, a middle column for the south pins and the
-clock, the decision memory and the user table at the band's west end, and
-the spare groups in red. The other layouts have pictures in their run
+The deep-residual derivative, as laid out again for release 1.7: eight
+2048x64 banks in two rows facing the band between them, a middle column for
+the south pins and the clock, the decision memory and the user table at the
+band's west end, and the spare groups in red. The other layouts have pictures in their run
 records (`runs/`).
 
 Eight layouts are delivered, each with its own sign-off configuration in
@@ -31,7 +31,7 @@ releases of their own:
 | speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 | +0.433, +0.271 ns | `runs/speed_grade.rst` |
 | low-power stepping, clock gates on 2,300 more flip-flops, 26.2 mW | 103.68 MHz | `ice_lowpower` | 1.4 | +0.939, +0.278 ns | `runs/lowpower.rst` |
 | tall derivative of the stepping, 1.6:1 taller than wide | 103.68 MHz | `ice_tall` | 1.5 | +0.865, +0.279 ns | `runs/tall.rst` |
-| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks | 103.68 MHz | `ice_deep` | 1.6 | +0.764, +0.264 ns | `runs/deep.rst` |
+| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks, with the banks' own clock tree | 103.68 MHz | `ice_deep` | 1.6, laid out again for 1.7 | +0.332, +0.310 ns | `runs/deep.rst` |
 
 The RTL is frozen at commit 0c779eb. The status change, the grade, the
 stepping and the derivatives apply `eco/status_codes.patch` to a copy, the
@@ -75,14 +75,28 @@ and `signoff run --release` gave SIGNOFF PASS on all eight
 `make signoff` ran twice in the clone, because the first run lost one
 sign-off run to the kernel's out-of-memory stop.
 
-Release 1.6 adds the deep-residual derivative (`runs/deep.rst`). Its
+Release 1.7 is in progress. It lays the deep-residual derivative out again,
+with a balanced clock tree of its own for the banks' clock pins and nothing
+added on the flip-flops' trunk, where release 1.6 delayed every flip-flop by
+19 buffers (Plan, Deep-residual derivative, Clock; `runs/deep.rst`, Release
+1.7). Its recorded sign-off run at commit eb62f2e gave SIGNOFF PASS: the
+flip-flops' insertion delay is 1.791 ns at the slow corner and 0.809 ns at
+the fast one (3.520 and 1.593 ns in 1.6), the clock skew 0.295 ns, the port
+skew 0.120 ns, every bank's clock pin leads the flip-flops by 0.944 to 1.025
+ns (slow) and 0.306 to 0.367 ns (fast), setup is +0.332 ns and hold +0.041
+ns, and the standard cells take 19.603 mW in the workload, 1.023 mW less. The
+derivative's figures in this README are from that run. The release run of
+1.7 has not been made yet, so the tag is still `v1.6`, and the other
+layouts' figures are those of release 1.6's run.
+
+Release 1.6 added the deep-residual derivative (`runs/deep.rst`). Its
 residual holds 16,384 chips in eight 2048x64 banks, so that a deadline may
 lead the front end by 13,824 chips. The die is 3804 x 2385 um (9,072,540
-um2, at most 9,250,000 allowed) at 56.26% utilization. Setup is +0.764 ns
-and hold +0.049 ns at 103.68 MHz, the workload's power is 29.266 mW (8.640 mW
-in the SRAMs, 20.626 mW in the standard cells against the goal of 25.771),
-the static IR drop 0.103%, and the pass 669 cycles sustained and 642
-uncontended. The release also regenerates the hand-off models of every
+um2, at most 9,250,000 allowed), at 56.26% utilization in 1.6 and 56.21% in
+1.7. In 1.6 setup was +0.764 ns and hold +0.049 ns at 103.68 MHz, the
+workload's power 29.266 mW (8.640 mW in the SRAMs, 20.626 mW in the standard
+cells against the goal of 25.771), the static IR drop 0.103% (0.086% in 1.7),
+and the pass 669 cycles sustained and 642 uncontended in both. The release also regenerates the hand-off models of every
 layout with the kit's cut resistances and a stated guard band
 (`runs/handoff_views.rst`).
 
@@ -95,6 +109,12 @@ Liberty at the slow, typical and fast corners committed in `views/`, and
 `make handoff` for the GDS, SPEF, netlists and SDC).
 
 Open, and known weaknesses:
+
+- The deep-residual derivative's read from its banks keeps +0.332 ns at the
+  slow corner, against the aim of +0.70 ns for release 1.7. With the
+  flip-flops at their own insertion delay the banks' pins lead by about 1.0
+  ns, and +0.70 ns needs about 1.31 ns; three other trees were measured and
+  led less (`runs/deep.rst`, Release 1.7).
 
 - The kit's density rules have not been run on any layout; the block is
   handed over without metal fill. The kit's extra DRC rules are outside the
