@@ -41,7 +41,7 @@ DEEP_MAKE = $(MAKE) --no-print-directory -f $(ICE_ROOT)/Makefile $(DEEP_VARS)
 # the stages after routing run in a make of the derivative's own, where the macro lists, libraries and
 # stamps are those of the derivative
 DEEP_INNER_TARGETS := deep-spares deep-close deep-equiv deep-signoff deep-checks deep-port-arcs deep-picture views-deep \
-  deep-clock-lead
+  deep-clock-lead deep-port-arcs-corners
 .PHONY: $(DEEP_INNER_TARGETS)
 
 ifeq ($(ICE_DEEP_INNER),)
@@ -200,6 +200,11 @@ views-deep: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 deep-port-arcs:
 	$(MAKE) --no-print-directory port-arcs-grade32 PORT_ARCS_SIGNOFF=$(DEEP_SIGNOFF_OUT) PORT_ARCS_VIEWS=$(ICE_ROOT)/views/deep \
 	  PORT_ARCS_PERIOD=$(DEEP_PERIOD) PORT_ARCS_PERIOD_NAME=103p68MHz PORT_ARCS_DIR=$(DEEP_DIR)/port_arcs PORT_ARCS_FB_TOP=13
+
+# the same at setup and hold at every corner
+deep-port-arcs-corners:
+	$(MAKE) --no-print-directory port-arcs-corners PORT_ARCS_SIGNOFF=$(DEEP_SIGNOFF_OUT) PORT_ARCS_VIEWS=$(ICE_ROOT)/views/deep \
+	  PORT_ARCS_PERIOD=$(DEEP_PERIOD) PORT_ARCS_PERIOD_NAME=103p68MHz PORT_ARCS_DIR=$(DEEP_DIR)/port_arcs_corners PORT_ARCS_FB_TOP=13
 
 # map of the derivative's spare groups over its macros and logic, committed as doc/images/ice_deep.png
 deep-picture: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds

@@ -15,7 +15,8 @@ ICE_SRAM_CORNER_fast := fast_1p32V_m55C
 # with sign-off (Hand-off views at the sign-off corners, Cut resistance and guard band)
 ICE_GUARD_BAND := setup 0.15 hold 0.03 output 0.09 min_output 0.02
 
-.PHONY: views views-final views-meco1 views-grade32 views-lowpower views-tall gating views-commit port-arcs-grade32
+.PHONY: views views-final views-meco1 views-grade32 views-lowpower views-tall gating views-commit port-arcs-grade32 \
+  port-arcs-corners
 
 # the first line of each LEF and Liberty view names the program that wrote it; it is replaced by
 # the target that writes the view, so that the committed copies name no tool
@@ -127,3 +128,37 @@ port-arcs-grade32: $(addprefix $(PORT_ARCS_SIGNOFF)/,$(PORT_ARCS_FILES)) \
 	    > $(PORT_ARCS_DIR)/$${check}_ring_clk.txt; \
 	  sed -s -n '/^group /,$$p' $(PORT_ARCS_DIR)/$${check}_clk.txt $(PORT_ARCS_DIR)/$${check}_ring_clk.txt; \
 	done
+
+# the same comparison at setup and hold at each corner, every corner in a session of its own with its
+# cell and SRAM libraries. A corner whose files or session fail is reported and the next one still
+# runs, so that one run shows every result, and the target fails at the end. Called from here on the
+# derivative's run, it needs that layout's macros in ICE_SRAM_MACROS (DEEP_SRAM_MACROS, flow/deep.mk)
+port-arcs-corners:
+	@mkdir -p $(PORT_ARCS_DIR)
+	failed=; for corner in $(ICE_VIEW_CORNERS); do \
+	  case $$corner in slow) name=slow_1p08V_125C; cells=$(ICE_CELL_LIB_slow); srams=$(ICE_SRAM_CORNER_slow);; \
+	    typ) name=typ_1p20V_25C; cells=$(ICE_CELL_LIB_typ); srams=$(ICE_SRAM_CORNER_typ);; \
+	    fast) name=fast_1p32V_m40C; cells=$(ICE_CELL_LIB_fast); srams=$(ICE_SRAM_CORNER_fast);; esac; \
+	  libs="$$cells $(foreach m,$(ICE_SRAM_MACROS),$(ICE_SRAM_DIR)/lib/$(m)_$$srams.lib)"; \
+	  model=$(PORT_ARCS_VIEWS)/$(ICE_TOP)_$${corner}_$(PORT_ARCS_PERIOD_NAME).lib; \
+	  missing=; for file in $$libs $$model $(PORT_ARCS_SIGNOFF)/layout/final.def $(PORT_ARCS_SIGNOFF)/parasitics/$$name.spef \
+	    $(PORT_ARCS_SIGNOFF)/timing/func/$$name/effective.sdc $(PORT_ARCS_SIGNOFF)/timing/func/$$name/sta.tsv; do \
+	    [ -f $$file ] || missing="$$missing $$file"; \
+	  done; \
+	  if [ -n "$$missing" ]; then echo "$$corner: missing$$missing"; failed="$$failed $$corner"; continue; fi; \
+	  ports=$(PORT_ARCS_DIR)/ports_$$corner.tsv; rm -f $$ports; \
+	  ICE_SIGNOFF=$(PORT_ARCS_SIGNOFF) ICE_CORNER=$$name ICE_LIBS="$$libs" ICE_LEFS="$(ICE_TECH_LEF) $(ICE_CELL_LEF) $(ICE_SRAM_LEFS)" \
+	    ICE_PORTS=$$ports $(ICE_PNR) $(ICE_ROOT)/flow/port_session.tcl > $(PORT_ARCS_DIR)/$$corner.log 2>&1 && [ -s $$ports ] || { \
+	    tail -20 $(PORT_ARCS_DIR)/$$corner.log; echo "$$corner: the session failed"; failed="$$failed $$corner"; continue; }; \
+	  for check in setup hold; do \
+	    out=$(PORT_ARCS_DIR)/$${corner}_$$check; \
+	    arcs="$(PYTHON) $(ICE_ROOT)/flow/port_arcs.py --groups --check $$check --session $$ports --lib $$model \
+	      --timing $(PORT_ARCS_SIGNOFF)/timing/func/$$name/sta.tsv"; \
+	    $$arcs --period $(PORT_ARCS_PERIOD) --inputs $(PORT_ARCS_CLK_INPUTS) --outputs $(PORT_ARCS_CLK_OUTPUTS) \
+	      > $${out}_clk.txt || failed="$$failed $$corner-$$check-clk"; \
+	    $$arcs --period 40 --clock ring_clk --inputs $(PORT_ARCS_RING_INPUTS) --outputs $(PORT_ARCS_RING_OUTPUTS) \
+	      > $${out}_ring_clk.txt || failed="$$failed $$corner-$$check-ring_clk"; \
+	    for clock in clk ring_clk; do sed -n "s/^\(setup\|hold\): [0-9]* arcs \|^unsafe: /$$corner $$clock &/p" $${out}_$$clock.txt; done; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port-arcs-corners: failed at$$failed"; exit 1; fi
