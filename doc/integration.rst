@@ -77,12 +77,21 @@ with the chip's own drivers and against sign-off's paths with its drivers
 band). The deep-residual derivative's models of release 1.7 were compared
 at the pins, where each of their 269 arcs a corner is on the safe side, by
 +0.067 ns at least at the slow corner and +0.008 ns at the fast one (Runs,
-Deep-residual derivative, Release 1.7). The chip adds
-no margin of its own at the block's pins, and the margins that the grade's
-earlier models asked (Speed grade at 122.88 MHz) are covered by the band.
+Deep-residual derivative, Release 1.7). The margins
+that the grade's earlier models asked (Speed grade at 122.88 MHz) are
+covered by the band.
+
+The slow and typical models were later compared with sign-off at both
+checks too (Runs, Hand-off models at every corner). Their minimum
+clock-to-output arcs are up to 0.021 ns short of sign-off's paths at the
+slow corner and 0.002 ns at the typical one, because the band was sized on
+the fast corner's arcs, which are shorter. A chip that checks hold at the
+slow or typical corner with these models must therefore take 0.03 ns off
+every minimum clock-to-output arc of the block, beside the 5% derate. Every
+other arc needs no margin of the chip's own.
 Each band is smaller than sign-off's slack at the port budgets, so a chip
 path that keeps its budget still meets the models. The typical models carry
-the same band and were not compared with sign-off.
+the same band.
 
 Placement on the chip
 ---------------------

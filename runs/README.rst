@@ -66,6 +66,7 @@ deep 1.7, trunk        8b26cbd t  global route      +0.27 r   0        +0.10    
 deep 1.7, taken tree   8b26cbd t  global route      +0.39 r   0        +0.10      0           -      -
 deep 1.7, closed       afdf021    sign-off, timing  +0.332 r  0        +0.041     -           -      -
 deep 1.7, recorded     eb62f2e    sign-off, GDS     +0.332 r  0        +0.041     -           0      28.243 mW w
+models, every corner   e16a1c0    views             see text  -        -          -           -      -
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -106,6 +107,7 @@ Records:
 - Deep-residual derivative (``deep.rst``)
 - Release 1.6 (``release_1_6.rst``)
 - The derivative's clock in release 1.7, in ``deep.rst``
+- Hand-off models at every corner (``model_corners.rst``)
 
 Releases
 --------

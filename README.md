@@ -123,9 +123,13 @@ Open, and known weaknesses:
   ended (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, for the chip to apply, and carry a guard band for the difference
-  between the router's extractor and sign-off's; their typical corner,
-  fast-corner setup and slow-corner hold were not compared with sign-off
-  (`runs/handoff_views.rst`).
+  between the router's extractor and sign-off's (`runs/handoff_views.rst`).
+  Compared with sign-off at every corner and both checks, the minimum
+  clock-to-output arcs of the slow models are up to 0.021 ns short and those
+  of the typical models 0.002 ns, on every layout but the tall derivative;
+  the integration notes ask the chip for 0.03 ns more on those arcs, and
+  `make port-arcs-corners` fails until the band changes
+  (`runs/model_corners.rst`).
 - Four mutants survive on the revisions and the grade, and three of them on
   the stepping and both derivatives: two reasoned to change no output, not
   proved, one whose state is reasoned unreachable by one cycle and guarded by
