@@ -828,3 +828,101 @@ then rewritten with the fixes below.
        datasheet asks for it tied high.
      - Named with the tie-high pins. The bank wrapper ties it to 1.
      - Equivalence of the netlist to the patched RTL; LVS.
+
+Release 1.7: the derivative's clock
+-----------------------------------
+
+The plan's new section on the derivative's clock (Plan, Deep-residual
+derivative: Read budget of the 2048x64, Arrangement, Clock and Clock of
+release 1.6) was read against the requirements and the plan alone,
+independently of its writing, after the first layout with the banks' own
+tree had been timed. Its figures were recomputed from the kit's Liberty and
+LEF files and from the sign-off runs of release 1.6 and of the new layout,
+timed again at both corners. The rows below are its findings, and the
+section now carries each fix. The cases that held were the read formula
+(within 2 ps of both layouts' worst reads), both lead windows at both
+corners, four inverters on every way to a macro clock pin, the hold at the
+bank inputs at both corners, the scan chains and their shift hold, release
+1.6's chain, first step, tree and power figures, and the placement's
+percentiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M9
+     - medium
+     - The section took the lead as 1.0 ns and gave the cost of +0.70 ns
+       of read slack as 0.3 ns of clock delay. At bank 1 the lead is 0.939
+       ns (pin 0.847 ns, earliest capture register 1.786 ns), so +0.70 ns
+       needs 1.33 ns, 0.39 ns more. The next setup paths, from the chip
+       mapper into the pulse shaper's samples, keep +0.676 ns, so the
+       block's worst setup would stop there whatever the lead.
+     - Figures corrected from the measured lead, and the pulse shaper's
+       paths named as the next limit. The aim of +0.70 ns stays missed and
+       listed.
+     - Sign-off setup of the derivative (Runs, Deep-residual derivative,
+       Release 1.7); ``make deep-clock-lead``.
+   * - M10
+     - medium
+     - The arrangement paragraph said that the port paths keep over 1 ns of
+       slack. ``job_valid`` into ``decision_write_data[13]`` keeps +0.855
+       ns in the new layout (+0.955 ns in release 1.6), through a
+       ``nand2b_1`` and an ``inv_1`` that drive 84 fF.
+     - Figure corrected. The path meets its budget, so it is not repaired
+       in this release, and the argument against bounding the logic stands
+       on the paths' slack and the congestion map.
+     - Sign-off's port slacks by group (Runs, Deep-residual derivative,
+       Release 1.7).
+   * - M11
+     - medium
+     - The banks' pins were said to arrive in about 0.7 ns, and the wide-wire
+       rule to halve the tree's resistance. They arrive at 0.77 to 0.85 ns
+       (0.80 to 0.89 ns late), and sign-off's extraction gives the 0.40 um
+       wires 0.44 ohm/um, as for a default wire, so sign-off times the tree
+       as if the rule were absent.
+     - Figures corrected, and the section says that the rule keeps only its
+       wider spacing in sign-off's timing. The windows, set from measured
+       leads, are unchanged.
+     - ``make deep-clock-lead`` at both corners.
+   * - M12
+     - low
+     - The tree was said to give every bank 3,227 um of wire. As routed the
+       ways are 3,233 to 3,354 um and the banks' pins spread by 0.080 ns
+       at the slow corner, 80% of the section's 0.1 ns.
+     - The length is given as the design's, with the routed lengths and
+       spread beside it.
+     - ``make deep-clock-lead``.
+   * - M13
+     - low
+     - Release 1.6's figures were off: 6 to 11 pads a pin, not 7 to 10;
+       bank 2's way has 5 spine cells ending at 0.833 ns; the pins arrived at
+       1.87 to 2.09 ns with leads of 1.44 to 1.65 ns; bank 0 lies 3.23 mm
+       from the pin; the cells and wires of its way took 0.93 and 0.14 ns.
+     - Figures corrected in the section and the run record.
+     - The timer sessions on release 1.6's sign-off run.
+   * - M14
+     - low
+     - Liberty figures in the read budget: ``MEN`` setup is 0.62 ns at 0.2
+       ns, not 0.58 ns; the address setup of -0.20 ns is the rise table's
+       alone (the whole table's worst is -0.07 ns); the data and mask tables
+       differ from the 1024x64's by up to 0.004 ns; the 1024x64 reads in
+       7.27 to 7.48 ns; each output drives two registers; the constant is
+       -0.476 ns.
+     - Bounds corrected (7.23 and 7.88 ns). No verdict changes; sign-off
+       keeps at least +1.72 ns into the banks' enables.
+     - Sign-off setup into the banks.
+   * - M15
+     - low
+     - Coordinates: the macro table's y values were the die's less 10 um,
+       not the core's, against the section's own 20 um gaps; the rows beside
+       the memories are 57.6 um long; ``clk`` lies at core x 1887.4 um; the
+       port registers' distances were measured from the west edge, not from
+       the clock pin's column.
+     - Table and figures corrected.
+     - The floorplan check in CI and the placed DEF.

@@ -1190,8 +1190,9 @@ Read budget of the 2048x64
 
 The bank is 784.48 by 626.7 um, with 352 pins on its lower edge. Read data
 follows the clock by 8.994 to 9.189 ns at the slow corner (clock slews up to
-0.2 ns, the whole load axis), against 7.27 to 7.46 ns for the 1024x64, and
-its input setup and hold tables equal those of the 1024x64. The read data is
+0.2 ns, the whole load axis), against 7.27 to 7.48 ns for the 1024x64. Its
+address and enable setup and hold tables equal those of the 1024x64, and its
+data and mask tables lie within 0.004 ns of them. The read data is
 still first captured by the bank's read-ahead and finger capture registers
 at its pins, with no logic between, and the RMW pipeline keeps its stages.
 The period is taken by the lead of the bank's clock pin over its capture
@@ -1202,31 +1203,31 @@ clock path is shared and the 5% derate acts on the whole of both latencies.
 With ``A`` the arrival of a bank's clock pin and ``C`` that of its capture
 registers at the slow corner, a capture setup of 0.318 ns
 (``sg13g2_sdfrbpq_1`` at the edges that the pins give) and a read of 9.05 ns
-(a sharp clock and one register's load):
+(an edge of 0.08 ns and the two capture registers of each output, 10.9 fF):
 
 ::
 
     read          9.645 - 0.3 - 0.318 - 1.05 x 9.05 + 0.95 C - 1.05 A
-                  = 0.95 C - 1.05 A - 0.474
+                  = 0.95 C - 1.05 A - 0.476
     input setup   9.645 + 0.95 A - 1.05 F - 1.05 (tcq + path) - tsetup(SRAM) - 0.3
     hold, slow    0.95 (F + tcq + path) - 1.05 A - thold(SRAM) - 0.05
 
-Here ``F`` is the launching register's clock, about the flip-flops' mean. With ``C = A + L`` the read
-keeps ``0.95 L - 0.1 A - 0.474``. At ``A`` near 0.7 ns it needs a lead ``L``
-of 0.57 ns to be met, and every further 0.1 ns of lead gives 0.095 ns of
-slack. The release 1.6 figures fit the formula: bank 5's pin at 2.085 ns and
+Here ``F`` is the launching register's clock, about the flip-flops' mean.
+With ``C = A + L`` the read keeps ``0.95 L - 0.1 A - 0.476``. At ``A`` near
+0.8 ns it needs a lead ``L`` of 0.59 ns to be met, and every further 0.1 ns
+of lead gives 0.095 ns of slack. The release 1.6 figures fit the formula: bank 5's pin at 2.085 ns and
 its capture registers from 3.608 ns gave +0.764 ns at sign-off, the worst
 path of that layout.
 
 =======================  ==========================================  ================================
 Check                    Bound                                       ``A`` 0.8 ns, ``F`` 1.8 ns
 =======================  ==========================================  ================================
-read                     ``L`` >= 0.57 ns                            +0.40 ns at the mean, +0.33 ns
+read                     ``L`` >= 0.59 ns                            +0.39 ns at the mean, +0.33 ns
                                                                      at bank 1
-input setup, enables     ``tcq + path`` <= 7.26 ns (``MEN`` 0.58 ns  7.26 ns from the launching
+input setup, enables     ``tcq + path`` <= 7.23 ns (``MEN`` 0.62 ns  7.23 ns from the launching
                          of setup at slews to 0.2 ns)                register to the pin
-input setup, address     ``tcq + path`` <= 8.00 ns (setup at most    8.00 ns (8.43 ns for the data,
-and data                 -0.20 ns)                                   setup -0.65 ns)
+input setup, address     ``tcq + path`` <= 7.88 ns (setup at most    7.88 ns (8.43 ns for the data,
+and data                 -0.07 ns, the whole table)                  setup -0.65 ns)
 hold, slow               ``tcq + path`` >= 0.31 ns (``DIN`` 1.11     met by a flip-flop's own
                          ns)                                         clock-to-output, 0.34 ns
 hold, fast               ``tcq + path`` >= 0.23 ns (``DIN`` 0.43 ns  the flip-flop's clock-to-output
@@ -1238,16 +1239,20 @@ register, hold, fast
 
 The sign-off setup slack of the derivative is therefore set by the lead. The
 flip-flops' own insertion delay (Clock) gives about 1.0 ns of it and the read
-about +0.35 ns at its worst bank, bank 1, whose clock pin is the latest of
-the eight and whose earliest capture register sits at the flip-flops' mean.
-The tree builder puts most capture registers 0.03 to 0.15 ns after the mean. The release 1.6 figure of +0.764 ns came from a lead of 1.4
-to 1.56 ns, which the delay chain on the flip-flops' trunk bought with 1.86
-ns more insertion on every flip-flop (Clock of release 1.6). A slack of
-+0.70 ns needs a lead of 1.31 ns, so either 0.3 ns of delay on every
-flip-flop's clock, a chain again, or the capture registers clocked 0.3 ns
-late, which puts the spread of the flip-flops' arrivals near 0.6 ns against
-the aim of 0.30 ns. Neither is built, so the read stays about 0.3 ns under
-that slack (listed in the README).
++0.33 ns at its worst bank, bank 1, whose clock pin is the latest of the
+eight (0.847 ns) and whose earliest capture register sits at the
+flip-flops' mean, a lead of 0.939 ns. The tree builder puts most capture
+registers 0.03 to 0.15 ns after the mean. The release 1.6 figure of +0.764
+ns came from leads of 1.44 to 1.65 ns, which the delay chain on the
+flip-flops' trunk bought with 1.86 ns more insertion on every flip-flop
+(Clock of release 1.6). A read slack of +0.70 ns needs a lead of 1.33 ns at
+bank 1, so either 0.39 ns of delay on every flip-flop's clock, a chain
+again, or the capture registers clocked 0.39 ns late, which puts the spread
+of the flip-flops' arrivals near 0.7 ns against the aim of 0.30 ns. Neither
+is built, so the read stays 0.37 ns under that slack (listed in the README).
+Even with it, the block's worst setup would stop at about +0.68 ns, at the
+paths from the chip mapper into the pulse shaper's samples, which keep
++0.676 ns in this layout.
 
 Outline
 ~~~~~~~
@@ -1287,12 +1292,12 @@ edge.
 ===========  =======================  ==========  ===========  ================================
 Macro        Place                    Pins face   Orientation  Place (core, um)
 ===========  =======================  ==========  ===========  ================================
-bank 0, 2    north edge, west pair    south       R0           x 0 and 804.5, y 1717.1 to 2343.8
+bank 0, 2    north edge, west pair    south       R0           x 0 and 804.5, y 1715.8 to 2342.5
 bank 4, 6    north edge, east pair    south       R0           x 2195.0 and 2999.4
-bank 1, 3    south edge, west pair    north       MX           x 0 and 804.5, y 21.3 to 648.0
+bank 1, 3    south edge, west pair    north       MX           x 0 and 804.5, y 20.0 to 646.7
 bank 5, 7    south edge, east pair    north       MX           x 2195.0 and 2999.4
-decision     west end of the band     south       R0           x 60, y 1222.6 to 1442.4
-user table   west end of the band     north       MX           x 60, y 1023.8 to 1142.6
+decision     west end of the band     south       R0           x 60, y 1221.3 to 1441.0
+user table   west end of the band     north       MX           x 60, y 1022.5 to 1141.3
 ===========  =======================  ==========  ===========  ================================
 
 The ``job_`` and ``stat_`` pins lie on the west edge along the band and the
@@ -1311,10 +1316,11 @@ the regeneration pipeline lies between the job intake and the lanes. Neither
 the worst paths nor the congestion map give a reason to move the logic to
 the ends: the worst paths are the reads of the banks into their capture
 registers, which the clock sets, the port paths keep at least 0.85 ns of
-slack (the ``job_`` inputs),
+slack (``job_valid``, whose path runs through two small cells that drive
+84 fF, and which keeps +0.86 ns),
 and the global route's map is at most full along the bank pin edges (Runs,
 Deep-residual derivative). No group is bounded to a region. The rows
-between the west edge and the two memories are 60 um long and reach the
+between the west edge and the two memories are 57.6 um long and reach the
 TopMetal1 stripes of both nets, 13.6 and 51.4 um from the core's west edge,
 as in the released floorplan, which has the same west channel.
 
@@ -1375,7 +1381,8 @@ the band, within the 7.26 ns of the enables.
 Clock
 ~~~~~
 
-``clk`` enters at the centre of the south edge, at x = 1892 um. The
+``clk`` enters at the centre of the south edge, at x = 1887.4 um in the
+core (1897.4 um from the die's origin). The
 flip-flops' tree is the one that the tree builder makes from the pin with
 the stepping's settings (leaves of at most 8 sinks, buffers of 4), with
 nothing added at its root. No flip-flop lies more than 1.9 mm across and 2.36
@@ -1390,9 +1397,11 @@ joins each pair of halves at the point from which the wire to every pin below
 is equally long. On the derivative's floorplan that is an H over the band:
 1,192 um from the pin north to the middle of the band, 1,098 um west and
 east to the middle of each pair of columns, 535 um up and down to the row of
-pins, and 402 um to each pin, 3,227 um from the port to every bank. A cell
-drives each branch from its node, so every bank's pin lies four cells from
-the port, each driving a branch of equal length and load. The decision
+pins, and 402 um to each pin, 3,227 um from the port to every bank by
+design. A cell drives each branch from its node, so every bank's pin lies
+four cells from the port. As routed, the ways are 3,233 to 3,354 um long, and
+the banks' pins arrive within 0.080 ns of one another at the slow corner and
+0.061 ns at the fast one, the two west banks of the south row last. The decision
 memory and the user table take a branch of their own from the middle of the
 band, so that the banks' branches all carry the same load.
 
@@ -1400,9 +1409,14 @@ The cells are ``sg13g2_inv_16``, an even count on every way from the pin to
 a clock pin. The cells set the tree's delay, as on the spine of release 1.6
 (Clock of release 1.6), and an inverter's own delay is under a third of a
 buffer's of the same drive (0.025 against 0.083 ns at a sharp edge in the
-slow Liberty), so the four stages reach the banks in about 0.7 ns at the
-slow corner, against about 0.85 ns with ``sg13g2_buf_16``. The tree's nets run on a rule of twice the width and spacing on
-Metal2 to Metal5, which halves the wires' resistance. A branch longer than
+slow Liberty). At the loads of the tree's branches, 50 to 270 fF, the
+inverters take 0.10 to 0.26 ns a stage, and the four stages reach the banks
+in 0.77 to 0.85 ns at the slow corner (mean of early and late), against 0.83
+to 0.89 ns with ``sg13g2_buf_16`` at global route. The tree's nets run on a
+rule of twice the width and spacing on Metal2 to Metal5. Sign-off's
+extraction gives the wide wires the same resistance per micrometre as
+default ones (0.44 ohm/um on Metal4 and Metal5), so it times the tree as if
+its wires had the default width, and the rule keeps only the wider spacing. A branch longer than
 1,300 um would get a repeater; none of the H's branches is.
 
 The lead of each bank's pin over the flip-flops' mean is thus the
@@ -1419,7 +1433,7 @@ Figure                             Slow corner           Fast corner
 flip-flops' mean insertion         about 1.75 ns         about 0.8 ns
 banks' clock pins                  0.7 to 0.85 ns        0.4 to 0.5 ns
 lead of every bank's pin           0.90 to 1.10 ns       0.25 to 0.40 ns
-read slack, worst bank             about +0.35 ns        over +5 ns
+read slack, worst bank             +0.33 ns              over +5 ns
 =================================  ====================  ====================
 
 The planned advance is 1.0 ns at the slow corner within a window of 0.90 to
@@ -1435,8 +1449,9 @@ tree and at global route.
 Port budgets count from the registers' mean arrival, so the insertion delay
 enters them only through the derate: 5% of 1.75 ns is 0.09 ns a side, where
 release 1.6 lost 0.18 ns to its 3.52 ns. The port registers of ``job_`` and
-``stat_`` lie 0.3 to 1.0 mm and those of ``fb_`` 2.5 mm east of the pin's
-column, in one tree, so their latencies differ by the tree's skew only.
+``stat_`` lie 0.9 to 1.6 mm west of the pin's column and those of ``fb_``
+0.6 to 0.7 mm east of it, in one tree, so their latencies differ by the
+tree's skew only.
 Scan shift runs on the same tree, with the chains of release 1.6, so its
 hold is that of the tree's skew between neighbouring flip-flops of a chain,
 as before, and the flow's hold repair covers it in the shift mode. The
@@ -1456,22 +1471,22 @@ flip-flops. Timed again on release 1.6's own database with sign-off's
 extracted parasitics at the slow corner (mean of early and late arrival):
 
 =========================  ==============  ==============  ==================
-Way to bank 0 or 2         Cells           Wire            Arrival at its end
+Way to bank 0              Cells           Wire            Arrival at its end
 =========================  ==============  ==============  ==================
 pin, port driver           -               -               0.048 ns
-spine, 7 ``buf_16``        0.87 ns         0.20 ns         1.114 ns
-pads, 7 to 10 ``buf_4``    0.12 ns each    under 0.01 ns   1.89 to 2.19 ns
+spine, 7 ``buf_16``        0.93 ns         0.14 ns         1.114 ns
+pads, 6 ``buf_4``          0.12 ns each    under 0.01 ns   1.868 ns
 =========================  ==============  ==============  ==================
 
-The spine itself was not slow. Its way to bank 0 or 2 is 3.15 mm of Manhattan
-distance, the maze path as long, routed on Metal4 and Metal5 at the default
-width, and its last cell switched at 1.11 ns, about 0.35 ns a mm. Its cells
-took four fifths of that: a ``buf_16`` driving 0.5 to 1.1 mm of wire from
+The spine itself was not slow. Its way to bank 0 is 3.23 mm of Manhattan
+distance, the maze path about as long, routed on Metal4 and Metal5 at the
+default width, and its last cell switched at 1.11 ns, about 0.35 ns a mm.
+Its cells took most of that: a ``buf_16`` driving 0.5 to 1.1 mm of wire from
 input edges of 0.06 to 0.13 ns takes 0.13 to 0.17 ns, where its wire takes
-0.02 to 0.05 ns. The spine's ends switched at 0.68 to 1.11 ns.
-About 2.0 ns at the pins came from the pads, 7 to 10 of them a pin (94 in
-all), which brought every pin back to 1.5 ns before flip-flops that the chain
-had made late.
+0.02 to 0.05 ns. The way to bank 2 has 5 cells and ended at 0.833 ns, and
+the spine's ends switched at 0.68 to 1.11 ns in all. The pads, 6 to 11 of
+them a pin (94 in all), added 0.75 to 1.39 ns and brought every pin to 1.87
+to 2.09 ns, 1.44 to 1.65 ns before flip-flops that the chain had made late.
 
 The chain was sized in the tree's session on placement estimates. There the
 latest pin read 1.345 ns and the flip-flops' tree 1.848 ns, so the wait was
