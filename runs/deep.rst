@@ -240,8 +240,8 @@ Release 1.7: the banks' own clock tree
 --------------------------------------
 
 Release 1.6 reached its lead of 1.5 ns by delaying every flip-flop: 19
-``sg13g2_buf_16`` on the flip-flops' trunk and 7 to 10 ``sg13g2_buf_4`` in
-front of each bank's clock pin, which put the flip-flops' mean insertion at
+``sg13g2_buf_16`` on the flip-flops' trunk and 6 to 11 ``sg13g2_buf_4`` in
+front of each macro's clock pin, which put the flip-flops' mean insertion at
 3.521 ns (Plan, Deep-residual derivative, Clock of release 1.6, where the old
 clock is timed stage by stage on that layout's own database). Release 1.7
 gives the banks' clock pins a tree of their own, balanced by construction,
@@ -308,9 +308,11 @@ on the tree builder's skew, in place of the stepping's 0.15 ns, gave the
 same tree. The fourth tree was taken.
 
 The read's target was not reached. A slack of +0.70 ns needs a lead of
-about 1.31 ns (Plan, Deep-residual derivative, Read budget of the 2048x64),
-and the flip-flops at their own insertion of about 1.75 ns lead the banks'
-pins by about 1.0 ns. The three other ways that were measured took the
+1.33 ns at bank 1 (Plan, Deep-residual derivative, Read budget of the
+2048x64), and the flip-flops at their own insertion of about 1.8 ns lead the
+banks' pins by 0.94 to 1.03 ns. The next setup paths, from the chip mapper
+into the pulse shaper's samples, keep +0.676 ns, so the block's worst setup
+would stop there even with the lead. The three other ways that were measured took the
 lead lower, and the two that would reach it, 0.3 ns more on every
 flip-flop's clock or the capture registers clocked 0.3 ns late, bring back
 the chain that this release removes or put the flip-flops' spread near
