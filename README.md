@@ -171,8 +171,12 @@ input), and the early sign-off run on each placed layout.
 
 `make signoff` rebuilds every layout from the committed files to GDS, ECOs
 included, proves each netlist equal to its RTL, writes the views, and runs
-the sign-off command and the project's four-state and shift checks on each.
-`make handoff` writes the views of every layout into `build/views`. `make
+the sign-off command and the project's four-state and shift checks on each,
+and on the deep-residual derivative each bank's clock lead at both corners
+(`make deep-clock-lead`).
+`make handoff` writes the views of every layout into `build/views`, and `make
+port-arcs-corners` compares one layout's models with a sign-off run at every
+corner (`runs/model_corners.rst`). `make
 drc-extra-NAME` runs the kit's extra DRC rules on one layout (100 to 130
 minutes on one core, and over three and a half hours with 8 GB on the
 deep-residual derivative). `make signoff` runs two sign-off runs at a time,
