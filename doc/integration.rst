@@ -184,8 +184,9 @@ deep-residual derivative    27        28.2 mW    8.6 mW     0.086%
 
 Until release 1.3 the final revision's power was given at 26 clocks a chip,
 36.5 mW; at its own 27 clocks a chip it is 36.7 mW (Runs, Power of the final
-revision at the chip rate). The figures are of the release run of 1.6
-(Runs, Release 1.6), where every earlier layout gave those of release 1.5.
+revision at the chip rate). The figures are of the release run of 1.7
+(Runs, Release 1.7), where every layout but the deep-residual derivative gave
+those of release 1.6.
 
 Metal fill and density
 ----------------------

@@ -67,6 +67,7 @@ deep 1.7, taken tree   8b26cbd t  global route      +0.39 r   0        +0.10    
 deep 1.7, closed       afdf021    sign-off, timing  +0.332 r  0        +0.041     -           -      -
 deep 1.7, recorded     eb62f2e    sign-off, GDS     +0.332 r  0        +0.041     -           0      28.243 mW w
 models, every corner   e16a1c0    views             see text  -        -          -           -      -
+release 1.7            3fbda8b    clean clone       +0.332 r  0        +0.041     -           0      28.243 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -77,7 +78,8 @@ workload at 27 clocks a chip in place of an area, and ``x`` a count over several
 (the grade's GDS came from commit 5459daa). The release
 1.2 row gives the grade's setup and the worst hold of all five layouts, and
 the 1.6 row the grade's setup, the worst hold of all eight and the derivative's
-power. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
+power, and the 1.7 row the derivative's setup, the worst hold of all eight and
+the derivative's power. ``e`` marks a synthesis estimate with wires by fan-out alone. ``t`` after a
 commit marks the working tree before that commit, and after an overflow a
 count of tracks in place of gcell edges. ``s`` marks a
 snapshot of the RTL taken while the commit's files were being written, with
@@ -108,6 +110,7 @@ Records:
 - Release 1.6 (``release_1_6.rst``)
 - The derivative's clock in release 1.7, in ``deep.rst``
 - Hand-off models at every corner (``model_corners.rst``)
+- Release 1.7 (``release_1_7.rst``)
 
 Releases
 --------
@@ -135,4 +138,8 @@ Release  Release run  What it added                                             
 1.6      00efde0      the deep-residual derivative, 16,384 chips in eight 2048x64     ``release_1_6.rst``
                       banks; hand-off models with the kit's cut resistances and a
                       guard band
+1.7      3fbda8b      the deep-residual derivative laid out again with a balanced     ``release_1_7.rst``
+                      clock tree of its own for the banks and no delay on the
+                      flip-flops' trunk (insertion 1.791 ns against 3.520 ns); the
+                      models compared with sign-off at every corner
 =======  ===========  ==============================================================  ======================

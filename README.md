@@ -11,7 +11,7 @@ module `ice_top`, ten SRAM macros and about 36,000 cells.
 
 ![deep-residual derivative](doc/images/ice_deep.png)
 
-The deep-residual derivative, as laid out again for release 1.7: eight
+The deep-residual derivative, as laid out again in release 1.7: eight
 2048x64 banks in two rows facing the band between them, a middle column for
 the south pins and the clock, the decision memory and the user table at the
 band's west end, and the spare groups in red. The other layouts have pictures in their run
@@ -31,7 +31,7 @@ releases of their own:
 | speed grade, a new layout | 122.88 MHz, 32 clocks a chip | `ice_grade32` | 1.2 | +0.433, +0.271 ns | `runs/speed_grade.rst` |
 | low-power stepping, clock gates on 2,300 more flip-flops, 26.2 mW | 103.68 MHz | `ice_lowpower` | 1.4 | +0.939, +0.278 ns | `runs/lowpower.rst` |
 | tall derivative of the stepping, 1.6:1 taller than wide | 103.68 MHz | `ice_tall` | 1.5 | +0.865, +0.279 ns | `runs/tall.rst` |
-| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks, with the banks' own clock tree | 103.68 MHz | `ice_deep` | 1.6, laid out again for 1.7 | +0.332, +0.310 ns | `runs/deep.rst` |
+| deep-residual derivative of the stepping, 16,384 chips in 2048x64 banks, with the banks' own clock tree | 103.68 MHz | `ice_deep` | 1.6, laid out again in 1.7 | +0.332, +0.310 ns | `runs/deep.rst` |
 
 The RTL is frozen at commit 0c779eb. The status change, the grade, the
 stepping and the derivatives apply `eco/status_codes.patch` to a copy, the
@@ -67,27 +67,24 @@ derivative's residual and die).
 
 ## Status
 
-This is release 1.6, tagged `v1.6`. Its release run stayed in one clean
-clone at commit 00efde0 from start to end: `make signoff` exited 0 with
+This is release 1.7, tagged `v1.7`. Its release run stayed in one clean
+clone at commit 3fbda8b from start to end: `make signoff` exited 0 with
 SIGNOFF PASS on all eight configurations, `make handoff` wrote the views,
 and `signoff run --release` gave SIGNOFF PASS on all eight
-(`runs/release_1_6.rst`). The figures in this README come from that run.
-`make signoff` ran twice in the clone, because the first run lost one
-sign-off run to the kernel's out-of-memory stop.
+(`runs/release_1_7.rst`). The figures in this README come from that run.
 
-Release 1.7 is in progress. It lays the deep-residual derivative out again,
-with a balanced clock tree of its own for the banks' clock pins and nothing
-added on the flip-flops' trunk, where release 1.6 delayed every flip-flop by
-19 buffers (Plan, Deep-residual derivative, Clock; `runs/deep.rst`, Release
-1.7). Its recorded sign-off run at commit eb62f2e gave SIGNOFF PASS: the
+Release 1.7 lays the deep-residual derivative out again, with a balanced
+clock tree of its own for the banks' clock pins and nothing added on the
+flip-flops' trunk, where release 1.6 delayed every flip-flop by 19 buffers
+(Plan, Deep-residual derivative, Clock; `runs/deep.rst`, Release 1.7). The
 flip-flops' insertion delay is 1.791 ns at the slow corner and 0.809 ns at
 the fast one (3.520 and 1.593 ns in 1.6), the clock skew 0.295 ns, the port
-skew 0.120 ns, every bank's clock pin leads the flip-flops by 0.944 to 1.025
-ns (slow) and 0.306 to 0.367 ns (fast), setup is +0.332 ns and hold +0.041
-ns, and the standard cells take 19.603 mW in the workload, 1.023 mW less. The
-derivative's figures in this README are from that run. The release run of
-1.7 has not been made yet, so the tag is still `v1.6`, and the other
-layouts' figures are those of release 1.6's run.
+skew 0.120 ns, and every bank's clock pin leads the flip-flops by 0.944 to
+1.025 ns (slow) and 0.306 to 0.367 ns (fast). Setup is +0.332 ns and hold
++0.041 ns, and the standard cells take 19.603 mW in the workload, 1.023 mW
+less than in 1.6. The release also compares every layout's models with
+sign-off at both checks and all three corners (`runs/model_corners.rst`).
+Every other layout is unchanged, with the figures of release 1.6.
 
 Release 1.6 added the deep-residual derivative (`runs/deep.rst`). Its
 residual holds 16,384 chips in eight 2048x64 banks, so that a deadline may
@@ -96,9 +93,9 @@ um2, at most 9,250,000 allowed), at 56.26% utilization in 1.6 and 56.21% in
 1.7. In 1.6 setup was +0.764 ns and hold +0.049 ns at 103.68 MHz, the
 workload's power 29.266 mW (8.640 mW in the SRAMs, 20.626 mW in the standard
 cells against the goal of 25.771), the static IR drop 0.103% (0.086% in 1.7),
-and the pass 669 cycles sustained and 642 uncontended in both. The release also regenerates the hand-off models of every
-layout with the kit's cut resistances and a stated guard band
-(`runs/handoff_views.rst`).
+and the pass 669 cycles sustained and 642 uncontended in both. Release 1.6
+also regenerated the hand-off models of every layout with the kit's cut
+resistances and a stated guard band (`runs/handoff_views.rst`).
 
 Closed: the specification (`doc/`), the model checks of the residual
 ordering (`make model`, outside CI), the RTL (frozen), the reference model
@@ -119,8 +116,10 @@ Open, and known weaknesses:
 - The kit's density rules have not been run on any layout; the block is
   handed over without metal fill. The kit's extra DRC rules are outside the
   configured runs. They were run once on each GDS except the deep-residual
-  derivative's, where the run was stopped on memory before its extra group
-  ended (`runs/extra_drc.rst`).
+  derivative's: on release 1.6's they were stopped on memory before their
+  extra group ended, and on release 1.7's they have not been run yet, since
+  they take over three and a half hours alone on the machine
+  (`runs/extra_drc.rst`).
 - The timing models leave the 5% OCV derate out of their clock-to-output
   arcs, for the chip to apply, and carry a guard band for the difference
   between the router's extractor and sign-off's (`runs/handoff_views.rst`).
@@ -137,8 +136,8 @@ Open, and known weaknesses:
   at the ports (`tb/README.rst`). Interface gives no status bound for a job whose
   pass is still running when it expires, and the bench's back-pressure terms
   of that bound are judged but not reached (`runs/status_bound.rst`).
-- The rtl check rests on random cycles for 30 to 37 of its 25,110 to
-  25,207 compare points, by configuration, in the release run of 1.6.
+- The rtl check rests on random cycles for 30 to 36 of its 25,110 to
+  25,207 compare points, by configuration, in the release run of 1.7.
 - The open extractor of sign-off loses a junction where five wire ends and
   vias of one net meet (`runs/split_net.rst`). The closing stages of the
   grade, the stepping and the derivative route such nets again, and the
