@@ -50,11 +50,15 @@ layout's figures equal those of release 1.6's run: setup +1.149, +1.120,
 ``ice_spares``, ``ice_meco1``, ``ice_grade32``, ``ice_lowpower`` and
 ``ice_tall``, and the power and drop of the integration notes.
 
+CI's ``.ci/run`` ran on a clean clone of commit 250c7ea, with an empty home
+folder and a cleared environment, and passed in 718 s (``ci: all checks
+passed``, the powerup run 32 of 32 on each design). The later commits change
+only records and documents.
+
 Not run
 -------
 
 The kit's extra DRC rules were not run on the derivative's new GDS in this
 session, since they take over three and a half hours on one core and must
 run with nothing heavy beside them, and the release run took the machine.
-The density rules were not run on any layout. CI's ``.ci/run`` was run on a
-clean clone of the last commit with an empty home folder (CI_LINE).
+The density rules were not run on any layout.
