@@ -3,6 +3,8 @@
 
 SIGNOFF_CONFIG := signoff/ice.toml
 SIGNOFF_OUT := build/signoff
+# flags for the whole runs of make signoff, such as --release for a release
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci function function-meco1 function-checks bench bench-meco1 mutants coverage signoff handoff
 all: place
@@ -21,17 +23,17 @@ include model/model.mk
 -include tb/bench.mk
 
 # function checks: lock, design description and every bench run on the RTL
-bench:
+bench: ice-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: ice-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: ice-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
 # what CI runs on every landing: the function checks with mutants and, from RTL freeze on, coverage
-function:
+function: ice-src
 	signoff run $(SIGNOFF_CONFIG) $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # the patched bench of the changed final revision, so that the patch is seen to apply on every landing
@@ -49,24 +51,28 @@ function-checks:
 	$(MAKE) --no-print-directory -j 8 function function-meco1 function-grade32 function-lowpower function-deep \
 	  bench-checks powerup-seeds
 
+# the base's bench runs read the mended copy of the RTL
+bench-checks bench-expiry-tight: ice-src
+
 # the powerup run from the start draws of verilator seeds 1 to 32, on the RTL of each configuration
 POWERUP_DESIGNS := design.json designs/ice_meco1.json designs/ice_grade32.json designs/ice_lowpower.json designs/ice_tall.json \
   designs/ice_deep.json
 .PHONY: powerup-seeds
-powerup-seeds: meco-src lowpower-src tall-src deep-src
+powerup-seeds: ice-src meco-src lowpower-src tall-src deep-src
 	set -e; for design in $(POWERUP_DESIGNS); do \
 	  $(MAKE) --no-print-directory bench-powerup-seeds POWERUP_DESIGN=$$design \
 	    POWERUP_BUILD=build/powerup-seeds/$$(basename $$design .json); \
 	done
 
 # the function checks beside the checks of the layout flow, which run in their own order
+# the mended copy comes first, because both halves read it
 .PHONY: layout-checks
-ci:
+ci: ice-src
 	$(MAKE) --no-print-directory -j 2 function-checks layout-checks
 	@echo "ci: all checks passed"
 
 layout-checks:
-	$(MAKE) --no-print-directory -j 1 bench-expiry-tight power-goal-faults
+	$(MAKE) --no-print-directory -j 1 bench-expiry-tight bench-held-expiry-unmended power-goal-faults
 	$(MAKE) --no-print-directory placements
 	$(MAKE) --no-print-directory -j 1 early
 
@@ -91,7 +97,7 @@ deep-placement: deep-place-check
 FINAL_NETLIST := build/ice/final/ice_top.v
 .PHONY: ice-signoff
 ice-signoff: final equiv-final views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ice
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ice
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 

@@ -1,31 +1,31 @@
 {
   "top": "ice_top",
   "files": [
-    "rtl/ice_pkg.sv",
-    "rtl/ice_code_pkg.sv",
-    "rtl/ice_sync.sv",
-    "rtl/ice_reset_sync.sv",
-    "rtl/ice_clock_gate.sv",
-    "rtl/ice_sram_bank.sv",
-    "rtl/ice_sram_decision.sv",
-    "rtl/ice_sram_user.sv",
-    "rtl/ice_front_end.sv",
-    "rtl/ice_job_intake.sv",
-    "rtl/ice_scheduler.sv",
-    "rtl/ice_status_queue.sv",
-    "rtl/ice_config_ring.sv",
-    "rtl/ice_config_sync.sv",
-    "rtl/ice_code_gen.sv",
-    "rtl/ice_chip_mapper.sv",
-    "rtl/ice_pulse_shaper.sv",
-    "rtl/ice_regen_fifo.sv",
-    "rtl/ice_regen.sv",
-    "rtl/ice_subtract.sv",
-    "rtl/ice_residual_lane.sv",
-    "rtl/ice_residual_bank.sv",
-    "rtl/ice_finger_port.sv",
-    "rtl/ice_residual.sv",
-    "rtl/ice_top.sv"
+    "build/ice/src/rtl/ice_pkg.sv",
+    "build/ice/src/rtl/ice_code_pkg.sv",
+    "build/ice/src/rtl/ice_sync.sv",
+    "build/ice/src/rtl/ice_reset_sync.sv",
+    "build/ice/src/rtl/ice_clock_gate.sv",
+    "build/ice/src/rtl/ice_sram_bank.sv",
+    "build/ice/src/rtl/ice_sram_decision.sv",
+    "build/ice/src/rtl/ice_sram_user.sv",
+    "build/ice/src/rtl/ice_front_end.sv",
+    "build/ice/src/rtl/ice_job_intake.sv",
+    "build/ice/src/rtl/ice_scheduler.sv",
+    "build/ice/src/rtl/ice_status_queue.sv",
+    "build/ice/src/rtl/ice_config_ring.sv",
+    "build/ice/src/rtl/ice_config_sync.sv",
+    "build/ice/src/rtl/ice_code_gen.sv",
+    "build/ice/src/rtl/ice_chip_mapper.sv",
+    "build/ice/src/rtl/ice_pulse_shaper.sv",
+    "build/ice/src/rtl/ice_regen_fifo.sv",
+    "build/ice/src/rtl/ice_regen.sv",
+    "build/ice/src/rtl/ice_subtract.sv",
+    "build/ice/src/rtl/ice_residual_lane.sv",
+    "build/ice/src/rtl/ice_residual_bank.sv",
+    "build/ice/src/rtl/ice_finger_port.sv",
+    "build/ice/src/rtl/ice_residual.sv",
+    "build/ice/src/rtl/ice_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -61,15 +61,16 @@ eco-equiv1: $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 
 # sign-off of the round at the raised clock, then the project's own checks on its netlist
 eco-signoff: eco-equiv1 views-final
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_eco1.toml --out $(ECO_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck XCHECK_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan SCAN_NETLIST=$(ECO_ROUND1_DIR)/$(ICE_TOP).v
 
 # metal-only change of the status word: the RTL and bench patch, applied to a copy of the frozen sources
+# after the mends
 MECO_SRC_DIR := $(ICE_ROOT)/build/meco1/src
-MECO_PATCH := $(ICE_ROOT)/eco/status_codes.patch
+MECO_PATCHES := $(ICE_MENDS) $(ICE_ROOT)/eco/status_codes.patch
 MECO_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv) $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv
-$(eval $(call stamp,meco_src,$(MECO_COPIED) $(MECO_PATCH),))
+$(eval $(call stamp,meco_src,$(MECO_COPIED) $(MECO_PATCHES),$(notdir $(MECO_PATCHES))))
 
 .PHONY: meco-src
 meco-src: $(MECO_SRC_DIR)/patched
@@ -79,7 +80,9 @@ $(MECO_SRC_DIR)/patched: $(ICE_STAMPS)/meco_src.sha
 	cp -r $(ICE_ROOT)/rtl $(ICE_ROOT)/tb $(MECO_SRC_DIR)/
 	mkdir -p $(MECO_SRC_DIR)/tests/xcheck
 	cp $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv $(MECO_SRC_DIR)/tests/xcheck/
-	cd $(MECO_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $(MECO_PATCH)
+	for patch in $(MECO_PATCHES); do \
+	  (cd $(MECO_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $$patch) || exit 1; \
+	done
 	touch $@
 
 # the patched bench's run with the rejection cases on a gate netlist of the final revision, with the
@@ -131,19 +134,23 @@ SPARE_TILE ?= 175
 SPARE_CELLS_PER_GROUP ?= 1000
 SPARE_DISTANCE ?= 150
 ECO_SPARES_ENV = ICE_SPARE_TILE=$(SPARE_TILE) ICE_SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) ICE_SPARE_DISTANCE=$(SPARE_DISTANCE)
-$(eval $(call stamp,eco_spares,$(ECO_ROUND1_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV) $(ECO_SPARES_ENV))))
+# the final revision's groups sit on 150 um tiles, as the derivatives' do: with 175 um tiles a logic cell
+# of the layout with the mended scheduler lay 163 um from its nearest group
+FINAL_SPARE_TILE ?= 150
+ECO_SPARES_FINAL_ENV = $(ECO_SPARES_ENV) ICE_SPARE_TILE=$(FINAL_SPARE_TILE)
+$(eval $(call stamp,eco_spares,$(ECO_ROUND1_DIR)/$(ICE_TOP).def $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(ECO_ROUND_ENV) $(ECO_SPARES_FINAL_ENV))))
 
 $(ECO_SPARES_DIR)/$(ICE_TOP).def $(ECO_SPARES_DIR)/$(ICE_TOP).odb $(ECO_SPARES_DIR)/$(ICE_TOP).v: $(ECO_SPARES_DIR)/$(ICE_TOP).gds ;
 eco-spares: $(ECO_SPARES_DIR)/$(ICE_TOP).gds
 $(ECO_SPARES_DIR)/$(ICE_TOP).gds: $(ICE_STAMPS)/eco_spares.sha $(ECO_ROUND1_DIR)/$(ICE_TOP).gds
 	@mkdir -p $(ECO_SPARES_DIR)
-	$(ICE_PNR_ENV) $(ECO_ROUND_ENV) $(ECO_SPARES_ENV) ICE_DB=$(ECO_ROUND1_DIR)/$(ICE_TOP).odb ICE_OUT=$(ECO_SPARES_DIR) \
+	$(ICE_PNR_ENV) $(ECO_ROUND_ENV) $(ECO_SPARES_FINAL_ENV) ICE_DB=$(ECO_ROUND1_DIR)/$(ICE_TOP).odb ICE_OUT=$(ECO_SPARES_DIR) \
 	  $(ICE_PNR) $(ICE_ROOT)/eco/spares.tcl > $(ECO_SPARES_DIR)/spares.log 2>&1 || { tail -20 $(ECO_SPARES_DIR)/spares.log; exit 1; }
 	cat $(ECO_SPARES_DIR)/reports/spares.txt $(ECO_SPARES_DIR)/reports/timing.txt
 	$(call eco_gds,$(ECO_SPARES_DIR))
 
 # the patched RTL, synthesized for the equivalence checks of the change only
-MECO_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(MECO_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+MECO_SOURCES := $(patsubst $(ICE_SRC_DIR)/rtl/%,$(MECO_SRC_DIR)/rtl/%,$(ICE_SOURCES))
 MECO_SYNTH_DIR := $(ICE_ROOT)/build/meco1/synth
 $(eval $(call stamp,meco_synth,$(MECO_SRC_DIR)/patched $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
 .PHONY: meco-synth
@@ -184,12 +191,12 @@ eco-equiv-status: $(ECO_STATUS_DIR)/$(ICE_TOP).gds $(MECO_SYNTH_DIR)/$(ICE_TOP).
 ECO_SPARES_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_spares
 ECO_STATUS_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_meco1
 eco-signoff-spares: eco-equiv-spares
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_spares.toml --out $(ECO_SPARES_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_spares.toml $(SIGNOFF_FLAGS) --out $(ECO_SPARES_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_spares XCHECK_NETLIST=$(ECO_SPARES_DIR)/$(ICE_TOP).v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_spares SCAN_NETLIST=$(ECO_SPARES_DIR)/$(ICE_TOP).v
 
 eco-signoff-status: eco-equiv-status views-meco1 meco-src
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_meco1.toml --out $(ECO_STATUS_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_meco1.toml $(SIGNOFF_FLAGS) --out $(ECO_STATUS_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(ECO_BUILD_DIR)/xcheck_meco1 XCHECK_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v \
 	  XCHECK_BENCH=$(MECO_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO_BUILD_DIR)/scan_meco1 SCAN_NETLIST=$(ECO_STATUS_DIR)/$(ICE_TOP).v

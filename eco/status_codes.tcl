@@ -111,9 +111,13 @@ proc inner {net} {
   }
   return 1
 }
+set clones {}
+set clone_count 0
 proc lightest {net} {
-  set candidates [lmap copy [copies $net] { expr {[inner $copy] || [loads $copy] >= $::env(ICE_MAX_FANOUT) ? [continue] : $copy}}]
-  if {![llength $candidates]} { set candidates [copies $net] }
+  set all [copies $net]
+  if {[dict exists $::clones [$net getName]]} { lappend all {*}[dict get $::clones [$net getName]] }
+  set candidates [lmap copy $all { expr {[inner $copy] || [loads $copy] >= $::env(ICE_MAX_FANOUT) ? [continue] : $copy}}]
+  if {![llength $candidates]} { set candidates $all }
   set best {}
   set best_key {}
   foreach copy $candidates {
@@ -126,9 +130,26 @@ proc lightest {net} {
       set best_key $key
     }
   }
-  if {$best eq ""} { error "change: every copy of [$net getName] is at the fanout limit" }
+  if {$best eq ""} { set best [clone $net] }
   dict incr ::taken [$best getName]
   return $best
+}
+
+# a signal whose every copy is at the fanout limit gets one more: a spare gate of its driver's kind
+# on the same inputs
+proc clone {net} {
+  set inst [[driver [unbuffered $net]] getInst]
+  if {![regexp {^sg13g2_(nand2|nor2|a21oi|o21ai)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+    error "change: every copy of [$net getName] is at the fanout limit, and its driver has no spare kind"
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  set copy [build $kind copy[incr ::clone_count] $inputs]
+  dict lappend ::clones [$net getName] $copy
+  puts "change: [$net getName] copied by [[[driver $copy] getInst] getName]"
+  return $copy
 }
 
 # registers and the signals of their present input logic
@@ -152,7 +173,7 @@ set second_and_sel [pin_net $word13_gate B1]
 
 # status_word[12] takes !((!load & !q) | (sel & !second)) today
 set word12_gate [gate [pin_net $word12 D] a22oi]
-if {[pin_net $word12_gate B2] ne $sel} { error "change: status_word\[12\] is not selected by [$sel getName]" }
+if {[pin_net $word12_gate B2] ni [copies $sel]} { error "change: status_word\[12\] is not selected by a copy of [$sel getName]" }
 
 # status_second[13] takes !load2 & q, and status_second[12] takes !(!load2 & !q)
 set second13_gate [gate [pin_net $second13 D] and2]
@@ -160,9 +181,15 @@ set not_load2 [pin_net $second13_gate A]
 set second12_gate [gate [pin_net $second12 D] nand2]
 
 # a type other than job or setup: the select of the rejected word's slot field, found at the
-# multiplexer in front of status_word[0] that takes job_data[48]
-set port_buffer [[lindex [lmap iterm [[[$block findBTerm job_data[48]] getNet] getITerms] { set iterm }] 0] getInst]
-set port_data [pin_net $port_buffer X]
+# multiplexer in front of status_word[0] that takes job_data[48]. The port reaches it through its input
+# buffer, and through a hold delay cell where the repair put one
+set port_net [[$block findBTerm job_data[48]] getNet]
+proc port_source {net} {
+  while {$net ne $::port_net && ([cell_is $net buf] || [cell_is $net {dlygate[0-9a-z]+}])} {
+    set net [pin_net [[driver $net] getInst] A]
+  }
+  return $net
+}
 set word0 [[driver [net_named u_job_intake.status_word[0]]] getInst]
 set other {}
 set front [list [pin_net $word0 D]]
@@ -173,7 +200,7 @@ for {set level 0} {$level < 3 && $other eq ""} {incr level} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^sg13g2_a22oi_} [[$inst getMaster] getName]] && [$iterm getNet] eq $port_data} {
+      if {[regexp {^sg13g2_a22oi_} [[$inst getMaster] getName]] && [port_source [$iterm getNet]] eq $port_net} {
         set other [pin_net $inst [dict get {A1 A2 A2 A1 B1 B2 B2 B1} $pin]]
       }
       lappend next [$iterm getNet]

@@ -112,7 +112,7 @@ else
 $(DEEP_SRC_DIR)/patched: ;
 
 DEEP_RESULTS := $(DEEP_BUILD)/orfs/results/ihp-sg13g2/ice/base
-DEEP_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(DEEP_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+DEEP_SOURCES := $(patsubst $(ICE_SRC_DIR)/rtl/%,$(DEEP_SRC_DIR)/rtl/%,$(ICE_SOURCES))
 $(DEEP_RESULTS)/6_final.odb: $(ICE_FINAL_DIR)/$(ICE_TOP).def ;
 
 # spare groups on the routed database, as in the final revision
@@ -165,7 +165,7 @@ deep-equiv: $(DEEP_CLOSE_DIR)/$(ICE_TOP).gds
 
 # sign-off of the derivative, then the project's own checks on its patched RTL and netlist
 deep-signoff: deep-equiv views-deep
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml --out $(DEEP_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_deep.toml $(SIGNOFF_FLAGS) --out $(DEEP_SIGNOFF_OUT)
 	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(DEEP_SIGNOFF_OUT)/report.json --cells-max 25.771
 	$(MAKE) --no-print-directory deep-clock-lead deep-checks
 

@@ -14,10 +14,11 @@ export FLOW_HOME PDK_ROOT
 CPU_LIST ?=
 ICE_PIN = $(if $(CPU_LIST),taskset -c $(CPU_LIST))
 
-ICE_FLOW_CONFIG := $(ICE_ROOT)/flow/config.mk
+ICE_FLOW_CONFIG := $(ICE_ROOT)/flow/config_base.mk
 # every settings file that the flow reads, and the floorplan's hooks, for the stage stamps
-ICE_FLOW_CONFIGS ?= $(ICE_FLOW_CONFIG)
-ICE_FLOOR_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl)
+ICE_FLOW_CONFIGS ?= $(ICE_ROOT)/flow/config.mk $(ICE_FLOW_CONFIG)
+ICE_FLOOR_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,floorplan.tcl released_pins.tcl pdn.tcl tracks.tcl fastroute.tcl scan_swap.tcl \
+  port_buffers.tcl) $(ICE_ROOT)/views/base/ice_top.lef
 ICE_SDC_FUNC := $(ICE_ROOT)/constraints/ice_func.sdc
 ICE_SDC_SHIFT := $(ICE_ROOT)/constraints/ice_shift.sdc
 ICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,6 +29,11 @@ ICE_TECH_LEF := $(ICE_PLATFORM_DIR)/lef/sg13g2_tech.lef
 ICE_SRAM_LEFS := $(ICE_SRAM_MACROS:%=$(ICE_SRAM_DIR)/lef/%.lef)
 ICE_SLOW_LIBS := $(ICE_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ICE_SRAM_MACROS:%=$(ICE_SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
 ICE_FAST_LIBS := $(ICE_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ICE_SRAM_MACROS:%=$(ICE_SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+
+# the frozen RTL with the mends that every layout carries, patched into a copy in this order; the
+# base revision builds from it, and the other layouts apply their own patches after these
+ICE_SRC_DIR := $(ICE_ROOT)/build/ice/src
+ICE_MENDS := $(ICE_ROOT)/eco/expiry.patch
 
 # design sources
 ifeq ($(wildcard $(DESIGN_JSON)),)
@@ -68,8 +74,8 @@ ICE_STAMP_PATHS = $(subst $(ICE_ROOT),<root>,$(subst $(BUILD_DIR),<build>,$(1)))
 define stamp
 $(ICE_STAMPS)/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's/ .*\// /'; echo '$(call ICE_STAMP_PATHS,$(3))'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+	@{ sha256sum $(2) | sed 's/ .*\// /'; echo '$(call ICE_STAMP_PATHS,$(3))'; } > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "stage $(1): inputs changed"; fi
 endef
 
 # the design description's bench entries are left out, so a new bench run rebuilds nothing
@@ -78,6 +84,20 @@ ifneq ($(CLK_PERIOD),)
 ICE_SYNTH_SETTINGS += period $(CLK_PERIOD)
 endif
 ICE_FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(ICE_BANK_REGISTERS) $(ICE_ROW_ALIGN) $(ICE_HALVES_CHANNEL) $(ICE_MIDDLE_GAP) $(shell $(PNR_VERSION) 2>&1)
+$(eval $(call stamp,ice_src,$(wildcard $(ICE_ROOT)/rtl/*.sv) $(ICE_MENDS),$(notdir $(ICE_MENDS))))
+
+.PHONY: ice-src
+ice-src: $(ICE_SRC_DIR)/patched
+$(ICE_SRC_DIR)/patched: $(ICE_STAMPS)/ice_src.sha
+	rm -rf $(ICE_SRC_DIR)
+	mkdir -p $(ICE_SRC_DIR)
+	cp -r $(ICE_ROOT)/rtl $(ICE_SRC_DIR)/
+	for patch in $(ICE_MENDS); do \
+	  (cd $(ICE_SRC_DIR) && patch -p1 --no-backup-if-mismatch --forward < $$patch) || exit 1; \
+	done
+	touch $@
+$(ICE_SRC_DIR)/rtl/%.sv: $(ICE_SRC_DIR)/patched ;
+
 $(eval $(call stamp,synth,$(ICE_SOURCES) $(ICE_SDC_FUNC) $(SYNTH_SCRIPT) $(ICE_SLOW_LIBS),$(ICE_SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(ICE_NETLIST) $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIGS) $(ICE_FLOOR_HOOKS),$(ICE_FLOOR_SETTINGS)))
 $(eval $(call stamp,place_gp,$(ORFS_RESULTS)/2_floorplan.odb $(ICE_FLOW_CONFIGS) $(ICE_ROOT)/flow/scan_stitch.tcl,$(GPL_TIMING_DRIVEN)))

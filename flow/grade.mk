@@ -8,8 +8,8 @@ GRADE_PERIOD := 8.138
 GRADE_PIN_LEF := $(ICE_ROOT)/views/meco1/ice_top.lef
 GRADE_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_grade32
 
-# patches on a copy of the frozen sources, in order: the status codes first
-GRADE_PATCHES := $(ICE_ROOT)/eco/status_codes.patch
+# patches on a copy of the frozen sources, in order: the mends, then the status codes
+GRADE_PATCHES := $(ICE_MENDS) $(ICE_ROOT)/eco/status_codes.patch
 GRADE_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv) $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv
 $(eval $(call stamp,grade_src,$(GRADE_COPIED) $(GRADE_PATCHES),$(notdir $(GRADE_PATCHES))))
 
@@ -54,7 +54,7 @@ grade-final: grade-src
 	$(GRADE_MAKE) final
 
 GRADE_RESULTS := $(GRADE_BUILD)/orfs/results/ihp-sg13g2/ice/base
-GRADE_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(GRADE_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+GRADE_SOURCES := $(patsubst $(ICE_SRC_DIR)/rtl/%,$(GRADE_SRC_DIR)/rtl/%,$(ICE_SOURCES))
 $(GRADE_RESULTS)/6_final.odb: FORCE $(GRADE_SRC_DIR)/patched
 	$(GRADE_MAKE) final
 
@@ -101,7 +101,7 @@ grade-equiv: $(GRADE_CLOSE_DIR)/$(ICE_TOP).gds
 # sign-off of the grade, then the project's own checks on its netlist; the base revision's DEF is
 # the start of its frozen table
 grade-signoff: grade-equiv views-grade32 $(ICE_FINAL_DIR)/$(ICE_TOP).def
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_grade32.toml --out $(GRADE_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_grade32.toml $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(GRADE_DIR)/xcheck XCHECK_NETLIST=$(GRADE_CLOSE_DIR)/$(ICE_TOP).v \
 	  XCHECK_BENCH=$(GRADE_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(GRADE_DIR)/scan SCAN_NETLIST=$(GRADE_CLOSE_DIR)/$(ICE_TOP).v

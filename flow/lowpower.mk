@@ -9,8 +9,8 @@ LOWPOWER_PERIOD := 9.645
 LOWPOWER_PIN_LEF := $(ICE_ROOT)/views/meco1/ice_top.lef
 LOWPOWER_SIGNOFF_OUT ?= $(ICE_ROOT)/build/signoff/ice_lowpower
 
-# patches on a copy of the frozen sources, in order: the status codes, then the clock gates
-LOWPOWER_PATCHES := $(ICE_ROOT)/eco/status_codes.patch $(ICE_ROOT)/eco/lowpower.patch
+# patches on a copy of the frozen sources, in order: the mends, the status codes, then the clock gates
+LOWPOWER_PATCHES := $(ICE_MENDS) $(ICE_ROOT)/eco/status_codes.patch $(ICE_ROOT)/eco/lowpower.patch
 LOWPOWER_COPIED := $(wildcard $(ICE_ROOT)/rtl/*.sv) $(wildcard $(ICE_ROOT)/tb/*.sv) $(ICE_ROOT)/tests/xcheck/ice_xcheck_tb.sv
 $(eval $(call stamp,lowpower_src,$(LOWPOWER_COPIED) $(LOWPOWER_PATCHES),$(notdir $(LOWPOWER_PATCHES))))
 
@@ -67,7 +67,7 @@ lowpower-final: lowpower-src
 	$(LOWPOWER_MAKE) final
 
 LOWPOWER_RESULTS := $(LOWPOWER_BUILD)/orfs/results/ihp-sg13g2/ice/base
-LOWPOWER_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(LOWPOWER_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+LOWPOWER_SOURCES := $(patsubst $(ICE_SRC_DIR)/rtl/%,$(LOWPOWER_SRC_DIR)/rtl/%,$(ICE_SOURCES))
 $(LOWPOWER_RESULTS)/6_final.odb: FORCE $(LOWPOWER_SRC_DIR)/patched
 	$(LOWPOWER_MAKE) final
 
@@ -118,7 +118,7 @@ lowpower-equiv: $(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).gds meco-src
 # sign-off of the stepping, then the project's own checks on its patched RTL and netlist (the check's
 # own fault runs on the frozen RTL); the base revision's DEF is the start of its frozen table
 lowpower-signoff: lowpower-equiv views-lowpower $(ICE_FINAL_DIR)/$(ICE_TOP).def
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_lowpower.toml --out $(LOWPOWER_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_lowpower.toml $(SIGNOFF_FLAGS) --out $(LOWPOWER_SIGNOFF_OUT)
 	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(LOWPOWER_SIGNOFF_OUT)/report.json --cells-max 25.771 --macros-max 6.4081
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(LOWPOWER_DIR)/xcheck XCHECK_RTL="$(LOWPOWER_SOURCES)" \
 	  XCHECK_NETLIST=$(LOWPOWER_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(LOWPOWER_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv

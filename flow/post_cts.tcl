@@ -7,6 +7,10 @@ source $::env(ICE_SDC_FUNC)
 estimate_parasitics -placement
 
 sram_clock_build
+if {[info exists ::env(ICE_CLOCK_REACH)]} {
+  source $::env(ICE_FLOW_DIR)/clock_reach.tcl
+  clock_reach_repair $::env(ICE_CLOCK_REACH) $::env(ICE_CLOCK_REACH_BUFFER)
+}
 report_timing_stage $::env(ICE_REPORTS) cts_built
 
 repair_timing_helper

@@ -42,7 +42,7 @@ ICE_GRT_VARS = SETUP_SLACK_MARGIN=$(SETUP_MARGIN) SKIP_ANTENNA_REPAIR=1 'ICE_LAY
 ICE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ICE_DRT_VARS = 'FILL_CELLS=$(ICE_FILL_CELLS)'
 
-ICE_CTS_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts.tcl sram_clock.tcl report_timing.tcl)
+ICE_CTS_HOOKS ?= $(addprefix $(ICE_ROOT)/flow/,pre_cts.tcl post_cts.tcl sram_clock.tcl report_timing.tcl clock_reach.tcl)
 ICE_GRT_HOOKS := $(addprefix $(ICE_ROOT)/flow/,route_layers.tcl post_global_route.tcl sram_clock.tcl report_timing.tcl)
 $(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(ICE_SDC_FUNC) $(ICE_FLOW_CONFIGS) $(ICE_CTS_HOOKS),$(subst ',,$(ICE_CTS_VARS)) $(shell $(PNR_VERSION) 2>&1)))
 $(eval $(call stamp,global_route,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(ICE_FLOW_CONFIGS) $(ICE_GRT_HOOKS),$(subst ',,$(ICE_GRT_VARS))))

@@ -69,19 +69,23 @@ tall-early: tall-src
 	cd $(ICE_ROOT) && signoff run signoff/ice_tall.toml --early $(TALL_BUILD)/place/$(ICE_TOP).def --out $(TALL_BUILD)/early
 
 TALL_RESULTS := $(TALL_BUILD)/orfs/results/ihp-sg13g2/ice/base
-TALL_SOURCES := $(patsubst $(ICE_ROOT)/rtl/%,$(TALL_SRC_DIR)/rtl/%,$(ICE_SOURCES))
+TALL_SOURCES := $(patsubst $(ICE_SRC_DIR)/rtl/%,$(TALL_SRC_DIR)/rtl/%,$(ICE_SOURCES))
 $(TALL_RESULTS)/6_final.odb: FORCE $(TALL_SRC_DIR)/patched
 	$(TALL_MAKE) final
 
-# spare groups on the routed database, as in the final revision
+# spare groups on the routed database, as in the final revision, with the deep derivative's 150 um
+# tiles: with 175 um tiles a logic cell of the layout with the mended scheduler lay 154.9 um from its
+# nearest group
 TALL_SPARES_DIR := $(TALL_DIR)/spares
+TALL_SPARE_TILE ?= 150
 TALL_ROUND_ENV = $(ECO_ROUND_ENV) ICE_CLK_PERIOD=$(TALL_PERIOD)
-$(eval $(call stamp,tall_spares,$(TALL_RESULTS)/6_final.odb $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(TALL_ROUND_ENV) $(ECO_SPARES_ENV))))
+TALL_SPARES_ENV = $(ECO_SPARES_ENV) ICE_SPARE_TILE=$(TALL_SPARE_TILE)
+$(eval $(call stamp,tall_spares,$(TALL_RESULTS)/6_final.odb $(ICE_ROOT)/eco/spares.tcl $(ICE_SDC_FUNC),$(subst ',,$(TALL_ROUND_ENV) $(TALL_SPARES_ENV))))
 $(TALL_SPARES_DIR)/$(ICE_TOP).def $(TALL_SPARES_DIR)/$(ICE_TOP).odb $(TALL_SPARES_DIR)/$(ICE_TOP).v: $(TALL_SPARES_DIR)/$(ICE_TOP).gds ;
 tall-spares: $(TALL_SPARES_DIR)/$(ICE_TOP).gds
 $(TALL_SPARES_DIR)/$(ICE_TOP).gds: $(TALL_RESULTS)/6_final.odb $(ICE_STAMPS)/tall_spares.sha
 	@mkdir -p $(TALL_SPARES_DIR)
-	$(ICE_PNR_ENV) $(TALL_ROUND_ENV) $(ECO_SPARES_ENV) ICE_DB=$(TALL_RESULTS)/6_final.odb ICE_OUT=$(TALL_SPARES_DIR) \
+	$(ICE_PNR_ENV) $(TALL_ROUND_ENV) $(TALL_SPARES_ENV) ICE_DB=$(TALL_RESULTS)/6_final.odb ICE_OUT=$(TALL_SPARES_DIR) \
 	  $(ICE_PNR) $(ICE_ROOT)/eco/spares.tcl > $(TALL_SPARES_DIR)/spares.log 2>&1 || { tail -20 $(TALL_SPARES_DIR)/spares.log; exit 1; }
 	cat $(TALL_SPARES_DIR)/reports/spares.txt $(TALL_SPARES_DIR)/reports/timing.txt
 	$(call eco_gds,$(TALL_SPARES_DIR))
@@ -123,7 +127,7 @@ tall-equiv: $(TALL_CLOSE_DIR)/$(ICE_TOP).gds
 
 # sign-off of the derivative, then the project's own checks on its patched RTL and netlist
 tall-signoff: tall-equiv views-tall $(ICE_FINAL_DIR)/$(ICE_TOP).def
-	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_tall.toml --out $(TALL_SIGNOFF_OUT)
+	cd $(ICE_ROOT) && $(ICE_PIN) signoff run signoff/ice_tall.toml $(SIGNOFF_FLAGS) --out $(TALL_SIGNOFF_OUT)
 	$(PYTHON) $(ICE_ROOT)/scripts/check_power_goal.py $(TALL_SIGNOFF_OUT)/report.json --cells-max 25.771 --macros-max 6.4081
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_BUILD=$(TALL_DIR)/xcheck XCHECK_RTL="$(TALL_SOURCES)" \
 	  XCHECK_NETLIST=$(TALL_CLOSE_DIR)/$(ICE_TOP).v XCHECK_BENCH=$(TALL_SRC_DIR)/tests/xcheck/ice_xcheck_tb.sv

@@ -86,50 +86,62 @@ reason = "in scan mode the resets bypass their synchronisers and are held inacti
 figure = "ir_drop_pct"
 max = 2.888
 
-# the design review's fixes undone one at a time, and the faulty inputs of the own checks
+# the design review's fixes undone one at a time, and the faulty inputs of the own checks. Each patch
+# goes into the frozen RTL, and the mended copy that the design reads is made again from it
 [[fault]]
 patch = "tests/faults/r1_shared_capture.patch"
+build = "make ice-src"
 fails = "bench:run/test=hazards,seed=3"
 
 [[fault]]
 patch = "tests/faults/r2_no_bypass_compare.patch"
+build = "make ice-src"
 fails = "bench:run/test=hazards,seed=3"
 
 [[fault]]
 patch = "tests/faults/r3_ready_before_alignment.patch"
+build = "make ice-src"
 fails = "bench:run/test=powerup,seed=5,verilator+rand+reset+2,verilator+seed+7"
 
 [[fault]]
 patch = "tests/faults/r4_no_window_check.patch"
+build = "make ice-src"
 fails = "bench:run/test=deadlines,seed=8"
 
 [[fault]]
 patch = "tests/faults/r5_fixed_code_jump.patch"
+build = "make ice-src"
 fails = "bench:run/test=code,seed=10"
 
 [[fault]]
 patch = "tests/faults/s1_count_zeroed_at_marker.patch"
+build = "make ice-src"
 fails = "bench:run/test=timebase,seed=9"
 
 [[fault]]
 patch = "tests/faults/s2_setup_changes_pending_job.patch"
+build = "make ice-src"
 fails = "bench:run/test=code,seed=10"
 
 [[fault]]
 patch = "tests/faults/s3_no_ready_release.patch"
+build = "make ice-src"
 fails = "bench:run/test=fingers,seed=11"
 
 [[fault]]
 patch = "tests/faults/s4_unwritten_window_expires.patch"
+build = "make ice-src"
 fails = "bench:run/test=deadlines,seed=8"
 
 [[fault]]
 patch = "tests/faults/s5_user_table_kept.patch"
+build = "make ice-src"
 fails = "bench:run/test=powerup,seed=5,verilator+rand+reset+2,verilator+seed+7"
 
 [[fault]]
 name = "xcheck_status_count_reset"
 patch = "tests/faults/xcheck_status_count_reset.patch"
+build = "make ice-src"
 command = "make -f tests/xcheck/xcheck.mk xcheck-rtl"
 says = "stat_valid is 1'bx"
 

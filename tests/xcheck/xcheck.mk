@@ -10,6 +10,8 @@ XCHECK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PYTHON ?= python3
 XCHECK_FIELD = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]]))' $(1))
 XCHECK_RTL := $(call XCHECK_FIELD,files)
+# the folder that holds rtl/, which the fault's paths start from
+XCHECK_RTL_ROOT := $(patsubst %rtl/,%,$(dir $(firstword $(XCHECK_RTL))))
 XCHECK_MACROS := $(call XCHECK_FIELD,macros)
 
 # SRAM models with their behavioural cores, and the cell models for the clock gates and netlists
@@ -31,7 +33,7 @@ xcheck-rtl:
 xcheck-fault:
 	rm -rf $(XCHECK_BUILD)/fault && mkdir -p $(XCHECK_BUILD)/fault/src
 	tar cf - $(XCHECK_RTL) | tar xf - -C $(XCHECK_BUILD)/fault/src
-	patch -s -p1 -d $(XCHECK_BUILD)/fault/src < $(XCHECK_FAULT)
+	patch -s -p1 -d $(XCHECK_BUILD)/fault/src/$(XCHECK_RTL_ROOT) < $(XCHECK_FAULT)
 	status=0; $(SIM_RUN) $(XCHECK_BUILD)/fault/run ice_xcheck_tb XCHECK $(XCHECK_RTL:%=$(XCHECK_BUILD)/fault/src/%) \
 	  $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/fault/result.txt || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "stat_valid is 1'bx" $(XCHECK_BUILD)/fault/run/sim.log; then \
