@@ -926,3 +926,84 @@ percentiles.
        the clock pin's column.
      - Table and figures corrected.
      - The floorplan check in CI and the placed DEF.
+
+Expired jobs held by the status queue
+-------------------------------------
+
+An expired job whose status word waited for a full queue was judged again in
+every scan of the table. Once ``T`` ran about 32,768 chips past it, its
+16-bit differences read as positive again, and the job counted as waiting and
+was never reported. 65,536 chips after its first window the entry became
+eligible, and its remaining passes ran on the samples of that later count.
+The scheduler now marks an entry when a scan first finds it expired (Plan,
+Time base and windows). The changed sections of the plan and Interface were
+then read against the requirements alone, with cases worked through them: an
+entry that expires while a pass runs, late messages, an entry freed and taken
+again near a scan, ``rst_n`` during a wait, the engine enable off, the wrap of
+``T``, the derivative's depth, a job with every pass started, and two jobs in
+one entry in turn. The rows below are the fault and the review's findings.
+Among the cases that worked out, a pass chosen for an entry before it was
+freed cannot start for the next job in it, because the choice carries the
+old job's expired deadline and window and the check before the boundary
+refuses it, and a scan never judges a new job from the old fields, because
+the entry becomes busy and its mark is cleared in the cycle in which the new
+fields are written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - Ten one-finger jobs fill the queue with ``stat_ready`` low, and four
+       four-finger jobs expire behind them. After about 35,000 chips the four
+       read as waiting, are not reported after ``stat_ready`` rises, and
+       65,536 chips after their first windows run their remaining passes on
+       new samples.
+     - One mark a table entry, set when a scan first finds it expired and
+       cleared when a new job's fields are written. A marked entry is never
+       chosen for a pass and is reported when it is idle.
+     - ``test=held_expiry`` on every configuration, and ``make
+       bench-held-expiry-unmended``, which must see the run fail on the frozen
+       RTL.
+   * - H2
+     - medium
+     - A job accepted 40,000 chips after its deadline reads ``D - T`` as
+       +25,536 and waits. After the wrap its window reads as written, and
+       one or two passes run on chips of the next 65,536-chip period.
+     - Interface, Windows and deadlines, now says that a job must not arrive
+       32,765 or more chips after its deadline, since the deadline can then
+       read as ahead. The lead rule already forbids a deadline that reads
+       more than 5,632 chips ahead.
+     - No run. It is a rule for the demodulator.
+   * - H3
+     - medium
+     - A one-finger job starts its second pass in ``E + 1`` and is found
+       expired in ``E + 2``. The new text said that an expired job is
+       reported with the passes that it ran, which gives 2, while Report of
+       an expired job says that it can be reported as done, which gives 8.
+     - The text says that a job whose every pass has started is reported as
+       done, even when it expired, which is what the scheduler does.
+     - ``test=held_expiry`` checks the count of a job with passes left. No
+       run aims at a job that expires with every pass started.
+   * - H4
+     - low
+     - A legal job whose slot starts 40,959 chips before its deadline (the
+       slot position allows it) has its overwrite difference wrap to a
+       positive value at acceptance. It waits and expires at its deadline,
+       later than a reader of "already expired when accepted" expects. No
+       pass runs. The plan claimed that every difference stays within 13,824
+       chips.
+     - The plan gives the range for eligible jobs and describes this case.
+     - No run.
+   * - H5
+     - low
+     - Stale text. A deadline read as past was said to expire at the next
+       pass boundary, and the sentence on 14-bit counts had lost its place.
+     - Both corrected in the plan.
+     - None needed.

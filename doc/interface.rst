@@ -54,9 +54,8 @@ Time base
 
 The front end counts antenna words in a 16-bit chip count ``T``. One word
 arrives per chip period, so ``T`` advances once per chip. ``T`` is the count of the
-next word to be written. The first word with ``ant_frame`` after ``rst_n``
-has been released is written at count 0, so ``T`` is 1 after it, and ``T``
-then increments on every accepted antenna word and wraps at 65,536. Later
+next word to be written. The first marker word that is not dropped (Resets)
+is written at count 0, so ``T`` is 1 after it, and ``T`` then increments on every accepted antenna word and wraps at 65,536. Later
 frame markers do not change ``T``. Each marker word records its own count as
 the frame start ``F``. The demodulator and the front end must use this same
 count: the front end by sending a marker on the first word of every frame,
@@ -66,8 +65,7 @@ the demodulator by deriving its deadlines from it.
 operation it is high once a chip period, every 26 cycles at 99.84 MHz and
 every 27 at 103.68 MHz, and the engine holds no count of cycles per chip.
 
-Words with ``ant_valid`` before the first marker are dropped. The word that
-carries the first marker is written at count 0.
+Words with ``ant_valid`` before that marker are dropped.
 
 Residual address map
 --------------------
@@ -189,8 +187,9 @@ Job acceptance
 ``job_ready`` is low while the job table has no free entry, and for the
 cycle after each accepted word 2 to 8 of a job, while the second half of the
 word is written. It is also low during reset and until alignment, and while
-two rejected messages wait for room in a full status queue. A
-job is rejected, and takes no table entry, when its user has had no setup
+two rejected messages wait to enter the status queue. A job takes the lowest
+table entry that is free when its header word is accepted. A job is
+rejected, and takes no table entry, when its user has had no setup
 message since the last reset, or when its SF code is 6 or 7. All nine words
 of a rejected job are still consumed.
 
@@ -217,6 +216,8 @@ Regenerated signal
 
 A job runs one pass for each finger and antenna, ``2 x fingers`` passes in
 all. Pass ``k`` (``k`` = 0 up) is for finger ``k >> 1`` and antenna ``k[0]``.
+The passes of a job run in the order of ``k``, so a job reported as expired
+after ``n`` passes ran passes 0 to ``n - 1``.
 
 Chip ``j`` (0 to 2559) of the slot, with ``i = 2560 s + j``, is
 
@@ -288,7 +289,9 @@ delay among the job's fingers, the job window is
 
 A deadline must lead ``T`` by at most 5,632 chips (8,192 - 2,560) when the
 header word is accepted. Differences are read as signed 16-bit numbers, so a
-deadline 32,768 or more chips ahead reads as past.
+deadline 32,768 or more chips ahead reads as past. A job must not arrive
+32,765 or more chips after its deadline, because its deadline can then read
+as ahead.
 
 The overwrite margin ``M`` is 64 chips. At the boundary before each pass, a
 pending job is
@@ -321,7 +324,11 @@ status word. A job's status is sent after every word of its last pass has
 reached a bank write register, so a finger read accepted after the status
 transfer sees the whole job. The status queue holds 8 words. While it is
 full, a finished or expired job keeps its table entry until its word can be
-queued. The order of status words between jobs is free.
+queued. An expired job stays expired while it waits, however far ``T`` runs
+meanwhile, and no pass of it starts again. A job whose every pass has started
+is reported as done, even when it expired. The order of status words between
+jobs is free. Jobs with the same user and slot may be outstanding together;
+each is run and reported, and their status words are equal.
 
 =============  ===============================================================
 Bits           Field
@@ -417,7 +424,9 @@ an update register ``U`` of the same width, both on ``ring_clk``. On a rising
 edge with ``ring_shift`` high, ``R`` shifts one place towards bit 0 and takes
 ``ring_si`` into its top bit. ``ring_so`` is ``R[0]`` from a register. On a
 rising edge with ``ring_update`` high and ``ring_shift`` low, ``U`` takes
-``R``. ``ring_shift`` and ``ring_update`` are ignored during ``ring_rst_n``.
+``R``. ``ring_shift`` and ``ring_update`` are ignored during ``ring_rst_n``
+and at the first two ``ring_clk`` edges after its release (three if it rises
+just before an edge).
 
 =====================  ======================  ===========================
 Bits of ``U``          Field                   Default
@@ -440,8 +449,9 @@ sample. For other tap counts they are:
 6      0, 0, 0, 127, 0, 0          12, -24, 80, 80, -24, 12
 =====  ==========================  ==============================
 
-The ``clk`` domain keeps its own copy of ``U``. Each update is carried across into that copy within 400 ns
-(8 ``ring_clk`` plus 8 ``clk`` periods at 99.84 MHz), counted from the update
+The ``clk`` domain keeps its own copy of ``U``. Each update is carried across
+into that copy within 8 ``ring_clk`` plus 8 ``clk`` periods (400.13 ns at
+99.84 MHz), counted from the update
 or from the release of ``ring_rst_n``, and the copy is taken into the
 shaper only at the start of a pass, so a pass never mixes two settings.
 
@@ -482,10 +492,12 @@ word is returned, the bounds of Report of an expired job (``E + 68`` and
 ``E + 100``, with their back-pressure terms), the 32,765 chips by which an
 expired message may be behind, and the resets with their minimum lengths.
 
-With ``N`` = 16,384 the differences that the scheduler forms stay within
-about 16,384 + 13,824 = 30,208 chips of zero, under the 32,767 that a signed
-16-bit difference holds, so the 16-bit counts still give every comparison
-exactly.
+With ``N`` = 16,384 the differences that the scheduler forms for a job that
+has not expired stay within about 16,384 + 13,824 = 30,208 chips of zero,
+under the 32,767 that a signed 16-bit difference holds, so the 16-bit counts
+still give every comparison exactly. A job found expired is marked so in its
+table entry and is not judged again, so its differences may run further while
+it waits for the status queue.
 
 Resets
 ------
@@ -497,8 +509,9 @@ their own domain. Either may be asserted alone, or both together in any order.
 pipeline, the alignment of the time base and the finger port. It invalidates
 every entry of the user table, so that each user must be set up again before
 its next job. It does not clear the residual. After release, the ``clk``
-copy of the configuration is loaded again from ``U``. It must be low for at
-least 4 ``clk`` cycles.
+copy of the configuration is loaded again from ``U`` through the crossing, and
+no pass starts until it has been, so ``ring_clk`` must run for passes to
+start after ``rst_n``. It must be low for at least 4 ``clk`` cycles.
 
 ``ring_rst_n`` returns ``R`` and ``U`` to their defaults, and the defaults
 are then carried into the ``clk`` copy as by an update. It must be low for at
@@ -512,8 +525,12 @@ No port accepts a transfer while the logic behind it is in reset:
   after that word and ``fb_ready`` one cycle later, and a request is accepted
   in the first cycle in which its ready is high;
 - ``stat_valid`` and ``fb_rvalid`` are low during ``rst_n``;
-- antenna words are dropped during ``rst_n`` and until the first marker;
-- the ring ignores ``ring_shift`` and ``ring_update`` during ``ring_rst_n``.
+- antenna words are dropped during ``rst_n``, at the first two rising edges
+  of ``clk`` after its release (three if it rises just before an edge), and
+  until the first marker, a marker included;
+- the ring ignores ``ring_shift`` and ``ring_update`` during ``ring_rst_n``
+  and at the first two ``ring_clk`` edges after its release (three if it
+  rises just before an edge).
 
 A finger read accepted before ``rst_n`` asserts may be lost. A job message
 whose words are interrupted by ``rst_n`` is lost, and the next word after

@@ -172,12 +172,27 @@ more than 5,632 chips after the end of its slot is never reached before the
 overwrite limit expires the job, and while a job is eligible its deadline is
 at most 5,632 chips ahead of ``T``. The differences that the scheduler forms
 (``D - T``, ``T - WE`` and ``WS + 8192 - M - T``, see Interface, Windows and
-deadlines) therefore stay within about 8,192 + 5,632 = 13,824 chips of zero. A
-signed 16-bit difference holds plus or minus 32,767, and ``T`` wraps at
-65,536, so 16-bit counts give every comparison exactly, across the wrap. A
-14-bit count (plus or minus 8,191) would not. Note that a deadline 32,768 chips
-or more ahead of ``T`` reads as past, and the job expires at the next
-pass boundary.
+deadlines) therefore stay within about 8,192 + 5,632 = 13,824 chips of zero
+while a job is eligible. A signed 16-bit difference holds plus or minus
+32,767, and ``T`` wraps at 65,536, so 16-bit counts give every comparison
+exactly, across the wrap. A 14-bit count (plus or minus 8,191) would not.
+
+Two cases fall outside that range. A slot whose start lies 32,768 chips or
+more before its deadline (the slot position allows up to 40,959) has its
+overwrite difference wrap to a positive value at acceptance. Its window reads
+as not yet written, so the job waits, runs no pass and expires at its
+deadline. A deadline 32,768 chips or more ahead of ``T`` reads as past, and
+the job is found expired in the first scan that judges it.
+
+An expired job can stay in the table for as long as ``stat_ready`` is low,
+and its differences then run on without bound. The scheduler therefore marks
+an entry when a scan first finds it expired, and judges it no further. A
+marked entry is never chosen for a pass. It is reported as soon as it is
+idle and its word can be queued, as done if every pass of it has started and
+otherwise with the count of passes started. The mark is cleared when the
+next job's fields are written into the entry, which is also when the entry
+becomes busy again, so a scan never judges the new job from the old one's
+fields.
 
 The overwrite margin ``M`` is 64 chips. A pass of 642 to 720 cycles lasts 24.7
 to 27.7 chips at 26 clocks a chip and 23.8 to 26.7 chips at 27, so the front
