@@ -136,17 +136,32 @@ proc lightest {net} {
 }
 
 # a signal whose every copy is at the fanout limit gets one more: a spare gate of its driver's kind
-# on the same inputs
+# on the same inputs, or, for a driver of the same function without the inversion, that spare and a
+# NAND with one input on its group's high tie
 proc clone {net} {
   set inst [[driver [unbuffered $net]] getInst]
-  if {![regexp {^sg13g2_(nand2|nor2|a21oi|o21ai)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
-    error "change: every copy of [$net getName] is at the fanout limit, and its driver has no spare kind"
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(nand2|nor2|a21oi|o21ai)_[0-9]+$} $master -> kind]} {
+    set inverted 0
+  } elseif {[regexp {^sg13g2_(and2|or2|a21o|o21a)_[0-9]+$} $master -> function]} {
+    set kind [dict get {and2 nand2 or2 nor2 a21o a21oi o21a o21ai} $function]
+    set inverted 1
+  } else {
+    error "change: every copy of [$net getName] is at the fanout limit, and its driver $master has no spare kind"
   }
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
   }
-  set copy [build $kind copy[incr ::clone_count] $inputs]
+  set count [incr ::clone_count]
+  set copy [build $kind copy$count $inputs]
+  if {$inverted} {
+    set inverse $copy
+    set copy [build nand2 copy${count}_inverse [list A $inverse]]
+    set gate [[driver $copy] getInst]
+    regexp {^(spare_[0-9]+)_} [$gate getName] -> group
+    rewire $gate B [net_named ${group}_hi]
+  }
   dict lappend ::clones [$net getName] $copy
   puts "change: [$net getName] copied by [[[driver $copy] getInst] getName]"
   return $copy
