@@ -640,21 +640,22 @@ multiplexer between them. The 15 inputs of a group are held by one
 limit of 8, and the outputs are left open. The flip-flop's reset is tied
 inactive and its clock, data and scan inputs low.
 
-Groups follow the logic. The core is cut into tiles of 175 by 175 um, and
+Groups follow the logic. The core is cut into tiles of 150 by 150 um, and
 every tile that holds logic gets one group at the centroid of its logic
 cells, and one more for each full 1,000 logic cells, placed at the centroids
 of equal runs of the tile's cells along its wider spread. A tile's corner can
-lie 124 um from its centre, but the logic of a tile clusters around its
+lie 106 um from its centre, but the logic of a tile clusters around its
 centroid. The bound that the plan sets is 150 um from every logic cell to
 the nearest group, and the stage fails if a cell lies farther. A group
-takes the free sites nearest its centroid. Round 1's database has 41,760
-logic cells in 123 such tiles, which gives 129 groups and 903 instances, 2%
-of the instances and 1.4% counting only the gates and flip-flops (Runs,
-Spare cells and the status codes).
+takes the free sites nearest its centroid. Round 1's database has 43,289
+logic cells in 168 such tiles, which gives 173 groups and 1,211 instances,
+2.55% of the instances and 1.82% counting only the gates and flip-flops
+(Runs, Expired jobs held by the status queue). Tiles of 175 um left a cell
+163 um from its nearest group.
 
 The spares are not part of the clock raise. The raise ended in one round,
-which signed off at 9.645 ns, and its count of touched instances (25 of
-44,770) is unchanged. A later timing round would be made on the spare-cell
+which signed off at 9.645 ns, and its count of touched instances (1,428 of
+46,295) is unchanged. A later timing round would be made on the spare-cell
 database and may resize or move spares like any other cell.
 
 The spare flip-flops are scan flip-flops, kept off the chains with their
@@ -1174,7 +1175,7 @@ that of the chip's grid (Integration notes, Power).
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-The spare groups are added by the released stage, by tiles of 175 um over
+The spare groups are added by the released stage, by tiles of 150 um over
 the logic, with the bound of 150 um from every logic cell to its group. The
 chains are stitched by location after the first global placement, as in the
 released flow, 16 on ``clk`` and one on ``ring_clk``.
