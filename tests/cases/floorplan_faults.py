@@ -22,7 +22,7 @@ def move_pin(text):
     """job_valid moved to the east edge."""
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
     right = die.group(3)
-    pattern = re.compile(r'(- job_valid \+ NET job_valid.*?\+ PLACED \( )(-?\d+)( -?\d+ \) )(\S+)', re.S)
+    pattern = re.compile(r'(- job_valid \+ NET job_valid.*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )(\S+)', re.S)
     text, count = pattern.subn(lambda m: m.group(1) + right + m.group(3) + 'W', text, count=1)
     return text, count == 1
 
