@@ -94,3 +94,30 @@ hours, while three sign-off runs of the release run went beside it (Runs,
 Release 1.6). The run ended with ``ERROR drc 2 of 3 items passed, 13236 s``
 and ``klayout exited with -9: no output``, so the extra rules are not run on
 the derivative. The density rules were not run.
+
+Release 1.7
+-----------
+
+The extra rules were run on release 1.7's deep-residual derivative with
+``make drc-extra-ice_deep``, on one core, in a clean clone at tag ``v1.7``
+(commit 2eb1bd4) whose build laid the derivative out again. Its DEF equals
+byte for byte that of the release run of 1.7 (MD5 ``836c48376452``). The run
+started first in its session, with the work of release 1.8 beside it; that
+work's sign-off runs stayed at two at a time, so the memory held.
+
+===========================  ========================
+Figure                       Deep-residual derivative
+===========================  ========================
+GDS (SHA-256, first bytes)   ``e652cce6e1fe``
+DEF held to the GDS          ``3104c4e1d28e``
+rule groups                  front end, back end,
+                             wells, extra
+markers                      0
+wall time                    13,727 s
+===========================  ========================
+
+The run gave ``PASS drc 3 of 3 items passed`` (``ran 862 KLayout rules``).
+The extra group took 10,763 s and held 7.57 GB at its peak, the well group
+526 s, the back-end group 938 s and the front-end group the rest. The
+density rules were not run, and the eight GDS files of release 1.8 have not
+had the extra rules.
