@@ -24,8 +24,9 @@ repository, in ``views/base``, ``views/final`` (the final revision of release
 cells and the status codes), ``views/grade32`` (the speed grade of
 release 1.2), ``views/lowpower`` (the low-power stepping of release 1.4),
 ``views/tall`` (the tall derivative of release 1.5) and ``views/deep`` (the
-deep-residual derivative of release 1.6, laid out again in release 1.7), and
-each sign-off
+deep-residual derivative of release 1.6). Release 1.8 laid every layout out
+again with the mended scheduler and rewrote all of these views; the pins,
+outlines and supply straps are unchanged. Each sign-off
 configuration holds them equal to the ones that its build writes.
 
 ===========  =====================================================  ====================
@@ -173,20 +174,17 @@ instances.
 Revision                    Clocks a  Power      Of it,     Static
                             chip                 SRAMs      IR drop
 ==========================  ========  =========  =========  ==========
-base revision, 99.84 MHz    26        34.6 mW    5.8 mW     0.088%
-final revision, all three   27        36.7 mW    6.4 mW     0.093%
+base revision, 99.84 MHz    26        34.8 mW    5.8 mW     0.072%
+final revision, all three   27        37.0 mW    6.4 mW     0.076%
 layouts
-speed grade, 122.88 MHz     32        43.2 mW    7.4 mW     0.133%
-low-power stepping          27        26.2 mW    6.4 mW     0.068%
-tall derivative             27        26.2 mW    6.4 mW     0.088%
-deep-residual derivative    27        28.2 mW    8.6 mW     0.086%
+speed grade, 122.88 MHz     32        43.0 mW    7.4 mW     0.121%
+low-power stepping          27        26.4 mW    6.4 mW     0.067%
+tall derivative             27        26.3 mW    6.4 mW     0.096%
+deep-residual derivative    27        28.4 mW    8.6 mW     0.062%
 ==========================  ========  =========  =========  ==========
 
-Until release 1.3 the final revision's power was given at 26 clocks a chip,
-36.5 mW; at its own 27 clocks a chip it is 36.7 mW (Runs, Power of the final
-revision at the chip rate). The figures are of the release run of 1.7
-(Runs, Release 1.7), where every layout but the deep-residual derivative gave
-those of release 1.6.
+The figures are of the recorded sign-off runs of release 1.8 (Runs, Expired
+jobs held by the status queue), whose layouts the release run rebuilt.
 
 Metal fill and density
 ----------------------
@@ -270,9 +268,9 @@ of Interface, counted from the antenna word that expires the job.
 Spare cells and later changes
 -----------------------------
 
-The final revision from release 1.1 holds 129 spare groups spread over the
-logic of the engine, so that no logic cell lies more than 134 um from one
-(Runs, Spare cells and the status codes). Each group has one scan
+The final revision holds 173 spare groups spread over the logic of the
+engine, so that no logic cell lies more than 132 um from one (Runs, Expired
+jobs held by the status queue). Each group has one scan
 flip-flop (``sg13g2_sdfrbpq_1``), one ``nand2_1``, one ``nor2_1``, one
 ``a21oi_1`` and one ``o21ai_1``, with its inputs on one ``tielo`` and one
 ``tiehi`` and its outputs open. The instances are named
@@ -337,7 +335,7 @@ so the chip adds none of its own.
 
 The grade's own static IR drop is 0.133% at most, against the block's 3% per
 rail at 122.88 MHz, and it takes 43.2 mW in the sustained workload at the
-typical corner (36.7 mW for the final revision at 27 clocks a chip), so the
+typical corner (37.0 mW for the final revision at 27 clocks a chip), so the
 chip's grid must carry about 18% more current for each instance.
 
 The grade carries 133 spare groups of the same cells and names as the final
@@ -425,17 +423,15 @@ TopMetal1 at a pitch of 75.6 um over the whole core, 3,013 um long, which are
 the supply pins. The chip's horizontal TopMetal2 straps cross all of them
 over the block's height, and each crossing takes a TopVia2 array. With the
 chip's straps at a pitch of 100 um or less, no point of a stripe lies more
-than 50 um from a crossing. The block's own static drop is 0.088% on either
-rail, fed over all its supply pins, for 26.2 mW at the sustained workload at
+than 50 um from a crossing. The block's own static drop is 0.096% on either
+rail, fed over all its supply pins, for 26.3 mW at the sustained workload at
 27 clocks a chip (6.39 mW of it the SRAMs'), and the chip's drop to the pins
 adds to it (Power).
 
-The clock's insertion delay is 2.565 ns at the slow corner and 1.088 ns at
-the fast one, and the port skew 0.364 ns, against 0.105 ns in the stepping,
-because the ``job_`` and ``stat_`` registers lie 3 mm from the clock pin and
-the ``ant_`` registers next to it. The Liberty models carry it in their arcs.
-The derivative has 143 spare groups, with no logic cell more than 120.3 um
-from one (Spare cells and later changes). Its scan chains are those of the
+The clock's insertion delay is 3.483 ns at the slow corner and the port skew
+0.098 ns in release 1.8 (2.565 ns, and 0.364 ns, in release 1.7). The
+Liberty models carry both in their arcs. The derivative has 170 spare
+groups, with no logic cell more than 136.2 um from one (Spare cells and later changes). Its scan chains are those of the
 stepping.
 
 Deep-residual derivative
@@ -452,7 +448,10 @@ function. Its views are in ``views/deep`` and ``build/views/deep`` (``make
 views-deep``), with the Liberty models named
 ``ice_top_CORNER_103p68MHz.lib`` and the guard band of Views. They supersede
 release 1.6's views of the derivative, which stay buildable from tag
-``v1.6``; the LEF's pins and outline are the same in both.
+``v1.6``; the LEF's pins and outline are the same in both. Release 1.8 lays
+every layout out again with the mended scheduler, and its views supersede
+those of release 1.7 in the same way, with tag ``v1.7`` for the earlier
+ones.
 
 The chip must widen the finger bank's address by one bit. ``fb_addr`` has 14
 bits: ``fb_addr[12:0]`` is the chip pair and ``fb_addr[13]`` the antenna.
@@ -491,15 +490,15 @@ workload at 27 clocks a chip (8.64 mW of it the SRAMs', 2.25 mW more than the
 stepping's for the larger banks), and the chip's drop to the pins adds to it
 (Power).
 
-The clock's insertion delay at the flip-flops is 1.791 ns at the slow corner,
-0.809 ns at the fast one and 1.166 ns at the typical one, the mean of the
-flip-flops' arrivals from the ``clk`` pin, which the chip balances against
-its other engines. Release 1.6 had 3.520 and 1.593 ns, because its
-flip-flops' tree waited at its root for the SRAM clock. The SRAM clock pins
-lead the flip-flops by 0.94 to 1.03 ns at the slow corner and 0.31 to 0.37 ns
-at the fast one inside the block. The port skew is 0.120 ns and the
-flip-flops' spread 0.295 ns. The Liberty models carry both in their arcs.
-The derivative has 195 spare groups, with no logic cell more than 140.7 um
+The clock's insertion delay at the flip-flops is 1.744 ns at the slow corner
+and 0.757 ns at the fast one, the mean of the flip-flops' arrivals from the
+``clk`` pin, which the chip balances against its other engines. Release 1.6
+had 3.520 and 1.593 ns, because its flip-flops' tree waited at its root for
+the SRAM clock. The banks' clock pins lead the flip-flops by 0.97 to 1.04 ns
+at the slow corner and 0.28 to 0.34 ns at the fast one inside the block. The port
+skew is 0.200 ns and the flip-flops' spread 0.288 ns. The Liberty models
+carry both in their arcs. The derivative has 195 spare groups, with no logic
+cell more than 118.1 um
 from one (Spare cells and later changes). Its scan chains are those of the
 stepping, with 7,408 flip-flops.
 
@@ -542,13 +541,14 @@ pin coordinates                          in the block's LEF (``make views``)    
 supply straps                            TopMetal1, 2.2 um, VDD and VSS pairs at a      equal to the base revision
                                          75.6 um pitch over the core; Metal5, 2.2 um
                                          at a 20 um pitch over the SRAMs
-``clk`` insertion delay, slow and fast   2.585 and 1.215 ns at the flip-flops, SRAM     tree frozen, as the base
-                                         clock pins 1.15 to 1.27 and 0.44 to 0.61 ns
-                                         earlier
+``clk`` insertion delay, slow and fast   2.591 ns at the flip-flops at the slow         tree frozen, as the base
+                                         corner in release 1.8; 2.585 and 1.215 ns,
+                                         SRAM clock pins 1.15 to 1.27 and 0.44 to 0.61
+                                         ns earlier, in release 1.7
 ``ring_clk`` insertion delay             1.210 and 0.554 ns                             as the base
-power at the sustained workload          34.6 mW, typical corner, 26 clocks a chip      36.7 mW at 27 clocks a chip
-static IR drop, ``VDD`` and ``VSS``      0.089% at most, fed over the TopMetal1 pins    0.093% at most
-scan chain lengths                       16 of 448 or 449 flip-flops, 1 of 206          equal to the base revision
+power at the sustained workload          34.8 mW, typical corner, 26 clocks a chip      37.0 mW at 27 clocks a chip
+static IR drop, ``VDD`` and ``VSS``      0.072% at most, fed over the TopMetal1 pins    0.076% at most
+scan chain lengths                       16 of 450 or 451 flip-flops, 1 of 206          equal to the base revision
 =======================================  =============================================  =============================
 
 Building the views

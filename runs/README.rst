@@ -68,6 +68,18 @@ deep 1.7, closed       afdf021    sign-off, timing  +0.332 r  0        +0.041   
 deep 1.7, recorded     eb62f2e    sign-off, GDS     +0.332 r  0        +0.041     -           0      28.243 mW w
 models, every corner   e16a1c0    views             see text  -        -          -           -      -
 release 1.7            3fbda8b    clean clone       +0.332 r  0        +0.041     -           0      28.243 mW w
+extra DRC rules, 1.7   2eb1bd4    DRC, deep GDS     -         -        -          -           0      -
+held expiry, bench     77b03e8 t  bench             -         -        -          -           -      -
+1.8 base, first        0d47350 t  sign-off, GDS     see text  0        -0.045     -           0      2 checks fail
+1.8 base, second       0d47350 t  sign-off, timing  see text  0        +0.070     -           -      1 check fails
+1.8 base, recorded     81a2dc0 t  sign-off, GDS     +1.001    0        +0.070     -           0      0.838 mm2
+1.8 round 1, recorded  81a2dc0 t  ECO sign-off      +1.238 r  0        +0.088     -           0      1,428 touched
+1.8 spares, recorded   81a2dc0 t  ECO sign-off      +1.235 r  0        +0.088     -           0      1,211 added
+1.8 status, recorded   81a2dc0 t  ECO sign-off      +0.612 r  0        +0.088     -           0      15 spares
+1.8 grade, recorded    81a2dc0 t  sign-off, GDS     +0.531 g  0        +0.098     -           0      42.960 mW w
+1.8 stepping, recorded 81a2dc0 t  sign-off, GDS     +1.309 r  0        +0.058     -           0      26.398 mW w
+1.8 tall, recorded     81a2dc0 t  sign-off, GDS     +0.377 r  0        +0.086     -           0      26.336 mW w
+1.8 deep, recorded     81a2dc0 t  sign-off, GDS     +0.357 r  0        +0.040     -           0      28.350 mW w
 =====================  =========  ================  ========  =======  =========  ==========  =====  ============
 
 ``r`` marks a slack at the raised clock, 9.645 ns, and ``g`` at the speed
@@ -111,6 +123,9 @@ Records:
 - The derivative's clock in release 1.7, in ``deep.rst``
 - Hand-off models at every corner (``model_corners.rst``)
 - Release 1.7 (``release_1_7.rst``)
+- Expired jobs held by the status queue, and every layout again
+  (``expiry_mark.rst``)
+- Release 1.8 (``release_1_8.rst``)
 
 Releases
 --------
@@ -142,4 +157,8 @@ Release  Release run  What it added                                             
                       clock tree of its own for the banks and no delay on the
                       flip-flops' trunk (insertion 1.791 ns against 3.520 ns); the
                       models compared with sign-off at every corner
+1.8      81a2dc0      the mended scheduler, whose expired entries stay expired        ``release_1_8.rst``
+                      while the status queue is full, in all eight layouts, each
+                      laid out again; Interface's reset edges, entries and pass
+                      order
 =======  ===========  ==============================================================  ======================
