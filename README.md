@@ -72,8 +72,10 @@ derivative's residual and die).
 ## Status
 
 This is release 1.8. Its release run stayed in one clean clone at commit
-81a2dc0 from start to end: `make signoff SIGNOFF_FLAGS=--release` RELEASE_RESULT
-(`runs/release_1_8.rst`). The figures in this README come from that run.
+81a2dc0 from start to end: `make signoff SIGNOFF_FLAGS=--release` exited 0
+with SIGNOFF PASS on all eight configurations, each a release run, and `make
+handoff` wrote the views (`runs/release_1_8.rst`). The figures in this README
+come from that run, and later commits add only records and a CI test fix.
 
 Release 1.8 mends the scheduler in every layout. Before it, an expired job
 whose status word waited for a full queue was judged again in every sweep,
